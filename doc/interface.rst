@@ -1,0 +1,519 @@
+Niteroi-IBC interface
+=====================
+
+Niteroi-IBC searches intra block copy vectors for eight screen-content
+streams. Each stream enters on a west port of ``ibc_top``, is searched by its
+own ``ibc_engine`` instance (``u_eng0`` at the south to ``u_eng7`` at the
+north), and leaves as one result beat per block on an east port. This
+document gives everything that can be observed at the ports and registers of
+both levels. A testbench written from it alone must be able to check the
+design cycle by cycle where a timing is fixed, and bit by bit everywhere.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - description
+   * - ``clk``
+     - core clock, 941 ps (1.0625 GHz)
+   * - ``rst_n``
+     - core reset, active low, asynchronous at the pin
+   * - ``s_axi_aclk``
+     - AXI clock ``axi_clk``, 1882 ps, divided from the core clock outside
+       the block. Every rising edge of ``s_axi_aclk`` coincides with a rising
+       edge of ``clk``. Which of the two ``clk`` edges it coincides with (the
+       phase) is free and must not change the behaviour.
+   * - ``s_axi_aresetn``
+     - AXI reset, active low, asynchronous at the pin
+
+Both resets are synchronized inside the block. All registers reset
+synchronously, so a reset must be held for at least four cycles of its clock.
+In scan shift both clock ports carry the 10 ns test clock.
+
+Core reset alone (``rst_n`` low, ``s_axi_aresetn`` high):
+
+* Every engine drops the blocks it holds, its results pending and its valid
+  map. The west ports hold ``wk_ready`` low and the east ports produce no
+  result until the reset has ended at the engine's own reset stage.
+* The MBIST controller, its results, the protocol error bits and the block
+  counters return to zero.
+* The AXI slave keeps working. It accepts no transfer to a core-domain
+  register (``AWREADY`` or ``ARREADY`` stays low for such an address) until
+  the core reset has ended at the last engine stage. ``STATUS.core_reset``
+  reads 1 meanwhile. Accesses to AXI-domain registers complete normally, and
+  ``ENABLE`` keeps its value.
+
+AXI reset alone (``s_axi_aresetn`` low, ``rst_n`` high):
+
+* The AXI slave drops a transfer in progress and holds ``s_axi_awready``,
+  ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+  low.
+* ``ENABLE`` returns to ``0xFF``. Engines keep running, and a block in
+  progress is not disturbed. Core-domain registers keep their values.
+
+Reset synchronizers add two cycles at the start and end of each reset. The
+core reset then passes through one pipeline stage for each engine, from
+``u_eng0`` to ``u_eng7``, so ``u_eng7`` leaves reset eight cycles after
+``u_eng0``. Each west and east station is reset from its own engine's stage.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - dir
+     - width
+     - description
+   * - west
+     - ``wk_valid``
+     - in
+     - 1
+     - stream k beat valid, k = 0 to 7
+   * - west
+     - ``wk_ready``
+     - out
+     - 1
+     - stream k beat accepted when both are high at a rising edge of ``clk``
+   * - west
+     - ``wk_data``
+     - in
+     - 128
+     - beat payload
+   * - west
+     - ``wk_type``
+     - in
+     - 3
+     - beat type
+   * - east
+     - ``ek_valid``
+     - out
+     - 1
+     - result k valid for one cycle; there is no backpressure
+   * - east
+     - ``ek_result``
+     - out
+     - 64
+     - result beat, held until the next result
+   * - north
+     - ``s_axi_*``
+     - 
+     - 
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no ``PROT``
+   * - south
+     - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - scan shift enable, test mode
+   * - south
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 32
+     - scan chain pairs
+   * - south
+     - ``mbist_start``
+     - in
+     - 1
+     - asynchronous; a rising edge starts an MBIST run
+   * - south
+     - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1
+     - registered levels, described under MBIST
+   * - west
+     - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and reset
+
+Port timing: west inputs arrive 470 ps after ``clk`` and west outputs are
+due 470 ps before it. East outputs are due 380 ps before ``clk``. AXI ports
+take 940 ps of the ``axi_clk`` period on either side. Scan ports take 40% of
+the shift period.
+
+Stream protocol
+---------------
+
+A block is 33 beats on one west port: one header (HDR), 16 source rows (SRC)
+of the block to be searched, then 16 reconstructed rows (REC) of a block that
+the encoder has finished. Beats may be separated by idle cycles, and the block
+may stall them with ``wk_ready`` low at any point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``wk_type``
+     - beat
+   * - 1
+     - HDR
+   * - 2
+     - SRC
+   * - 3
+     - REC
+   * - 0, 4 to 7
+     - illegal
+
+A row beat carries 16 samples of 8 bits, sample i of the row in bits
+``8i+7:8i``. SRC beats carry rows 0 to 15 of the current 16x16 block in
+order, REC beats rows 0 to 15 of the reconstructed block.
+
+Header fields (bits of ``wk_data`` on a HDR beat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 1:0
+     - ``slot``
+     - CTU column of the block, modulo 4
+   * - 2
+     - ``row_tag``
+     - CTU row tag; the encoder toggles it at the first block of every CTU
+       row, and keeps toggling across frame boundaries
+   * - 4:3
+     - ``bx``
+     - block column within the 64x64 CTU
+   * - 6:5
+     - ``by``
+     - block row within the CTU
+   * - 7
+     - ``first_ctu``
+     - first block of a CTU
+   * - 8
+     - ``first_row``
+     - first block of a CTU row (and so of a frame)
+   * - 9
+     - ``rec_valid``
+     - the REC beats of this block carry a reconstructed block
+   * - 11:10
+     - ``rec_slot``
+     - CTU column of the reconstructed block, modulo 4
+   * - 12
+     - ``rec_row_tag``
+     - CTU row tag of the reconstructed block
+   * - 14:13
+     - ``rec_bx``
+     - block column of the reconstructed block
+   * - 16:15
+     - ``rec_by``
+     - block row of the reconstructed block
+   * - 25:17
+     - ``pred_x``
+     - block-vector predictor x, two's complement
+   * - 32:26
+     - ``pred_y``
+     - block-vector predictor y, two's complement
+   * - 33
+     - ``pred_valid``
+     - the predictor is present
+   * - 127:34
+     - 
+     - ignored
+
+The REC beats of a block are written into the search window only when
+``rec_valid`` is 1 and ``rec_row_tag`` equals the block's own ``row_tag``.
+Otherwise they are accepted and discarded. The row tag keeps a late
+reconstruction from the previous CTU row, or from the last row of the previous
+frame, out of a new row's window. The encoder must not send a REC block that
+lies outside the current CTU and the three CTUs to its left.
+
+Protocol errors. The port expects a HDR beat, then 16 SRC beats, then 16 REC
+beats. A beat of an illegal type, or of a legal type other than the one
+expected, is accepted, discarded and reported as a protocol error
+(``ERROR`` register). The expected position does not change, so the stream
+resumes when the missing beats arrive. A stream that has lost its position is
+recovered by the core reset.
+
+Search
+------
+
+Window. The search window of a block in CTU column c holds CTUs c-3 to c of
+the current CTU row, 256 x 64 samples. Window coordinates run from x = 0 at
+the left edge of CTU c-3 to 255 and from y = 0 at the top of the CTU row to
+63. The current block (bx, by) lies at window position (192 + 16 bx, 16 by).
+
+Valid map. The window is divided into 64 grid blocks of 16x16. A grid block
+becomes valid when all 16 rows of a REC block for it have been written.
+When a header takes effect, a set ``first_row`` clears the whole map, and
+otherwise a set ``first_ctu`` clears the four-by-four blocks of the header's
+own slot. A position (x, y) of a 16x16 block is valid when x is 0 to 240, y is
+0 to 48, and every grid block that its 256 samples touch is valid. Grid block
+(gx, gy) holds CTU slot (slot + 1 + gx/4) mod 4, block column gx mod 4 and
+block row gy of that CTU.
+
+Averaging. The averaged window holds A(x', y') = (F(2x', 2y') + F(2x'+1, 2y')
++ F(2x', 2y'+1) + F(2x'+1, 2y'+1) + 2) >> 2 for x' = 0 to 127 and y' = 0 to 31,
+where F is the full-resolution window. The source block is averaged the same
+way into an 8x8 block S'.
+
+Coarse search. For every averaged position (px, py), px = 0 to 120 and
+py = 0 to 24, whose full-resolution position (2 px, 2 py) is valid, the
+coarse SAD is the sum over i, r = 0 to 7 of |A(px + i, py + r) - S'(i, r)|.
+The three positions with the lowest coarse SAD are kept. Ties are broken by
+the search order: strip s = px / W first (W = ``COARSE_W``), then py, then
+px, and the earlier position wins. Fewer than three are kept when fewer are
+valid.
+
+Fine search. The candidates are, in order, k = 0 to 2: the coarse positions
+from lowest to highest SAD at full resolution (2 px, 2 py), and k = 3: the
+predictor at (192 + 16 bx + pred_x, 16 by + pred_y) when ``pred_valid`` is
+1. Each candidate (cx, cy) is refined over the nine positions (cx + dx,
+cy + dy) with dy = -1, 0, 1 and dx = -1, 0, 1. For each valid position the
+full-resolution 16x16 SAD is computed. Positions are taken in the order k,
+then dy, then dx. The best and the second best distinct positions are kept,
+lowest SAD first. On equal SAD the earlier position wins, and a position that
+is already held is not taken again.
+
+Result. A block vector is (x - 192 - 16 bx, y - 16 by).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``ek_result``
+     - field
+   * - 8:0
+     - best vector x, two's complement
+   * - 15:9
+     - best vector y, two's complement
+   * - 31:16
+     - best SAD
+   * - 40:32
+     - second vector x
+   * - 47:41
+     - second vector y
+   * - 63:48
+     - second SAD
+
+Where no position is held, its SAD reads ``0xFFFF`` and its vector 0.
+
+Timing. ``ek_valid`` is high in exactly one cycle for each block, 2,080
+cycles after the cycle in which the block's last REC beat was accepted at the
+west port. With the 33 beats back to back, that is 2,112 cycles after the
+header was accepted. Results of one stream leave in the order of their blocks.
+
+Ordering. The SRC beats of the next block are accepted while a block is
+searched. Its REC beats are held off (``wk_ready`` low) until the search reads
+of the block before it have ended, so that reconstructed rows never meet a
+search. Its header takes effect at that moment: the valid map is cleared as
+the header says, and its position and predictor pass to the search. A REC row
+is searchable at both resolutions 6 cycles after it is accepted at the
+engine's west pins. A new block can start every 2,048 cycles or less at any
+``COARSE_W``.
+
+Engine enable. ``ENABLE`` bit k clear stops stream k between blocks. A block
+whose header has been accepted completes and delivers its result in its slot.
+The port then holds ``wk_ready`` low at the next header until the bit is set
+again. The valid map and the window are kept, so the stream resumes where it
+stopped.
+
+AXI4-Lite slave
+---------------
+
+One write and one read can be in progress at once, and they proceed
+independently. A write is accepted (``AWREADY`` and ``WREADY`` high together
+for one cycle) when ``AWVALID`` and ``WVALID`` are both high and no write
+response is waiting; ``BVALID`` rises in the next cycle and stays high until
+``BREADY``. A read is accepted when ``ARVALID`` is high and no read data is
+waiting; ``RVALID`` rises in the next cycle with the data. ``WSTRB`` bit 0
+enables the write of bits 7:0, the only writable bits. An address that no
+register occupies answers ``SLVERR`` (``2'b10``) with read data 0; the others
+answer ``OKAY``. When a read and a write of the same register are accepted in
+the same cycle, the read returns the value from before the write.
+
+Register map (byte offsets; bits not listed read 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - domain
+     - access
+     - bits
+   * - 0x000
+     - ``ID``
+     - AXI
+     - RO
+     - 31:0 ``0x49424331``
+   * - 0x004
+     - ``CONFIG``
+     - AXI
+     - RO
+     - 7:0 engine count (8), 15:8 ``COARSE_W``
+   * - 0x008
+     - ``ENABLE``
+     - AXI
+     - RW
+     - 7:0 engine enable, reset ``0xFF``
+   * - 0x00C
+     - ``STATUS``
+     - AXI
+     - RO
+     - 0 ``core_reset``: the core reset has not yet ended at the last engine
+       stage
+   * - 0x010
+     - ``MBIST_CTRL``
+     - core
+     - WO
+     - 0 ``start``: writing 1 starts an MBIST run; reads 0
+   * - 0x014
+     - ``MBIST_STATUS``
+     - core
+     - RO
+     - 0 ``busy``, 1 ``done``, 2 ``fail``
+   * - 0x018
+     - ``MBIST_FIRST_FAIL``
+     - core
+     - RO
+     - 7:0 address, 11:8 macro, 14:12 engine, 18:16 March element,
+       31 valid
+   * - 0x01C
+     - ``MBIST_FAIL_COUNT``
+     - core
+     - RO
+     - 15:0 failing macro reads, saturating at ``0xFFFF``
+   * - 0x020
+     - ``MBIST_FAIL_MAP0``
+     - core
+     - RO
+     - 31:0 fail map bits 31:0
+   * - 0x024
+     - ``MBIST_FAIL_MAP1``
+     - core
+     - RO
+     - 31:0 fail map bits 63:32
+   * - 0x028
+     - ``MBIST_FAIL_MAP2``
+     - core
+     - RO
+     - 15:0 fail map bits 79:64
+   * - 0x030
+     - ``ERROR``
+     - core
+     - RW1C
+     - 7:0 sticky protocol error of stream k; writing 1 clears a bit
+   * - 0x040 + 4k
+     - ``BLOCK_COUNT0`` to ``BLOCK_COUNT7``
+     - core
+     - RO
+     - 31:0 results delivered on east port k, wrapping
+
+Core-domain registers count core events in every ``clk`` cycle, and AXI
+reads their held values, so no event is lost at either ``axi_clk`` phase. A
+protocol error in the same cycle as a write of 1 to its ``ERROR`` bit leaves
+the bit set.
+
+MBIST
+-----
+
+One March C- run tests all 80 macros at once at the core clock: the elements
+(w0) up, (r0, w1) up, (r1, w0) up, (r0, w1) down, (r1, w0) down and (r0),
+numbered 0 to 5, over addresses 0 to 255, one operation a cycle, 2,560 cycles
+of operations. Data backgrounds are all zeros (0) and all ones (1). A macro
+with fewer words ignores the higher addresses. The run ends, with
+``mbist_done`` high, within 3,000 cycles of its start.
+
+A run starts on a rising edge of ``mbist_start`` (after two cycles of
+synchronization) or on a write of 1 to ``MBIST_CTRL.start``. A start while a
+run is busy is ignored. At the start every engine drops the blocks it holds
+and its pending results, the west stations drop any beat they hold, and all
+west ports hold ``wk_ready`` low until the run ends. No result leaves during
+the run. Afterwards every valid map is clear, so the encoder must restart each
+stream with a ``first_row`` header.
+
+``mbist_done`` and ``MBIST_STATUS.done`` fall at a start and rise when the
+run ends; ``mbist_fail`` and ``MBIST_STATUS.fail`` give the run's verdict and
+hold it until the next start. The fail map, first fail and fail count are
+cleared at a start.
+
+Macro numbers within an engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - words x bits
+   * - 0 to 3
+     - full-resolution banks 0 to 3
+     - 256 x 128
+   * - 4 to 7
+     - averaged banks 0 to 3
+     - 128 x 64
+   * - 8, 9
+     - current-block macros A and B
+     - 64 x 64
+
+The fail map bit of macro m of engine e is 10 e + m. Each read whose data
+differs from the background in any bit counts once in ``MBIST_FAIL_COUNT``.
+The first failing read is logged with its engine, macro, address and element;
+among reads of the same cycle the lowest engine, then the lowest macro, wins.
+
+Engine ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, driven by a register of the top
+   * - ``in_valid``, ``in_ready``, ``in_data``, ``in_type``
+     - in, out, in, in
+     - 1, 1, 128, 3
+     - stream input, as the west port; ``in_ready`` is a register output
+   * - ``res_valid``, ``res_data``
+     - out
+     - 1, 64
+     - result, as the east port, from registers
+   * - ``cfg_enable``
+     - in
+     - 1
+     - engine enable, on ``axi_clk``
+   * - ``stat_error``
+     - out
+     - 1
+     - high for one cycle for each protocol error
+   * - ``bist_active``
+     - in
+     - 1
+     - MBIST run in progress: the engine is held empty and its collars
+       select the MBIST operation
+   * - ``bist_op_valid``, ``bist_op_write``, ``bist_addr``, ``bist_bg``
+     - in
+     - 1, 1, 8, 1
+     - one March operation: read or write, address, data background
+   * - ``bist_fail``
+     - out
+     - 10
+     - one flag a macro, high when a read of that macro failed; a read
+       sampled at edge n drives its flags from edge n + 4
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - the engine's four scan chains
+
+The engine's west-to-east latency is 2,078 cycles after the last REC beat,
+two cycles less than the top's, which adds one station cycle on each side.
+While ``rst_n`` is low or ``bist_active`` is high, ``in_ready`` and
+``res_valid`` are low.

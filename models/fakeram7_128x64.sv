@@ -1,0 +1,28 @@
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]   addr_in,
+  input  logic         we_in,
+  input  logic [63:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [63:0] mem [0:127];
+  logic [63:0] word;
+  string        name;
+
+  initial name = $sformatf("%m");
+
+  // read data is held while the macro is not read
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      word = mem[addr_in];
+      if (ibc_fault_pkg::hits(name, int'(addr_in))) word[ibc_fault_pkg::bit_index] = ibc_fault_pkg::stuck_value;
+      rd_out <= word;
+    end
+  end
+
+endmodule
