@@ -56,7 +56,7 @@ AXI reset alone (``s_axi_aresetn`` low, ``rst_n`` high):
 
 Reset synchronizers add two cycles at the start and end of each reset. The
 core reset then passes through one pipeline stage for each engine, from
-``u_eng0`` to ``u_eng7``, so ``u_eng7`` leaves reset eight cycles after
+``u_eng0`` to ``u_eng7``, so ``u_eng7`` leaves reset seven cycles after
 ``u_eng0``. Each west and east station is reset from its own engine's stage.
 
 Top ports
@@ -119,7 +119,8 @@ Top ports
      - ``mbist_start``
      - in
      - 1
-     - asynchronous; a rising edge starts an MBIST run
+     - asynchronous; a rising edge starts an MBIST run. It must stay high,
+       and then low, for at least three ``clk`` cycles each
    * - south
      - ``mbist_done``, ``mbist_fail``
      - out

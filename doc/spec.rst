@@ -1,0 +1,836 @@
+Niteroi-IBC specification
+=========================
+
+Niteroi-IBC finds intra block copy vectors for an eight-stream screen-content
+encoder. It is built in the ASAP7 kit for a core clock of 941 ps
+(1.0625 GHz). The top level, ``ibc_top``, contains eight instances of one
+hardened search engine, ``ibc_engine``, stacked in a single column from
+``u_eng0`` at the south to ``u_eng7`` at the north. Each engine serves one
+stream. It takes 16x16 luma blocks on its west edge, searches each of them in
+the current 64x64 CTU and the three CTUs to its left, and drives the two best
+block vectors from its east edge. The top contains the edge stations, the
+AXI4-Lite registers, the MBIST controller, and the clock, reset and scan
+structure.
+
+Everything that can be observed at the ports and registers of both levels is
+defined in the Niteroi-IBC interface, and is not repeated here.
+
+Throughput
+----------
+
+Each engine must keep up with one 1080p60 desktop stream. A 1920x1080 picture
+is coded as 30 x 17 CTUs, with the last CTU row padded to 1,088 lines. It
+contains 8,160 blocks of 16x16. At 60 pictures a second an engine receives
+489,600 blocks a second, which leaves 1.0625 GHz / 489,600 = 2,170 cycles for
+each block.
+
+The engine accepts a new block at intervals of at most 2,048 cycles at any
+width of the coarse array, which is about 6% faster than the stream needs. The
+planned intervals in `Search schedule`_ are shorter still. The result of a
+block leaves the top 2,112 cycles after its header when the 33 beats arrive
+back to back. This is the slot of the encoder's mode decision, and it is
+fixed.
+
+Search method
+-------------
+
+The search follows the coarse-to-fine scheme of *A multi-resolution
+multiple-candidate motion search* (section II.B, "Framework of MRMCS"). A full
+search at reduced resolution finds the positions of lowest SAD, a candidate
+predicted from the neighbouring vectors is added to them, and local searches
+at a finer resolution refine the candidates. The design departs from that
+scheme in the following points.
+
+* It uses two levels instead of three. The coarse level is the search window
+  at half resolution in each direction.
+* The coarse level is formed by 2x2 averaging instead of the plain
+  subsampling of section II.A ("Multi-Resolution Frame Structure"). Plain
+  subsampling drops alternate columns, and a text stroke one pixel wide
+  disappears at one of the two phases. Averaging keeps half of its
+  contrast at either phase.
+* The coarse search keeps three positions instead of two. With the
+  block-vector predictor that the encoder supplies with each block, four
+  candidates reach the fine level.
+* Each candidate is refined at full resolution over +/-1 sample, and the best
+  two distinct positions are reported.
+* The search area is the reconstructed part of the current picture, not a
+  previous picture.
+
+The exact search, including its masks and tie orders, is given in the
+Niteroi-IBC interface, section Search.
+
+Engine
+------
+
+The engine is built from the following units, one module each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``ibc_engine_in``
+     - beat decoder, header registers, source writes, row-pair averaging,
+       search-memory writes, valid map
+   * - ``ibc_engine_mem``
+     - the eight search banks with their collars and read-capture registers
+   * - ``ibc_engine_cur``
+     - the two current-block macros with their collars
+   * - ``ibc_engine_seq``
+     - fixed search schedule, addresses in window coordinates, position masks
+   * - ``ibc_engine_coarse``
+     - ``COARSE_W`` positions x 8 absolute differences a cycle, accumulators,
+       three-best keeper
+   * - ``ibc_engine_fine``
+     - 3 positions x 16 absolute differences a cycle over the four candidates
+   * - ``ibc_engine_out``
+     - selection of the two best, result slot timer, result register
+   * - ``ibc_engine_bist``
+     - MBIST bus stage, expected data, compare, fail flags
+
+Beats enter ``ibc_engine_in``. Source rows are written into the free buffer of
+the current-block macros, and reconstructed rows into the full-resolution
+banks and, averaged in row pairs, into the averaged banks. For each block
+``ibc_engine_seq`` runs a fixed schedule that addresses the banks in window
+coordinates and masks the positions that are not valid. The coarse array
+reads the averaged banks and hands its three best positions to the fine
+array, which reads the full-resolution banks. ``ibc_engine_out`` keeps the two
+best positions and releases the result in its slot. Data flows from west to
+east in the same order as the floorplan bands. The widths of the SADs follow
+from the block sizes. A full-resolution SAD is at most 256 x 255 = 65,280, so
+it fits in 16 bits and cannot reach ``0xFFFF``, the code for no position.
+
+Memory organisation
+-------------------
+
+Each engine contains ten macros, each behind its wrapper in ``rtl/lib``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - wrapper
+     - words x bits
+     - content
+   * - 4 x ``fakeram_256x128``
+     - ``ibc_sram_full``
+     - 256 x 128
+     - full-resolution window, 16-sample groups
+   * - 4 x ``fakeram7_128x64``
+     - ``ibc_sram_avg``
+     - 128 x 64
+     - averaged window, 8-sample groups
+   * - 2 x ``fakeregfile_64x64``
+     - ``ibc_regfile_cur``
+     - 64 x 64, one read and one write port
+     - source rows of the current block, double buffered
+
+The window of a block in CTU column c holds CTUs c-3 to c in four slots of
+64x64 samples, where the slot of a CTU is its column modulo 4. A CTU stays in
+its slot while the window moves to the right, and only the slot of the
+entering CTU is cleared. Window coordinates x (0 to 255) and y (0 to 63) start
+at the top left corner of CTU c-3. Samples are mapped to banks as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - bank
+     - word
+   * - full-resolution sample (x, y)
+     - (x/16) mod 4
+     - {(c+1+x/64) mod 4, y}
+   * - averaged sample (x', y')
+     - (x'/8) mod 4
+     - {(c+1+x'/32) mod 4, y'}
+   * - write of REC row r of block (bx, by) in slot s
+     - full-resolution bank bx
+     - {s, 16 by + r}
+   * - write of the mean of REC rows r and r+1 (r even)
+     - averaged bank bx
+     - {s, 8 by + r/2}
+
+Consecutive groups of a row lie in consecutive banks, and the banks are
+addressed separately. One read of the four banks therefore returns 64
+consecutive full-resolution samples (512 bits) from any 16-sample boundary, or
+32 consecutive averaged samples (256 bits) from any 8-sample boundary.
+
+The current-block macros split each source row. Macro A holds samples 0 to 7
+and macro B samples 8 to 15, at word {buffer, row}. The two are read together
+to give a whole row in one cycle. The next block's source rows are written
+into one buffer while the search reads the other, and each buffer keeps the
+header of the block it holds.
+
+The valid map has one bit for each 16x16 grid block of the window, 64 bits in
+all. Its indexing and clearing rules are in the Niteroi-IBC interface,
+section Search.
+
+Search schedule
+---------------
+
+Each block runs through the same fixed schedule, without stalls.
+
+#. While the REC beats arrive, the source rows are read back from the current
+   buffer and averaged into a 512-bit register that holds the 8x8 coarse
+   source block.
+#. The coarse search covers 121 x 25 averaged positions in vertical strips of
+   ``COARSE_W`` positions. For each of the 25 rows of positions in a strip,
+   eight averaged rows are read, one a cycle, and a strip takes 200 cycles.
+#. The fine search takes the four candidates in turn. For each candidate and
+   each of the three vertical offsets, 16 full-resolution rows are read, one a
+   cycle, and the three horizontal offsets are scored in parallel. This takes
+   4 x 3 x 16 = 192 cycles.
+#. The two best positions are selected and wait in the result register for
+   the slot.
+
+The first search read is issued 6 cycles after the last REC beat, and about
+20 cycles of pipeline turnaround fall between the coarse and the fine phase
+and at the end. The block interval at the maximum rate is then 16 REC beats,
+6 cycles, the coarse and fine phases and the turnaround.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COARSE_W``
+     - strips
+     - coarse cycles
+     - fine cycles
+     - block interval
+     - reads end after the header
+   * - 16
+     - 8
+     - 1,600
+     - 192
+     - about 1,834
+     - about 1,850
+   * - 18
+     - 7
+     - 1,400
+     - 192
+     - about 1,634
+     - about 1,650
+   * - 24
+     - 6
+     - 1,200
+     - 192
+     - about 1,434
+     - about 1,450
+
+The width of the coarse array is restricted by two rules. First, the span of
+``COARSE_W`` + 7 averaged samples that a strip needs from each row must come
+from one read, which delivers 32 samples from an 8-sample boundary. For the
+strip that starts at position s x ``COARSE_W`` this requires
+(s x ``COARSE_W`` mod 8) + ``COARSE_W`` + 7 <= 32. Second, each step in width
+must save a strip, because a wider array that takes the same number of strips
+only adds cells. The array grows by about 660 cells for each position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COARSE_W``
+     - largest offset in a read
+     - span fits
+     - strips
+     - chosen
+   * - 16
+     - 0
+     - yes
+     - 8
+     - yes
+   * - 17
+     - 7
+     - yes
+     - 8
+     - no, same strips as 16
+   * - 18
+     - 6
+     - yes
+     - 7
+     - yes
+   * - 19
+     - 7
+     - no
+     - 7
+     - no
+   * - 20
+     - 4
+     - yes
+     - 7
+     - no, same strips as 18
+   * - 21 to 23
+     - 6 or 7
+     - no
+     - 6
+     - no
+   * - 24
+     - 0
+     - yes
+     - 6
+     - yes
+
+The width is set by ``COARSE_W`` in ``ibc_pkg`` and is 16 in the plan.
+
+Write path and block sequencing
+-------------------------------
+
+A REC row is accepted at the engine's west pins at clock edge n. Its writes
+then follow at fixed edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - full-resolution bank written
+     - n + 2
+   * - averaged bank written with the mean of a row pair (n is the second row)
+     - n + 3
+   * - valid map bit set (n is row 15)
+     - n + 3
+   * - row pair readable at both levels
+     - n + 4
+
+The write path has 2 cycles in hand against the 6 cycles that the interface
+allows from the pins to a searchable row.
+
+The header, source rows and REC rows of a block are handled at different
+times. Block N+1's header and source rows are accepted while block N is
+searched, and the header is stored with the buffer that receives the source.
+Its REC beats are held off (``in_ready`` low) until the search reads of
+block N have ended. At that edge the header of N+1 takes effect. The valid map
+is cleared as the header says, and the position and predictor pass to the
+sequencer. Then the REC rows are written, and the search of N+1 starts 6
+cycles after its last REC beat. Writes and search reads therefore do not meet
+on a bank. The banks need no arbitration, and the search does not wait.
+
+A result is due 2,078 cycles after the block's last REC beat at the engine
+pins. At ``COARSE_W`` 16 the next block's last REC beat arrives about 1,866
+cycles after the header of the block before it, while that block's result is
+due at cycle 2,110. Two due cycles can therefore be pending. Three cannot be,
+because even the shortest interval (about 1,434 cycles at ``COARSE_W`` 24) is
+longer than half of 2,078. The due cycles therefore wait in a two-entry
+queue, and the result register is loaded when the oldest entry is due. The
+search ends about 1,818 cycles after the last REC beat at ``COARSE_W`` 16, so
+each result is ready about 260 cycles before its slot, and earlier at the
+wider arrays.
+
+Read stage
+----------
+
+The read data of each search bank goes directly into a capture register that
+is placed at the macro pins. ``rd_out`` drives no other load, and in
+particular no collar gate and no MBIST comparator. Bank select, alignment and
+the difference arrays follow in later stages. The read stage is budgeted as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - macro access, clock to ``rd_out``
+     - 218
+   * - 10% derate on the typical-only macro view
+     - 22
+   * - wire from the pin to the capture register
+     - 25
+   * - setup of the capture register
+     - 25
+   * - setup uncertainty
+     - 30
+   * - total (estimate)
+     - 320
+
+The figures rest on the typical-only SRAM models and are estimates. Without
+the capture register, the derated access and one stage of logic would need
+about 240 + 730 ps, more than the period. The register therefore stays at the
+pins, and the read data carries no other load, so that the stage keeps its
+margin at all corners.
+
+The macros need 50 ps of hold on each input. This is met by clocking the
+macros ahead of their collar registers, and not by cells between a collar
+and its macro. The coarse phase reads only the averaged banks and the fine
+phase only the full-resolution banks. The idle array is clock gated.
+
+Top
+---
+
+The top contains the following units around the engine column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - count
+     - function
+   * - ``ibc_top_west``
+     - 8
+     - registered valid/ready slice of one stream (skid buffer, 1 cycle)
+   * - ``ibc_top_east``
+     - 8
+     - result register of one stream (1 cycle)
+   * - ``ibc_top_regs``
+     - 1
+     - AXI4-Lite slave and register file
+   * - ``ibc_top_mbist``
+     - 1
+     - March controller and fail log
+   * - ``ibc_top_reset``
+     - 1
+     - reset synchronizers and the pipelined core reset
+
+With one cycle in each station, the engine's latency of 2,078 cycles from its
+west pins to its east pins becomes 2,080 at the top. Registers written from
+AXI that only configure the design (``ENABLE``) are on ``axi_clk``. Registers
+that start or observe core events (``MBIST_CTRL``, MBIST status and fail log,
+``ERROR``, block counts) are on ``clk``, and the slave reads their held
+values. A core-domain register accepts no transfer while the core reset is
+asserted up to its last engine stage. The register map is in the Niteroi-IBC
+interface, section AXI4-Lite slave.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - source
+     - clocks
+   * - ``clk``
+     - ``clk``
+     - 941 ps
+     - chip
+     - engines, stations, MBIST controller, core-domain registers
+   * - ``axi_clk``
+     - ``s_axi_aclk``
+     - 1,882 ps
+     - ``clk`` divided by 2 outside the block
+     - AXI slave and AXI-domain registers
+   * - test clock
+     - ``clk`` and ``s_axi_aclk``
+     - 10 ns
+     - tester
+     - all registers in scan shift
+
+All registers are clocked on the rising edge. The rising edges of ``axi_clk``
+coincide with alternate rising edges of ``clk`` at the pins, and either phase
+may occur. Paths between the two clocks are timed as synchronous paths. In
+either direction the tightest pair of edges is one ``clk`` period apart, and
+the same holds for both phases, because the two phases differ by one ``clk``
+period. One set of constraints therefore covers both, and no synchronizer is
+needed. A ``clk`` event that lasts one cycle can fall between two ``axi_clk``
+edges, which is why the counters and sticky bits are kept on ``clk``.
+
+The design is timed in three modes. In ``func`` and ``mbist`` both clocks run
+at their functional periods. In ``shift`` both clock ports carry the 10 ns test
+clock. Setup is closed at the SS corner (0.63 V, 100 C) and hold at SS and FF,
+with 5% OCV, 10% derate on the typical-only macro views, and an uncertainty
+of 30 ps for setup and 8 ps for hold.
+
+Clock gates are instantiated through ``ibc_clock_gate`` only. The enable of
+each gate is forced on while the reset of its registers is asserted, so that
+the synchronous reset reaches the gated registers. ``scan_mode`` drives the
+test enable of all gates.
+
+Inside an engine the tree starts at its ``clk`` pin. The top's clock enters at
+the middle of the west edge and is driven to the eight engine ``clk`` pins by
+a balanced spine. The registers of the top are balanced to the insertion delay
+of the engines, which the engine's timing views give. ``axi_clk`` enters on
+the north edge beside the AXI block, and its tree is balanced with the tree
+of ``clk`` at the registers where the two domains meet.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronizer
+     - resets
+   * - ``rst_n``
+     - ``ibc_sync`` on ``clk`` in ``ibc_top_reset``, then one register stage
+       for each engine from ``u_eng0`` to ``u_eng7``
+     - each engine and its two stations from that engine's stage, the MBIST
+       controller and the core-domain registers
+   * - ``s_axi_aresetn``
+     - ``ibc_sync`` on ``axi_clk``
+     - AXI slave and AXI-domain registers
+
+Both resets are asynchronous at the pins and synchronous everywhere inside,
+because the ASAP7 scan registers have no asynchronous reset. The core reset is
+pipelined so that each engine has a whole cycle for its reset tree, and the
+long wire along the column is split into register-to-register segments. The
+stages run from south to north, and the last stage lies next to the north
+channel, where the AXI block reads it for ``STATUS.core_reset`` and to hold
+off transfers to core-domain registers. Each station is reset from the stage
+of its engine, so no west port accepts a beat while its engine is in reset.
+The behaviour of each reset alone, and the cycle counts, are in the
+Niteroi-IBC interface, section Clocks and resets.
+
+MBIST
+-----
+
+One March C- run of 10 operations per address over 256 addresses tests all 80
+macros at once at the core clock, one operation a cycle, in 2,560 cycles. The
+elements and the register map are in the Niteroi-IBC interface, section MBIST.
+
+``ibc_top_mbist`` sits in the south channel. It issues each operation
+(``bist_op_valid``, ``bist_op_write``, ``bist_addr``, ``bist_bg``) on a bus
+that runs north on M7, with pipeline registers in the channels between the
+engines. Shorter branches are padded with registers, so that each engine
+receives an operation the same number of cycles after it leaves the
+controller. All 80 macros then perform the same operation in the same cycle,
+and the fail flags of one read arrive together at the fail log. This is what
+lets the first fail be taken from the lowest engine and then the lowest macro
+among the reads of one cycle. Macros with fewer than 256 words ignore the
+higher addresses.
+
+A collar puts one multiplexer on each address, data, write-enable and
+chip-enable pin, and nothing on the read data. The write masks are tied. The
+engine compares the capture registers one cycle after the read, and a read
+sampled at the engine pins at edge n drives its ten fail flags from edge
+n + 4. The flags return south through a pipeline of equal latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of a run
+     - cycles
+   * - synchronization of ``mbist_start``
+     - 2
+   * - bus to the engines
+     - up to 10
+   * - March operations
+     - 2,560
+   * - compare and fail flags
+     - 4
+   * - return to the fail log, status update
+     - up to 12
+   * - total (plan)
+     - about 2,590, against the limit of 3,000
+
+Scan
+----
+
+The design has full scan with 32 top-level chain pairs. Each engine has four
+chains of equal length. Top chain k is built as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - element
+     - registers (plan)
+   * - 1
+     - ``scan_in[k]``
+     - 
+   * - 2
+     - top segment, 1/32 of the top's registers
+     - about 116
+   * - 3
+     - lockup latch at the engine boundary
+     - 
+   * - 4
+     - chain (k mod 4) of ``u_eng`` (k/4)
+     - about 875
+   * - 5
+     - lockup latch at the engine boundary
+     - 
+   * - 6
+     - ``scan_out[k]``
+     - 
+
+A chain then holds about 991 registers. Because the eight engines are
+identical and the top segments are split evenly, the chains differ by a few
+registers, well within the 10% limit. The lockup latches absorb the difference
+between the insertion delays of the engine's tree and the top's tree. Chains
+are stitched by location after the first global placement.
+
+In shift both clock ports carry the 10 ns test clock, and ``scan_en`` selects
+the scan input of all registers. ``scan_mode`` is held high for the whole
+test. It forces the chip enables of all macros low, so that neither shift nor
+capture touches the macros, which MBIST tests instead, and it forces all
+clock gates on, so that all registers shift. Resets are ordinary data inputs
+of the registers during capture.
+
+Floorplan
+---------
+
+Engine floorplan
+~~~~~~~~~~~~~~~~
+
+The engine contains about 3,300 um2 of cells and 7,530 um2 of macros
+(4 x 16.72 x 84.0 + 4 x 16.72 x 21.6 + 2 x 8.36 x 28.0 um2). At 53%
+utilization this needs 20,400 um2, which gives an outline of 202 x 101 um at
+the required 2:1 aspect ratio. The floorplan script sizes the outline in the
+same way from the cell area of the synthesized netlist, so the final outline
+follows the measured cells. Data flows from west to east through five bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, from west
+     - width
+     - content
+     - macros
+   * - input
+     - 14 um
+     - input stage, write path, valid map
+     - current-block macros A and B, stacked, pins facing east
+   * - averaged
+     - 58 um
+     - coarse array in a channel of about 24 um
+     - averaged banks, two stacked on each side of the channel, pins facing it
+   * - full resolution, first pair
+     - 54 um
+     - fine array and capture registers in a channel of about 20 um
+     - two full-resolution banks face to face, pins facing the channel
+   * - full resolution, second pair
+     - 54 um
+     - fine array and capture registers in a channel of about 20 um
+     - two full-resolution banks face to face, pins facing the channel
+   * - output
+     - 10 um
+     - selection, slot timer, result register
+     - 
+
+The bands add up to 190 um. The floorplan script scales them in proportion to
+the core width of the actual outline, which spreads the remaining width over
+all bands.
+
+The kit's macro views have all signal pins on the west edge on M4. A macro
+whose pins must face east is therefore placed mirrored (MY), and one whose
+pins face west is placed unrotated (R0). The full-resolution banks are 84 um
+tall, which leaves about 8 um above and below them for the west-to-east write
+and candidate buses on the lower layers. M5 and M6 also cross the macros,
+whose obstructions reach only M4.
+
+The engine pins face the top's stations and channel registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - ``in_valid``, ``in_ready``, ``in_data``, ``in_type``, and ``clk`` at the
+       middle
+   * - east
+     - M4
+     - ``res_valid``, ``res_data``
+   * - north
+     - M5
+     - ``cfg_enable``, ``stat_error``, above the input band
+   * - south
+     - M5
+     - ``bist_*``, ``rst_n``, ``scan_en``, ``scan_mode``, and one
+       ``scan_in`` and ``scan_out`` pair under each quarter of the width
+
+Engine signals are routed on M1 to M6, and the engine's supply straps end on
+M6, so that M7 is free for the top's buses over the engine.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The engines stand in one column with a gap g between the engines and around
+them. The die is therefore (engine width + 2g) x (8 engine heights + 9g), and
+each gap must be at most 12 um. With the 202 x 101 um engine and g = 12 um
+the die is 226 x 916 um (0.207 mm2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - content
+   * - west
+     - west stations beside their engines, west pins in groups aligned with
+       their engines, ``clk`` and ``rst_n`` at the middle
+   * - east
+     - east stations beside their engines, east pins
+   * - north
+     - AXI slave and register file, AXI pins
+   * - south
+     - MBIST controller, reset synchronizers, scan and MBIST pins
+   * - between engines
+     - pipeline registers of the MBIST bus and the fail flags, scan segments,
+       core reset stages
+
+The top has 1,066 pins on the west edge, 520 on the east edge, 108 on the
+north edge and 69 on the south edge. The MBIST bus, the scan segments, the
+configuration and the status run north to south on M7 over the engines. Top
+signals use M1 to M7. M8 and M9 carry the supply straps, which are fed from
+bumps over the engines at a pitch of 40 um or less for each rail.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - macros of one engine (4 x 4.0 + 4 x 1.5 + 2 x 1.0 mW)
+     - 24 mW
+   * - macros of eight engines
+     - 192 mW
+   * - logic, whole design
+     - 250 mW
+   * - one engine, with its share of the logic
+     - about 53 mW
+   * - density over the die
+     - about 2.1 W/mm2
+   * - density over an engine
+     - about 2.6 W/mm2
+
+The logic power is divided by cell count, which puts about 29 mW in each
+engine. The limit of 3% static drop per rail is divided between the levels,
+because their drops add. The engine is given 1% and the top 2%. Within an
+engine the grid has M1 and M2 rails and straps on M5 and M6, and the macros' M4
+supply pins are reached from M5. The top has M8 and M9 straps, which connect
+through M7 to the engines' M6 straps.
+
+The top's share sets the bump pitch. Scaled from a measured grid of this kit
+(1.3% at 1.6 W/mm2, with each rail's bumps 50 um apart and sources across 16
+um pads), the top's drop at 2.6 W/mm2 and a 50 um pitch is 2.1%, over its
+share. Drop grows with the square of the pitch, and 40 um gives about 1.35%.
+With one source point for each bump instead of sources across the pad, the
+drop at 50 um would reach about 4.4%. Bumps are therefore at 40 um or less
+over the engines, and each is modelled as source points across its pad on the
+M9 straps. All figures of this section are estimates.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+A stage of logic at SS has (941 - 30 - 25) / 1.05 - 105 = 739 ps, from the
+period less the setup uncertainty and the register setup, derated by 5%, less
+the clock-to-output delay. The plan uses about 730 ps, or about 17 gates. The
+SRAM read stage needs about 320 ps (see `Read stage`_). Cells of the SLVT
+flavour may make up at most 35% of all cells.
+
+Cells and registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells (estimate)
+   * - coarse array at ``COARSE_W`` 16
+     - 10,600
+   * - fine array
+     - 6,000
+   * - capture registers and collars
+     - 2,300
+   * - write path and alignment
+     - 1,000
+   * - sequencer and valid map
+     - 1,500
+   * - input and output
+     - 1,300
+   * - MBIST
+     - 1,200
+   * - engine, about 3,500 registers
+     - about 24,000
+   * - top stations
+     - 6,500
+   * - top AXI slave and registers
+     - 2,500
+   * - top MBIST controller
+     - 1,500
+   * - top bus, reset and scan pipeline
+     - 2,000
+   * - top, with the clock spine
+     - 12,000 to 14,000
+   * - top registers
+     - about 3,700
+
+The west stations alone hold 2,112 registers (8 x 2 x 132). The design has
+about 8 x 3,500 + 3,700 = 31,700 scan registers, which gives 875 engine
+registers and about 116 top registers in each of the 32 chains.
+
+Engine port budgets
+~~~~~~~~~~~~~~~~~~~
+
+The engine does not inherit the top's port budgets (470 ps at the west ports,
+380 ps at the east ports, 940 ps at the AXI ports and 40% of the shift period
+at the scan ports), because they end at registers of the top. Each engine port
+connects to a register of the top, and each boundary path is therefore a
+register-to-register path of one ``clk`` period with wire on both sides. Most
+of these registers stand in the channel next to the engine. ``cfg_enable``
+comes from ``ENABLE`` on ``axi_clk`` in the north channel and runs the height
+of the column. It is also timed against ``clk`` with one period, as described
+in `Clocking`_, and the top keeps a larger share of that period.
+
+The engine's budgets are derived from the placed top with the engine's
+abstract. For an engine input, the input delay is the time from the clock edge
+at the engine's ``clk`` pin to the latest arrival at the input pin, with a
+margin. For an engine output, the output delay is the time that the top needs
+from the output pin to its capturing register, setup and clock skew included.
+The engine must close its side in the rest of the period. These figures
+are not yet available, and the table below is a placeholder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine ports
+     - top register
+     - mode
+     - input delay
+     - output delay
+   * - ``in_valid``, ``in_data``, ``in_type``
+     - west station
+     - ``func``, ``mbist``
+     - placeholder
+     - 
+   * - ``in_ready``
+     - west station
+     - ``func``, ``mbist``
+     - 
+     - placeholder
+   * - ``res_valid``, ``res_data``
+     - east station
+     - ``func``, ``mbist``
+     - 
+     - placeholder
+   * - ``cfg_enable``
+     - ``ENABLE`` on ``axi_clk``, north channel
+     - ``func``, ``mbist``
+     - placeholder
+     - 
+   * - ``stat_error``
+     - ``ERROR`` and block counters
+     - ``func``, ``mbist``
+     - 
+     - placeholder
+   * - ``bist_active``, ``bist_op_*``, ``bist_addr``, ``bist_bg``
+     - MBIST bus stage
+     - ``mbist``
+     - placeholder
+     - 
+   * - ``bist_fail``
+     - fail flag return stage
+     - ``mbist``
+     - 
+     - placeholder
+   * - ``rst_n``
+     - core reset stage
+     - ``func``, ``mbist``
+     - placeholder
+     - 
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - lockup latch, scan port
+     - ``shift``
+     - placeholder
+     - placeholder
+
+The placeholders are replaced by the figures of the constraints once the top
+has been placed with the engine abstract.
