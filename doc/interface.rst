@@ -44,7 +44,9 @@ Core reset alone (``rst_n`` low, ``s_axi_aresetn`` high):
   register (``AWREADY`` or ``ARREADY`` stays low for such an address) until
   the core reset has ended at the last engine stage. ``STATUS.core_reset``
   reads 1 meanwhile. Accesses to AXI-domain registers complete normally, and
-  ``ENABLE`` keeps its value.
+  ``ENABLE`` keeps its value. The hold-off begins once the falling ``rst_n``
+  has passed its synchronizer, within five cycles. A core-domain write accepted
+  before then may be lost.
 
 AXI reset alone (``s_axi_aresetn`` low, ``rst_n`` high):
 
