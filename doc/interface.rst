@@ -518,5 +518,9 @@ Engine ports
 
 The engine's west-to-east latency is 2,078 cycles after the last REC beat,
 two cycles less than the top's, which adds one station cycle on each side.
-While ``rst_n`` is low or ``bist_active`` is high, ``in_ready`` and
-``res_valid`` are low.
+The engine resets its logic, and empties itself for an MBIST run, from
+registers that sample ``rst_n`` and ``bist_active``, so the logic follows the
+pins one cycle later. ``in_ready`` is low in the cycle after either pin is
+sampled active and stays low until the logic has left reset, so no beat is
+taken while the logic is in reset. ``res_valid`` is low from the second cycle
+after either pin is sampled active.
