@@ -18,31 +18,20 @@ module ibc_engine_cur (
   output logic [1:0][63:0] capture
 );
 
-  // functional side of the collars
-  logic             cur_wen;
-  logic [5:0]       cur_waddr;
-  logic [1:0][63:0] cur_wdata;
-  logic             cur_ren;
-  logic [5:0]       cur_raddr;
+  // collar selects; scan_mode closes both sides, which holds every pin low
+  logic func_select_n;
+  logic test_select_n;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cur_wen <= 1'b0;
-      cur_waddr <= '0;
-      cur_wdata <= '0;
-      cur_ren <= 1'b0;
-      cur_raddr <= '0;
-    end else begin
-      cur_wen <= wen;
-      cur_waddr <= waddr;
-      cur_wdata <= wdata;
-      cur_ren <= ren;
-      cur_raddr <= raddr;
-    end
-  end
+  assign func_select_n = test_mode || scan_mode;
+  assign test_select_n = !test_mode || scan_mode;
 
   // macro A holds samples 0-7 of a row, macro B samples 8-15
   for (genvar m = 0; m < 2; m++) begin : g_macro
+    logic        write_next;
+    logic [5:0]  write_addr_next;
+    logic [63:0] write_data_next;
+    logic        read_next;
+    logic [5:0]  read_addr_next;
     logic        write;
     logic [5:0]  write_addr;
     logic [63:0] write_data;
@@ -50,11 +39,56 @@ module ibc_engine_cur (
     logic [5:0]  read_addr;
     logic [63:0] rd;
 
-    assign write = (test_mode ? test_wen : cur_wen) && !scan_mode;
-    assign write_addr = test_mode ? test_addr : cur_waddr;
-    assign write_data = test_mode ? {64{test_bg}} : cur_wdata[m];
-    assign read = (test_mode ? test_ren : cur_ren) && !scan_mode;
-    assign read_addr = test_mode ? test_addr : cur_raddr;
+    assign write_next = rst_n && wen;
+    assign write_addr_next = rst_n ? waddr : 6'd0;
+    assign write_data_next = rst_n ? wdata[64*m +: 64] : 64'd0;
+    assign read_next = rst_n && ren;
+    assign read_addr_next = rst_n ? raddr : 6'd0;
+
+    ibc_collar #(.WIDTH(1)) u_collar_wen (
+      .clk          (clk),
+      .func_next    (write_next),
+      .test_value_n (!test_wen),
+      .func_select_n(func_select_n),
+      .test_select_n(test_select_n),
+      .pin          (write)
+    );
+
+    ibc_collar #(.WIDTH(6)) u_collar_waddr (
+      .clk          (clk),
+      .func_next    (write_addr_next),
+      .test_value_n (~test_addr),
+      .func_select_n(func_select_n),
+      .test_select_n(test_select_n),
+      .pin          (write_addr)
+    );
+
+    ibc_collar #(.WIDTH(64)) u_collar_wdata (
+      .clk          (clk),
+      .func_next    (write_data_next),
+      .test_value_n ({64{!test_bg}}),
+      .func_select_n(func_select_n),
+      .test_select_n(test_select_n),
+      .pin          (write_data)
+    );
+
+    ibc_collar #(.WIDTH(1)) u_collar_ren (
+      .clk          (clk),
+      .func_next    (read_next),
+      .test_value_n (!test_ren),
+      .func_select_n(func_select_n),
+      .test_select_n(test_select_n),
+      .pin          (read)
+    );
+
+    ibc_collar #(.WIDTH(6)) u_collar_raddr (
+      .clk          (clk),
+      .func_next    (read_addr_next),
+      .test_value_n (~test_addr),
+      .func_select_n(func_select_n),
+      .test_select_n(test_select_n),
+      .pin          (read_addr)
+    );
 
     ibc_regfile_cur u_regfile (
       .clk      (clk),

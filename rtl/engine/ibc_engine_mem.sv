@@ -25,52 +25,65 @@ module ibc_engine_mem (
   output logic [3:0][63:0]  avg_capture
 );
 
-  // functional side of the collars
-  logic [3:0]       full_ce;
-  logic [3:0]       full_we;
-  logic [3:0][7:0]  full_addr;
-  logic [127:0]     full_data;
-  logic [3:0]       avg_ce;
-  logic [3:0]       avg_we;
-  logic [3:0][6:0]  avg_addr;
-  logic [63:0]      avg_data;
+  // collar selects; scan_mode closes both sides, which holds every pin low
+  logic func_select_n;
+  logic test_select_n;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      full_ce <= '0;
-      full_we <= '0;
-      full_addr <= '0;
-      full_data <= '0;
-      avg_ce <= '0;
-      avg_we <= '0;
-      avg_addr <= '0;
-      avg_data <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        full_ce[b] <= full_wen[b] || full_ren;
-        full_we[b] <= full_wen[b];
-        full_addr[b] <= full_wen[b] ? full_waddr : full_raddr[b];
-        avg_ce[b] <= avg_wen[b] || avg_ren;
-        avg_we[b] <= avg_wen[b];
-        avg_addr[b] <= avg_wen[b] ? avg_waddr : avg_raddr[b];
-      end
-      full_data <= full_wdata;
-      avg_data <= avg_wdata;
-    end
-  end
+  assign func_select_n = test_mode || scan_mode;
+  assign test_select_n = !test_mode || scan_mode;
 
-  // macros, collars and capture registers
+  // each macro has its own collar registers, placed at its pins
   for (genvar b = 0; b < 4; b++) begin : g_full
+    logic         ce_next;
+    logic         we_next;
+    logic [7:0]   addr_next;
+    logic [127:0] wd_next;
     logic         ce;
     logic         we;
     logic [7:0]   addr;
     logic [127:0] wd;
     logic [127:0] rd;
 
-    assign ce = (test_mode ? test_full_ce : full_ce[b]) && !scan_mode;
-    assign we = test_mode ? test_write : full_we[b];
-    assign addr = test_mode ? test_addr : full_addr[b];
-    assign wd = test_mode ? {128{test_bg}} : full_data;
+    assign ce_next = rst_n && (full_wen[b] || full_ren);
+    assign we_next = rst_n && full_wen[b];
+    assign addr_next = !rst_n ? 8'd0 : full_wen[b] ? full_waddr : full_raddr[b];
+    assign wd_next = rst_n ? full_wdata : 128'd0;
+
+    ibc_collar #(.WIDTH(1)) u_collar_ce (
+      .clk          (clk),
+      .func_next    (ce_next),
+      .test_value_n (!test_full_ce),
+      .func_select_n(func_select_n),
+      .test_select_n(test_select_n),
+      .pin          (ce)
+    );
+
+    ibc_collar #(.WIDTH(1)) u_collar_we (
+      .clk          (clk),
+      .func_next    (we_next),
+      .test_value_n (!test_write),
+      .func_select_n(func_select_n),
+      .test_select_n(test_select_n),
+      .pin          (we)
+    );
+
+    ibc_collar #(.WIDTH(8)) u_collar_addr (
+      .clk          (clk),
+      .func_next    (addr_next),
+      .test_value_n (~test_addr),
+      .func_select_n(func_select_n),
+      .test_select_n(test_select_n),
+      .pin          (addr)
+    );
+
+    ibc_collar #(.WIDTH(128)) u_collar_wd (
+      .clk          (clk),
+      .func_next    (wd_next),
+      .test_value_n ({128{!test_bg}}),
+      .func_select_n(func_select_n),
+      .test_select_n(test_select_n),
+      .pin          (wd)
+    );
 
     ibc_sram_full u_sram (
       .clk    (clk),
@@ -88,16 +101,56 @@ module ibc_engine_mem (
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_avg
+    logic        ce_next;
+    logic        we_next;
+    logic [6:0]  addr_next;
+    logic [63:0] wd_next;
     logic        ce;
     logic        we;
     logic [6:0]  addr;
     logic [63:0] wd;
     logic [63:0] rd;
 
-    assign ce = (test_mode ? test_avg_ce : avg_ce[b]) && !scan_mode;
-    assign we = test_mode ? test_write : avg_we[b];
-    assign addr = test_mode ? test_addr[6:0] : avg_addr[b];
-    assign wd = test_mode ? {64{test_bg}} : avg_data;
+    assign ce_next = rst_n && (avg_wen[b] || avg_ren);
+    assign we_next = rst_n && avg_wen[b];
+    assign addr_next = !rst_n ? 7'd0 : avg_wen[b] ? avg_waddr : avg_raddr[b];
+    assign wd_next = rst_n ? avg_wdata : 64'd0;
+
+    ibc_collar #(.WIDTH(1)) u_collar_ce (
+      .clk          (clk),
+      .func_next    (ce_next),
+      .test_value_n (!test_avg_ce),
+      .func_select_n(func_select_n),
+      .test_select_n(test_select_n),
+      .pin          (ce)
+    );
+
+    ibc_collar #(.WIDTH(1)) u_collar_we (
+      .clk          (clk),
+      .func_next    (we_next),
+      .test_value_n (!test_write),
+      .func_select_n(func_select_n),
+      .test_select_n(test_select_n),
+      .pin          (we)
+    );
+
+    ibc_collar #(.WIDTH(7)) u_collar_addr (
+      .clk          (clk),
+      .func_next    (addr_next),
+      .test_value_n (~test_addr[6:0]),
+      .func_select_n(func_select_n),
+      .test_select_n(test_select_n),
+      .pin          (addr)
+    );
+
+    ibc_collar #(.WIDTH(64)) u_collar_wd (
+      .clk          (clk),
+      .func_next    (wd_next),
+      .test_value_n ({64{!test_bg}}),
+      .func_select_n(func_select_n),
+      .test_select_n(test_select_n),
+      .pin          (wd)
+    );
 
     ibc_sram_avg u_sram (
       .clk    (clk),
