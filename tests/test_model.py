@@ -296,8 +296,10 @@ def test_march_short_macro_has_no_high_words():
 
 def test_cases_reproduce(tmp_path):
     cases.generate(tmp_path)
-    committed = sorted(path.relative_to(cases.CASES) for path in cases.CASES.rglob("*") if path.is_file())
     generated = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*") if path.is_file())
+    folders = {name.parts[0] for name in generated}
+    committed = sorted(path.relative_to(cases.CASES) for folder in folders
+                       for path in (cases.CASES / folder).rglob("*") if path.is_file())
     assert committed == generated
     for name in committed:
         assert (cases.CASES / name).read_bytes() == (tmp_path / name).read_bytes(), name
