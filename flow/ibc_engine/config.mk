@@ -1,0 +1,45 @@
+ENGINE_FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(ENGINE_FLOW)/../..)
+
+export DESIGN_NAME = ibc_engine
+export DESIGN_NICKNAME = ibc_engine
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/ibc_engine/synth.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ibc_engine_func.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+BANKS = fakeram_256x128 fakeram7_128x64 fakeregfile_64x64
+BANK_LIBS = $(foreach bank,$(BANKS),$(PLATFORM_DIR)/lib/NLDM/$(bank).lib)
+export ADDITIONAL_LEFS = $(foreach bank,$(BANKS),$(PLATFORM_DIR)/lef/$(bank).lef)
+export ADDITIONAL_LIBS = $(BANK_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners, slow for setup and fast for hold
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIBS)
+
+# floorplan
+include $(ENGINE_FLOW)/outline.mk
+export FOOTPRINT_TCL = $(ENGINE_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+# Rows stop 2 um short of the banks' pin edges, which leaves the pins reachable on M4 and room for
+# the hold buffers at their inputs. Above and below the banks 1.08 um is enough.
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/common/write_floorplan_def.tcl
+
+# routing layers, M1 to M6 within the engine
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+# Of target densities from 0.45 to 0.75, 0.55 gave the best placed slack on the engine.
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/write_placed_def.tcl
