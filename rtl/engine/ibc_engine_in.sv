@@ -71,7 +71,8 @@ module ibc_engine_in
     end else if (position_next < FIRST_REC) begin
       ready_next = 1'b1;
     end else begin
-      ready_next = applied_next;
+      // the first REC beat is taken in the cycle in which its header takes effect
+      ready_next = applied_next || !search_owed_next;
     end
   end
 
