@@ -1,0 +1,50 @@
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# chains shift with the test mode on
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The SRAM views exist only at the typical corner, so their delays get 10% either way.
+set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# scan chains at 40% of the shift period
+set_input_delay {*}$core -max 4000 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# functional ports keep their core-clock budgets
+set stream_in [get_ports {in_valid in_data* in_type*}]
+set_input_delay {*}$core -max 280 $stream_in
+set_input_delay {*}$core -min 0 $stream_in
+set_output_delay {*}$core -max 470 [get_ports in_ready]
+set_output_delay {*}$core -min 0 [get_ports in_ready]
+
+set result [get_ports {res_valid res_data*}]
+set_output_delay {*}$core -max 280 $result
+set_output_delay {*}$core -min 0 $result
+
+set_input_delay {*}$core -max 280 [get_ports cfg_enable]
+set_input_delay {*}$core -min 0 [get_ports cfg_enable]
+set_output_delay {*}$core -max 280 [get_ports stat_error]
+set_output_delay {*}$core -min 0 [get_ports stat_error]
+
+set bist_in [get_ports {rst_n bist_active bist_op_valid bist_op_write bist_addr* bist_bg}]
+set_input_delay {*}$core -max 280 $bist_in
+set_input_delay {*}$core -min 0 $bist_in
+set_output_delay {*}$core -max 280 [get_ports bist_fail*]
+set_output_delay {*}$core -min 0 [get_ports bist_fail*]

@@ -1,0 +1,64 @@
+include = "signoff/ibc_engine.limits.toml"
+design = "designs/ibc_engine.json"
+
+[files]
+synth = "build/ibc_engine/synth.v"
+def = "build/ibc_engine/final.def"
+gds = "build/ibc_engine/final.gds"
+
+[power]
+workload = "test=engine_workload"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ibc_engine_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ibc_engine_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibc_engine_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["tb/ibc_fault_pkg.sv", "models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["tb/ibc_fault_pkg.sv", "models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["tb/ibc_fault_pkg.sv", "models/fakeregfile_64x64.sv"]
+
+# port budgets against the top's channel registers
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "in_ready"
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"

@@ -1,0 +1,104 @@
+include = "signoff/ibc_top.limits.toml"
+design = "design.json"
+
+# axi_clk is divided from clk outside the block, with coincident rising edges
+related_clocks = [["clk", "axi_clk"]]
+
+[vars]
+engine_views = "build/ibc_engine/views"
+
+[files]
+synth = "build/ibc_top/synth.v"
+def = "build/ibc_top/final.def"
+gds = "build/ibc_top/final.gds"
+
+[power]
+workload = "test=workload"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ibc_top_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ibc_top_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibc_top_shift.sdc"]
+
+[[macro]]
+name = "ibc_engine"
+lef = "$engine_views/ibc_engine.lef"
+gds = "$engine_views/ibc_engine.gds"
+lib = { slow = "$engine_views/ibc_engine_slow.lib", typical = "$engine_views/ibc_engine_typical.lib", fast = "$engine_views/ibc_engine_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["tb/ibc_fault_pkg.sv", "models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["tb/ibc_fault_pkg.sv", "models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["tb/ibc_fault_pkg.sv", "models/fakeregfile_64x64.sv"]
+
+# budgets that the specification leaves to the project
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "mbist_*"
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "w*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "e*"
+modes = ["shift"]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after the floorplan; in the RTL scan_out carries the engines' tied-off outputs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func", "mbist"]
+reason = "asynchronous at the pins; each reset enters a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+modes = ["func", "mbist"]
+reason = "asynchronous at the pin; a rising edge is taken after a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn", "mbist_start"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops are scan cells, loaded through the chains and never used as synchronizers"
