@@ -1,0 +1,9 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),record
+synthesis 1,ibc_engine,synthesis,+1 (estimate),,,,,11141.9,runs/synthesis.rst
+synthesis 1,ibc_top,synthesis,+4 (estimate),,,,,1985.2,runs/synthesis.rst
+synthesis 2,ibc_engine,synthesis,+5 (estimate),,,,,11079.3,runs/synthesis.rst
+synthesis 2,ibc_top,synthesis,+5 (estimate),,,,,1974.7,runs/synthesis.rst
+placement 1,ibc_engine,global placement (checks failed),+29.8,0.0,+3.9,0.099,,11981,runs/engine_placement_checks.rst
+placement 2,ibc_engine,global placement (equivalence failed),+19.9,0.0,+3.6,0.099,,11896,runs/engine_placement_checks.rst
+placement 3,ibc_engine,global placement (floorplan check and equivalence failed),+6.6,0.0,+2.2,0.099,,11907,runs/engine_placement_checks.rst
+placement 4,ibc_engine,global placement (equivalence failed),+5.9,0.0,+0.6,0.099,,12248,runs/engine_placement_checks.rst
