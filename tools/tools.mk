@@ -1,3 +1,4 @@
+EQUIVALENCE_JOB := tools/eqcheck.yaml.in
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
@@ -28,7 +29,7 @@ equivalence_job = sed -e "s|@TOP@|$(LEVEL)|" \
 	-e "s|@CONSTANTS@|{$(subst =,:$(space),$(subst $(space),$(comma)$(space),$(strip $(EQ_CONSTANTS))))}|" \
 	-e "s|@CONTROL_RULE@|$(if $(word 2,$(EQ_CLOCKS)),off,on)|" \
 	-e "s|@THREADS@|$(EQ_THREADS)|" \
-	tools/eqcheck.yaml.in > $(1)/job.yaml
+	$(EQUIVALENCE_JOB) > $(1)/job.yaml
 
 run_equivalence = cd $(1) && $(EQCHECK) --config job.yaml
 
