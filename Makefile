@@ -61,7 +61,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
 .PHONY: help
 help:
-	echo "make synth|place|eqcheck|early LEVEL=ibc_engine|ibc_top"
+	echo "make synth|place|equivalence|early LEVEL=ibc_engine|ibc_top"
 	echo "make test     unit tests and the testbench checks of both levels"
 	echo "make ci       every step of the continuous integration"
 	echo "make signoff  both levels to GDS and the whole sign-off"
@@ -131,10 +131,10 @@ EQ_REMOVED_PORTS := scan_out
 EQ_THREADS ?= $(THREADS)
 EQ_DIR = $(shell realpath -m $(OUT))/equivalence_$(NETLIST)
 
-.PHONY: eqcheck
-eqcheck: $(if $(filter placed,$(NETLIST)),place,synth)
+.PHONY: equivalence
+equivalence: $(if $(filter placed,$(NETLIST)),place,synth)
 	$(call unchanged,$(OUT)/.equivalence_$(NETLIST).sha256 --settings '$(LEVEL) $(EQ_CLOCKS) $(EQ_CONSTANTS)' \
-	  $(OUT)/$(NETLIST).v $(RTL_FILES) tools/eqcheck.yaml.in tools/tools.mk scripts/netlist_ports.py)
+	  $(OUT)/$(NETLIST).v $(RTL_FILES) $(EQUIVALENCE_JOB) tools/tools.mk scripts/netlist_ports.py)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp -r $(OUT)/stages $(EQ_DIR)/in/stages
@@ -183,13 +183,13 @@ test: pytest
 # Steps joined by commas run in order, and a failed synthesis or placement
 # skips the rest of its chain. The engine's chain is the longest and starts first.
 CI_JOBS ?= 3
-CI_CHAINS := synth:ibc_engine,place:ibc_engine,early:ibc_engine,floorplan-check:ibc_engine,eqcheck-placed:ibc_engine \
-	synth:ibc_top,eqcheck:ibc_top,early:ibc_top \
+CI_CHAINS := synth:ibc_engine,place:ibc_engine,early:ibc_engine,floorplan-check:ibc_engine,equivalence-placed:ibc_engine \
+	synth:ibc_top,equivalence:ibc_top,early:ibc_top \
 	pytest function:ibc_engine function:ibc_top
 
-.PHONY: eqcheck-placed
-eqcheck-placed:
-	$(SUBMAKE) eqcheck NETLIST=placed
+.PHONY: equivalence-placed
+equivalence-placed:
+	$(SUBMAKE) equivalence NETLIST=placed
 
 .PHONY: ci
 ci:

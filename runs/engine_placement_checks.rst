@@ -4,7 +4,7 @@ First engine placements under the CI checks
 The engine was taken through global placement three times by ``make place
 LEVEL=ibc_engine``, with the floorplan, scan swap and scan stitching of the
 flow as they stood, and each placed netlist was compared with the RTL by
-``make eqcheck LEVEL=ibc_engine NETLIST=placed``. Timing is at the slow
+``make equivalence LEVEL=ibc_engine NETLIST=placed``. Timing is at the slow
 corner with ideal clocks and placement parasitics, as
 ``scripts/place_checks.tcl`` reports it. The lines of the programs' own logs
 behind this record are kept in ``tools/logs/engine_placement.txt``.
@@ -79,7 +79,7 @@ after synthesis), shows the same fault. A register-by-register comparison of the
 netlists of run 2 names the tail buffer of chain 3 as the cause. The
 stitching has to give every scan output a net of its own, cut from the
 port's old driver. This is open, and until it is fixed the CI step
-``eqcheck-placed`` fails.
+``equivalence-placed`` fails.
 
 Run 3 also failed one floorplan target: 406 cells lie within the keep-out of
 2.0 x 1.08 um around the macros, the first of them beside the current-block

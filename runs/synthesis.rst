@@ -89,7 +89,7 @@ views exist only at the typical corner, so every path into or out of a
 macro is an estimate.
 
 Both netlists of the second runs were proved equal to their RTL by ``make
-eqcheck``, with ``scan_en`` held at 0 and the scan outputs taken off both
+equivalence``, with ``scan_en`` held at 0 and the scan outputs taken off both
 sides. At the top the two clocks turn the control rule off, so glitches and
 crossings were not checked there. The check was seen to fail once on an
 engine netlist in which one AND gate had been made an OR gate, and it named
