@@ -302,19 +302,27 @@ west port. With the 33 beats back to back, that is 2,112 cycles after the
 header was accepted. Results of one stream leave in the order of their blocks.
 
 Ordering. The SRC beats of the next block are accepted while a block is
-searched. Its REC beats are held off (``wk_ready`` low) until the search reads
-of the block before it have ended, so that reconstructed rows never meet a
-search. Its header takes effect at that moment: the valid map is cleared as
+searched. Its REC beats are held off (``in_ready`` low at the engine) until
+the search reads of the block before it have ended, so that reconstructed rows
+never meet a search. Its header takes effect at that moment: the valid map is cleared as
 the header says, and its position and predictor pass to the search. A REC row
 is searchable at both resolutions 6 cycles after it is accepted at the
 engine's west pins. A new block can start every 2,048 cycles or less at any
 ``COARSE_W``.
 
 Engine enable. ``ENABLE`` bit k clear stops stream k between blocks. A block
-whose header has been accepted completes and delivers its result in its slot.
-The port then holds ``wk_ready`` low at the next header until the bit is set
-again. The valid map and the window are kept, so the stream resumes where it
-stopped.
+whose header has been accepted by the engine completes and delivers its result
+in its slot. The engine then holds ``in_ready`` low at the next header until
+the bit is set again. The valid map and the window are kept, so the stream
+resumes where it stopped. A change of ``ENABLE`` reaches the engine within
+four ``clk`` cycles of the write response.
+
+West stations. Each west port is a registered slice with room for two beats.
+While its engine holds ``in_ready`` low, the port still accepts beats until
+the slice is full, so ``wk_ready`` falls at most two beats after the beat at
+which the engine stops (a REC beat held off, or a header while disabled).
+Beats in the slice are passed on in order when the engine takes them again.
+Only a reset or an MBIST start drops them.
 
 AXI4-Lite slave
 ---------------
