@@ -7,3 +7,4 @@ placement 1,ibc_engine,global placement (checks failed),+29.8,0.0,+3.9,0.099,,11
 placement 2,ibc_engine,global placement (equivalence failed),+19.9,0.0,+3.6,0.099,,11896,runs/engine_placement_checks.rst
 placement 3,ibc_engine,global placement (floorplan check and equivalence failed),+6.6,0.0,+2.2,0.099,,11907,runs/engine_placement_checks.rst
 placement 4,ibc_engine,global placement (equivalence failed),+5.9,0.0,+0.6,0.099,,12248,runs/engine_placement_checks.rst
+synthesis 3 (COARSE_W 16),ibc_engine,synthesis,,,,,,11344.0,runs/synthesis.rst

@@ -105,3 +105,41 @@ Open points:
   steered by engine outputs that are unknown from power-up.
 * Hold is not timed by synthesis, and the top's paths into the engines rest
   on a guessed timing of the boxes until the engine's views exist.
+
+Width of the coarse array
+-------------------------
+
+The collars were then rebuilt from kit cells, one register and one gate per
+macro input, which added per-macro copies of the write data registers. The
+engine was synthesized again at each accepted ``COARSE_W``, on the same
+commit and settings (``make synth LEVEL=ibc_engine``, three threads), with
+only the width changed in ``rtl/ibc_pkg.sv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COARSE_W``
+     - standard cells
+     - flops
+     - cell area (um2)
+     - SLVT share
+   * - 16
+     - 26,685
+     - 5,679
+     - 4,005.6
+     - 6.3%
+   * - 18
+     - 28,320
+     - 5,909
+     - 4,240.2
+     - 6.9%
+   * - 24
+     - 31,868
+     - 6,347
+     - 4,699.0
+     - 10.3%
+
+Width 16 comes nearest the planned 25,000 cells (6.7% over), so it stays.
+The excess over the plan is in registers: the pipeline stages of the arrays,
+896 capture bits and the per-macro collar registers, which the plan's budget
+table did not count at their full width.
