@@ -59,6 +59,10 @@ SYNTH_LIBS = $(CELL_LIBS) $(MACRO_LIBS) $(BOX_LIBS)
 # on its command line, because the platform's config.mk overwrites it.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
+# The layout may size the scan flops that replace the plain ones after the
+# floorplan, so SDF* is barred in synthesis only.
+LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE))
+
 .PHONY: help
 help:
 	echo "make synth|place|equivalence|early LEVEL=ibc_engine|ibc_top"
@@ -88,16 +92,16 @@ synth: require-level
 	  $(addprefix --macro-lib ,$(MACRO_LIBS)) $(OUT)/synth.v | tee $(OUT)/synth.counts
 	$(STAMP) commit $(OUT)/.synth.sha256
 
-# layout through global placement
+# layout through detailed placement
 WORK := $(abspath $(OUT))/flow
 results = $(1)/results/asap7/$(LEVEL)/base
 RESULTS = $(call results,$(WORK))
 flow_make = $(SUBMAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(1) FLOW_VARIANT=base \
 	$(ROUTER_FLOW_VARS) NUM_CORES=$(THREADS) ASAP7_USE_VT='$(VT_FLAVOURS)' \
-	DONT_USE_CELLS='$(DONT_USE)' SYNTH_NETLIST_FILES=$(call results,$(1))/1_2_yosys.v \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' SYNTH_NETLIST_FILES=$(call results,$(1))/1_2_yosys.v \
 	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
-PLACE_SETTINGS = $(LEVEL) $(VT_FLAVOURS) $(DONT_USE) $(THREADS)
+PLACE_SETTINGS = $(LEVEL) $(VT_FLAVOURS) $(LAYOUT_DONT_USE) $(THREADS)
 BLOCK_VIEWS_ibc_top = $(wildcard build/ibc_engine/views/*)
 FLOW_INPUTS = $(wildcard flow/$(LEVEL)/* flow/common/* scripts/floorplan_*.py) $(BLOCK_VIEWS_$(LEVEL))
 
@@ -111,9 +115,9 @@ place: synth
 	mkdir -p $(RESULTS)
 	cp $(OUT)/synth.v $(RESULTS)/1_2_yosys.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
-	echo "layout of $(LEVEL) through global placement, logs in $(WORK)/logs"
-	timeout $(TIME_LIMIT) $(call flow_make,$(WORK)) $(RESULTS)/3_3_place_gp.odb > $(OUT)/place.log 2>&1 || { tail -30 $(OUT)/place.log; exit 1; }
-	cp $(RESULTS)/3_3_place_gp.odb $(OUT)/placed.odb
+	echo "layout of $(LEVEL) through detailed placement, logs in $(WORK)/logs"
+	timeout $(TIME_LIMIT) $(call flow_make,$(WORK)) $(RESULTS)/3_place.odb > $(OUT)/place.log 2>&1 || { tail -30 $(OUT)/place.log; exit 1; }
+	cp $(RESULTS)/3_place.odb $(OUT)/placed.odb
 	LAYOUT_DB=$(OUT)/placed.odb LAYOUT_DEF=$(OUT)/placed.def LAYOUT_NETLIST=$(OUT)/placed.v \
 	  $(call route_script,scripts/export_layout.tcl) > $(OUT)/placed.export.log 2>&1
 	LIB_FILES='$(SYNTH_LIBS)' LAYOUT_DB=$(OUT)/placed.odb SDC=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -218,7 +222,7 @@ layout: synth
 
 # Timing views of the engine for the top, one session a corner, since views
 # written with several corners loaded take the slow clock-to-output.
-ABSTRACT_CORNERS ?= slow fast
+ABSTRACT_CORNERS ?= slow typical fast
 
 .PHONY: abstract
 abstract: layout
@@ -235,6 +239,22 @@ abstract: layout
 	done
 	cp $(LAYOUT_RESULTS)/$(LEVEL).lef $(OUT)/views/$(LEVEL).lef
 	cp $(OUT)/final.gds $(OUT)/views/$(LEVEL).gds
+
+# layout picture for the documents, of the routed DEF once there is one
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+PICTURE_DEF ?= $(firstword $(wildcard $(OUT)/final.def) $(OUT)/placed.def)
+PICTURE ?= doc/images/$(LEVEL).png
+
+.PHONY: picture
+picture:
+	[ -f $(PICTURE_DEF) ] || { echo "$(LEVEL): no placed or routed DEF"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(MACRO_LEFS)' \
+	  LAYOUT_DEF=$(PICTURE_DEF) IMAGE=$(OUT)/layout.png IMAGE_RESOLUTION=0.2 \
+	  openroad -exit -no_splash flow/common/save_image.tcl > $(OUT)/picture.log 2>&1 || { tail -5 $(OUT)/picture.log; exit 1; }
+	# a small palette keeps the picture under 300 kB
+	convert $(OUT)/layout.png -resize 900x -colors 32 $(PICTURE)
+	echo "$(PICTURE) from $(PICTURE_DEF)"
 
 # the project's own checks of targets that sign-off does not measure
 SIGNOFF_OUT = build/signoff

@@ -8,3 +8,5 @@ placement 2,ibc_engine,global placement (equivalence failed),+19.9,0.0,+3.6,0.09
 placement 3,ibc_engine,global placement (floorplan check and equivalence failed),+6.6,0.0,+2.2,0.099,,11907,runs/engine_placement_checks.rst
 placement 4,ibc_engine,global placement (equivalence failed),+5.9,0.0,+0.6,0.099,,12248,runs/engine_placement_checks.rst
 synthesis 3 (COARSE_W 16),ibc_engine,synthesis,,,,,,11344.0,runs/synthesis.rst
+placement 5,ibc_engine,global placement (keep-out check failed),-144.2,-1070.7,+3.3,,,12273,runs/engine_placement_fixes.rst
+placement 6,ibc_engine,detailed placement,-27.9,-159.2,+3.3,0.094,,12276,runs/engine_placement_fixes.rst

@@ -19,6 +19,8 @@ SITE = 0.054
 # sites across and on M4 tracks upward, where their pins lie
 HEIGHT_GRID = 2.16
 TRACK = 0.048
+# Banks that touch, stacked or side by side, break the M4 spacing rule between their obstructions.
+BANK_GAP = 1.08
 
 MACROS = {
     "fakeram_256x128": 4,
@@ -150,26 +152,31 @@ def macro_sites(width, height, sizes):
     def x_west_of(x):
         return round(math.floor(round(x / SITE, 6)) * SITE, 4)
 
+    # half the gap on either side of the middle line and of each inner zone edge
+    half = BANK_GAP / 2.0
+    below = middle - half
+    above = middle + half
+
     west, _ = edges["input"]
     current = [
-        (x_east_of(west), y_below(middle - cur_h), "MY"),
-        (x_east_of(west), y_above(middle), "MY"),
+        (x_east_of(west), y_below(below - cur_h), "MY"),
+        (x_east_of(west), y_above(above), "MY"),
     ]
 
     low, high = edges["averaged"]
     averaged = [
-        (x_east_of(low), y_below(middle - avg_h), "MY"),
-        (x_east_of(low), y_above(middle), "MY"),
-        (x_west_of(high - avg_w), y_below(middle - avg_h), "R0"),
-        (x_west_of(high - avg_w), y_above(middle), "R0"),
+        (x_east_of(low + half), y_below(below - avg_h), "MY"),
+        (x_east_of(low + half), y_above(above), "MY"),
+        (x_west_of(high - half - avg_w), y_below(below - avg_h), "R0"),
+        (x_west_of(high - half - avg_w), y_above(above), "R0"),
     ]
 
     full = []
     full_y = y_on_grid(middle - full_h / 2.0)
     for zone in ("full_low", "full_high"):
         low, high = edges[zone]
-        full.append((x_east_of(low), full_y, "MY"))
-        full.append((x_west_of(high - full_w), full_y, "R0"))
+        full.append((x_east_of(low + half), full_y, "MY"))
+        full.append((x_west_of(high - half - full_w), full_y, "R0"))
 
     return {"fakeregfile_64x64": current, "fakeram7_128x64": averaged, "fakeram_256x128": full}, edges
 
@@ -256,6 +263,8 @@ proc place_edge_pins {edge layer from to names} {
   set step [expr {$count > 1 ? ($to - $from) / double($count - 1) : 0.0}]
   set pitch 0.048
   set offset 0.012
+  # the shape runs along the track, into the block
+  set size [expr {$edge in {west east} ? {0.192 0.024} : {0.024 0.192}}]
   set i 0
   foreach name $names {
     set along [expr {$from + $i * $step}]
@@ -267,7 +276,7 @@ proc place_edge_pins {edge layer from to names} {
       north { set location [list $along $height] }
     }
     place_pin -pin_name $name -layer $layer -location $location \\
-      -pin_size {0.024 0.192} -force_to_die_boundary
+      -pin_size $size -force_to_die_boundary
     incr i
   }
 }

@@ -7,7 +7,8 @@ export PLATFORM = asap7
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/ibc_engine/synth.v
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ibc_engine_func.sdc
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/ibc_engine_func.sdc
+export SDC_FILE ?= $(FUNC_SDC)
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 
@@ -17,15 +18,17 @@ export ADDITIONAL_LEFS = $(foreach bank,$(BANKS),$(PLATFORM_DIR)/lef/$(bank).lef
 export ADDITIONAL_LIBS = $(BANK_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# corners, slow for setup and fast for hold
+# corners, slow for setup and fast for hold, typical for the timing view alone
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIBS)
 
 # floorplan
 include $(ENGINE_FLOW)/outline.mk
 export FOOTPRINT_TCL = $(ENGINE_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW)/banks.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 # Rows stop 2 um short of the banks' pin edges, which leaves the pins reachable on M4 and room for
 # the hold buffers at their inputs. Above and below the banks 1.08 um is enough.
@@ -43,3 +46,13 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/write_placed_def.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(ENGINE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(ENGINE_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# routing and finish
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/write_global_route_def.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/write_routed_def.tcl

@@ -23,10 +23,10 @@ proc place_banks {master sites} {
 }
 
 # current-block macros A and B, pins facing the input stage
-place_banks fakeregfile_64x64 {{1.080 25.968 MY} {1.080 54.000 MY}}
+place_banks fakeregfile_64x64 {{1.080 26.496 MY} {1.080 55.632 MY}}
 
 # averaged banks 0 and 1 west of the coarse channel, 2 and 3 east of it
-place_banks fakeram7_128x64 {{16.848 32.400 MY} {16.848 54.000 MY} {65.394 32.400 R0} {65.394 54.000 R0}}
+place_banks fakeram7_128x64 {{17.712 32.928 MY} {17.712 55.632 MY} {66.474 32.928 R0} {66.474 55.632 R0}}
 
 # full-resolution banks face to face, 0 with 1 and 2 with 3, fine array between
-place_banks fakeram_256x128 {{82.134 12.000 MY} {126.144 12.000 R0} {142.938 12.000 MY} {186.894 12.000 R0}}
+place_banks fakeram_256x128 {{84.294 13.056 MY} {128.466 13.056 R0} {146.340 13.056 MY} {190.458 13.056 R0}}

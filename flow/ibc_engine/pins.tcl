@@ -33,6 +33,8 @@ proc place_edge_pins {edge layer from to names} {
   set step [expr {$count > 1 ? ($to - $from) / double($count - 1) : 0.0}]
   set pitch 0.048
   set offset 0.012
+  # the shape runs along the track, into the block
+  set size [expr {$edge in {west east} ? {0.192 0.024} : {0.024 0.192}}]
   set i 0
   foreach name $names {
     set along [expr {$from + $i * $step}]
@@ -44,7 +46,7 @@ proc place_edge_pins {edge layer from to names} {
       north { set location [list $along $height] }
     }
     place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size {0.024 0.192} -force_to_die_boundary
+      -pin_size $size -force_to_die_boundary
     incr i
   }
 }
@@ -52,28 +54,28 @@ proc place_edge_pins {edge layer from to names} {
 # stream input on the west edge, control and clock in the middle
 set lower [lrange [ports_in_order in_data] 0 63]
 set upper [lrange [ports_in_order in_data] 64 end]
-place_edge_pins west M4 8.64 50.760 $lower
-place_edge_pins west M4 51.360 53.400 [ports_in_order {in_valid in_ready in_type*}]
-place_edge_pins west M4 54.000 54.000 [ports_in_order clk]
-place_edge_pins west M4 57.240 99.36 $upper
+place_edge_pins west M4 8.813 51.775 $lower
+place_edge_pins west M4 52.375 54.480 [ports_in_order {in_valid in_ready in_type*}]
+place_edge_pins west M4 55.080 55.080 [ports_in_order clk]
+place_edge_pins west M4 58.385 101.347 $upper
 
 # result on the east edge
-place_edge_pins east M4 16.2 91.8 [ports_in_order {res_data* res_valid}]
+place_edge_pins east M4 16.524 93.636 [ports_in_order {res_data* res_valid}]
 
 # configuration and status from the north, above the input stage
-place_edge_pins north M5 4.080 13.837 [ports_in_order {cfg_* stat_*}]
+place_edge_pins north M5 4.080 14.155 [ports_in_order {cfg_* stat_*}]
 
 # MBIST bus from the south, centred on the boundary of averaged and full banks
-place_edge_pins south M5 76.114 88.114 [ports_in_order {bist_active bist_op_* bist_bg bist_addr* bist_fail*}]
+place_edge_pins south M5 77.751 89.751 [ports_in_order {bist_active bist_op_* bist_bg bist_addr* bist_fail*}]
 
 # reset and scan controls
-place_edge_pins south M5 120.960 122.960 [ports_in_order {rst_n scan_en scan_mode}]
+place_edge_pins south M5 123.379 125.379 [ports_in_order {rst_n scan_en scan_mode}]
 
 # one scan pair under each quarter, which holds its chain
-place_edge_pins south M5 11.772 43.848 [ports_in_order {scan_in[0] scan_out[0]}]
-place_edge_pins south M5 65.232 97.308 [ports_in_order {scan_in[1] scan_out[1]}]
-place_edge_pins south M5 118.692 150.768 [ports_in_order {scan_in[2] scan_out[2]}]
-place_edge_pins south M5 172.152 204.228 [ports_in_order {scan_in[3] scan_out[3]}]
+place_edge_pins south M5 11.988 44.712 [ports_in_order {scan_in[0] scan_out[0]}]
+place_edge_pins south M5 66.528 99.252 [ports_in_order {scan_in[1] scan_out[1]}]
+place_edge_pins south M5 121.068 153.792 [ports_in_order {scan_in[2] scan_out[2]}]
+place_edge_pins south M5 175.608 208.332 [ports_in_order {scan_in[3] scan_out[3]}]
 
 set unplaced [lmap bterm [[ord::get_db_block] getBTerms] {
   expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}

@@ -33,13 +33,25 @@ proc master_of {inst} {
   return [[$inst getMaster] getName]
 }
 
-proc drop_if_unused {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-      return
-    }
+# A collar flop's output net is dont_touch, so that repair leaves the collar alone. The chain leaves
+# such a flop through a buffer of its own, whose input joins the net with the mark lifted for a
+# moment, so that hold repair on the shift path has a net it may work on.
+proc scan_output {inst} {
+  set net [output_net $inst QN]
+  if {![$net isDoNotTouch]} {
+    return $net
   }
-  odb::dbInst_destroy $inst
+  set block [ord::get_db_block]
+  set name "scan_out_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  $net setDoNotTouch 0
+  [$buffer findITerm A] connect $net
+  $net setDoNotTouch 1
+  set output [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect $output
+  return $output
 }
 
 # net that feeds the first flop, past an input buffer on the port
@@ -52,50 +64,47 @@ proc chain_head {port} {
   return $net
 }
 
-# Join the last flop to the output port, in place of the constant that synthesis left there. Synthesis
-# may have tied all scan outputs to one net, so the port first gets a net of its own.
+# Drop a constant driver whose net is left without loads, and the tie behind a dropped buffer.
+proc drop_dead_driver {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      return
+    }
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set inst [$driver getInst]
+  set master [master_of $inst]
+  if {![string match TIE* $master] && ![string match BUF* $master]} {
+    return
+  }
+  set upstream [expr {[string match BUF* $master] ? [[$inst findITerm A] getNet] : "NULL"}]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {$upstream ne "NULL"} {
+    drop_dead_driver $upstream
+  }
+}
+
+# Synthesis ties the scan outputs low, and the net on a port may also feed registers that load a
+# constant. Each port therefore gets a new net of its own, driven through a buffer by the last flop.
 proc chain_tail {chain port net last} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
-  set port_net [$bterm getNet]
-  if {[llength [$port_net getBTerms]] > 1} {
-    $bterm disconnect
-    set shared $port_net
-    set port_net [odb::dbNet_create $block "scan_chain_${chain}_out"]
-    $bterm connect $port_net
-    if {[llength [$shared getBTerms]] == 0} {
-      foreach term [$shared getITerms] {
-        set inst [$term getInst]
-        $term disconnect
-        drop_if_unused $inst
-      }
-      odb::dbNet_destroy $shared
-    }
+  set old [$bterm getNet]
+  $bterm disconnect
+  if {$old ne "NULL"} {
+    drop_dead_driver $old
   }
 
-  set driver [driver_of $port_net]
-  if {$driver ne "NULL" && [string match BUF* [master_of [$driver getInst]]]} {
-    set buffer [$driver getInst]
-    set input [$buffer findITerm A]
-    set old [$input getNet]
-    $input disconnect
-    if {$old ne "NULL"} {
-      set tie [driver_of $old]
-      if {$tie ne "NULL" && [string match TIE* [master_of [$tie getInst]]]} {
-        $tie disconnect
-        drop_if_unused [$tie getInst]
-      }
-    }
-    $input connect $net
-    return
-  }
-  if {$driver ne "NULL"} {
-    if {![string match TIE* [master_of [$driver getInst]]]} {
-      error "$port is driven by [[$driver getInst] getName], not by a constant"
-    }
-    $driver disconnect
-    drop_if_unused [$driver getInst]
-  }
+  set port_net [odb::dbNet_create $block "scan_chain_${chain}_out"]
+  $bterm connect $port_net
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_chain_${chain}_buffer"]
   $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
@@ -137,7 +146,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $net
-    set net [output_net $inst QN]
+    set net [scan_output $inst]
   }
   chain_tail $chain "scan_out\[$chain\]" $net [lindex $order end 2]
   puts "scan chain $chain: [llength $order] flops"
