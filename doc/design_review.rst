@@ -63,7 +63,7 @@ First review
        even block interval all blocks or none are counted.
      - Counters and sticky bits are on ``clk``, and AXI reads their held
        values.
-     - top bench ``workload``, ``workload_phase1`` and ``errors``
+     - top bench ``workload`` at both ``axi_clk`` phases, and ``errors``
    * - R6
      - serious
      - With one slot timer, the last beat of block N+1 re-arms it at about
