@@ -14,6 +14,9 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SDC_HELPER_DIR := /opt/signoff
 
 THREADS ?= 4
+# The layout runs on eight threads whatever THREADS says, so that a layout
+# does not depend on the job that asked for it.
+LAYOUT_THREADS := 8
 TIME_LIMIT ?= 3600
 STAMP := python3 scripts/stamp.py
 
@@ -66,6 +69,7 @@ LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE))
 .PHONY: help
 help:
 	echo "make synth|place|equivalence|early LEVEL=ibc_engine|ibc_top"
+	echo "make layout|picture LEVEL=ibc_engine|ibc_top, make abstract for the engine's views"
 	echo "make test     unit tests and the testbench checks of both levels"
 	echo "make ci       every step of the continuous integration"
 	echo "make signoff  both levels to GDS and the whole sign-off"
@@ -98,10 +102,10 @@ results = $(1)/results/asap7/$(LEVEL)/base
 RESULTS = $(call results,$(WORK))
 flow_make = $(SUBMAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(1) FLOW_VARIANT=base \
-	$(ROUTER_FLOW_VARS) NUM_CORES=$(THREADS) ASAP7_USE_VT='$(VT_FLAVOURS)' \
+	$(ROUTER_FLOW_VARS) NUM_CORES=$(LAYOUT_THREADS) ASAP7_USE_VT='$(VT_FLAVOURS)' \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' SYNTH_NETLIST_FILES=$(call results,$(1))/1_2_yosys.v \
 	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
-PLACE_SETTINGS = $(LEVEL) $(VT_FLAVOURS) $(LAYOUT_DONT_USE) $(THREADS)
+PLACE_SETTINGS = $(LEVEL) $(VT_FLAVOURS) $(LAYOUT_DONT_USE) $(LAYOUT_THREADS)
 BLOCK_VIEWS_ibc_top = $(wildcard build/ibc_engine/views/*)
 FLOW_INPUTS = $(wildcard flow/$(LEVEL)/* flow/common/* scripts/floorplan_*.py) $(BLOCK_VIEWS_$(LEVEL))
 

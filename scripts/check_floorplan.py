@@ -13,6 +13,8 @@ ASPECT = (2.0 * 0.98, 2.0 * 1.02)
 CHANNEL_MIN = 5.0
 TOP_GAP_MAX = 12.0
 CHAIN_SPREAD = 0.10
+# hold repair strings buffers on the shift path between two flops of a chain
+CHAIN_BUFFER_DEPTH = 16
 ENGINES = 8
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -370,7 +372,7 @@ def trace_chains(design, count):
         for inst, pin in loads.get(net, []):
             if pin == "SI":
                 return inst
-        if depth < 4:
+        if depth < CHAIN_BUFFER_DEPTH:
             for inst, pin in loads.get(net, []):
                 if pin == "A" and masters.get(inst, "").startswith(("BUF", "HB")):
                     found = next_scan_input(drives.get((inst, "Y")), depth + 1)
@@ -382,7 +384,7 @@ def trace_chains(design, count):
     def reaches(net, target, depth=0):
         if net == target:
             return True
-        return depth < 4 and any(
+        return depth < CHAIN_BUFFER_DEPTH and any(
             reaches(drives.get((inst, "Y")), target, depth + 1)
             for inst, pin in loads.get(net, [])
             if pin == "A" and masters.get(inst, "").startswith(("BUF", "HB")))

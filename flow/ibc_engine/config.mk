@@ -27,11 +27,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIBS)
 # floorplan
 include $(ENGINE_FLOW)/outline.mk
 export FOOTPRINT_TCL = $(ENGINE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW)/banks.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
-# Rows stop 2 um short of the banks' pin edges, which leaves the pins reachable on M4 and room for
-# the hold buffers at their inputs. Above and below the banks 1.08 um is enough.
+# Rows and placement blockages stop 2 um short of the banks' pin edges, which leaves the pins
+# reachable on M4. Above and below the banks 1.08 um is enough.
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
@@ -51,6 +51,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/write_placed_def.tcl
 export PRE_CTS_TCL = $(ENGINE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# in ps, the unit of the constraints
 export HOLD_SLACK_MARGIN = 10
 
 # routing and finish

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 # the clock net and the inner nets of the register tree, whose loads are tree buffers
 set root [lindex $::bank_clocks 0 2]
@@ -26,15 +27,12 @@ while {[llength $frontier] > 0} {
 }
 
 # bank clocks on an early branch
-# Each bank gets a buffer of its own beside its clock pins, since a bank's clock pin carries 25 fF,
-# fed from a net of the register tree. The collar nets are dont_touch, so hold into the bank and
-# hold at its capture flops must both be met by where that buffer joins the tree: early enough for
-# the 50 ps hold of the bank at the fast corner, late enough that the 196 ps of its earliest read
-# data still pass the capture flops' hold at the slow one. Each bank tries the tree nets within
-# reach with two sizes of buffer and keeps the pair with the best worst hold. Farther nets are tried
-# only where none within reach leaves a guard, because the wires of several banks on one net would
-# slow the whole branch.
-set reach [expr {80 * [$block getDbUnitsPerMicron]}]
+# Each bank gets a buffer of its own beside its clock pins, since a bank pin carries 25 fF. The
+# collar nets are dont_touch, so hold into the bank (50 ps, fast corner) and at its capture flops
+# (196 ps of read data, slow corner) rest on where that buffer joins the tree. Nets within reach
+# are tried with two buffer sizes, farther ones only where none leaves the guard, because several
+# long wires on one net slow its whole branch.
+set reach [expr {80 * $units}]
 set guard 20.0
 set bank_buffers [lmap name {BUFx6f_ASAP7_75t_R BUFx3_ASAP7_75t_R} {[ord::get_db] findMaster $name}]
 
@@ -86,6 +84,7 @@ proc bank_hold {clocks inputs captures} {
   return $slack
 }
 
+# driver of a tree net, or the clock port
 proc driver_location {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -160,7 +159,7 @@ foreach bank [lsort -unique [lmap entry $::bank_clocks {lindex $entry 0}]] {
   $input connect $net
   $buffer setDoNotTouch 1
   puts [format "bank clock %s: %s from %s, %.1f um away, worst hold into the bank and at its capture flops %.1f ps" \
-    [$bank getName] [$master getName] [$net getName] [expr {$distance / 1000.0}] $slack]
+    [$bank getName] [$master getName] [$net getName] [expr {double($distance) / $units}] $slack]
 }
 global_connect
 

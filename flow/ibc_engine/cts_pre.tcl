@@ -1,7 +1,6 @@
-# The tree builder would give the banks a macro tree of their own, balanced to the registers. Their
-# clock pins are taken off the clock net here and joined to an early tap of the register tree
-# after it is built, so that each bank is clocked ahead of its collar flops. Hold into the banks is
-# then met without cells between collar and bank.
+# The tree builder would put the banks on a macro tree of its own, balanced to the registers.
+# Their clock pins are taken off the clock net here and joined to an earlier point of the
+# register tree once it is built, so that each bank is clocked ahead of its collar flops.
 set ::bank_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isBlock]} {
