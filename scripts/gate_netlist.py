@@ -26,7 +26,7 @@ SCAN_FLOP = re.compile(r"^SDF")
 LATCH = re.compile(r"^(DHL|DLL)")
 TIE = re.compile(r"^TIE(HI|LO)")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 MACROS = ("fakeram*", "fakeregfile*")
 
 
