@@ -7,7 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name engine -voltage_domains CORE -pins M6
 add_pdn_stripe -grid engine -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 at half the M6 pitch: the current-block macros draw their power through the few M5 straps that
+# cross their M4 bars, and at 5.4 um the drop there reached 1.06% against the engine's 1% share
+add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid engine -layers {M1 M2}
 add_pdn_connect -grid engine -layers {M2 M5}

@@ -42,8 +42,9 @@ proc scan_output {inst} {
     return $net
   }
   set block [ord::get_db_block]
+  # cell and net take different names, since a netlist reader refuses a cell named like a wire
   set name "scan_out_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
   $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
   $net setDoNotTouch 0
@@ -100,6 +101,10 @@ proc chain_tail {chain port net last} {
   set old [$bterm getNet]
   $bterm disconnect
   if {$old ne "NULL"} {
+    # a net that keeps the port's name would be joined to the port again when the DEF is read
+    if {[$old getName] eq $port} {
+      $old rename "scan_chain_${chain}_constant"
+    }
     drop_dead_driver $old
   }
 
