@@ -20,7 +20,7 @@
       "+test=r1_header",
       "+test=r2_boundary",
       "+test=r3_lag",
-      "+test=ties",
+      "+test=ranking",
       "+test=frame_tag",
       "+test=errors",
       "+test=random +seed=1",

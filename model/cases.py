@@ -508,6 +508,89 @@ def case_ties(coarse_w):
     return {0: stream}
 
 
+def ranked_copy(rng, patch, coarse, fine):
+    # each coarse step moves one 2x2 mean by one, up or down: by one sample in a group whose sum
+    # allows it, else by four
+    copy = patch.astype(int)
+    groups = [(int(index) // 8, int(index) % 8) for index in rng.permutation(64)]
+    steps = []
+    for gy, gx in groups:
+        remainder = copy[2 * gy:2 * gy + 2, 2 * gx:2 * gx + 2].sum() % 4
+        if len(steps) < coarse and remainder in (1, 2):
+            steps.append((gy, gx, 1 if remainder == 1 else -1))
+    rest = [group for group in groups if group not in [step[:2] for step in steps]]
+    for gy, gx, sign in steps:
+        copy[2 * gy, 2 * gx] += sign
+    raised = coarse - len(steps)
+    for gy, gx in rest[:raised]:
+        copy[2 * gy, 2 * gx + 1] += 4 if gy % 2 else -4
+
+    # the rest of the fine SAD as +d and -d inside one group, which keeps its mean
+    units = (fine - len(steps) - 4 * raised) // 2
+    for gy, gx in rest[raised:]:
+        step = min(units, 9)
+        copy[2 * gy, 2 * gx] += step
+        copy[2 * gy + 1, 2 * gx] -= step
+        units -= step
+    if units:
+        raise ValueError("fine SAD too large for the patch")
+    copy = copy.astype(np.uint8)
+    assert np.abs(average_2x2(copy).astype(int) - average_2x2(patch)).sum() == coarse
+    return copy
+
+
+def rank_stream(seed, grid_row, coarse_w):
+    picture = Picture(seed, ctus=5, rows=1)
+    rng = np.random.default_rng(seed + 1)
+    y = 16 * grid_row
+    noise = rng.integers(0, 256, size=(16, 256)).astype(np.uint8)
+    picture.source[y:y + 16, :256] = noise
+    picture.recon[y:y + 16, :256] = noise
+
+    # copy j at x = 18 j, coarse SAD 14 - j, fine SAD rising with j
+    patch = rng.integers(40, 216, size=(16, 16)).astype(np.uint8)
+    copies = []
+    fine_sads = []
+    for j in range(14):
+        coarse = 14 - j
+        fine = 400 - 5 * coarse
+        copy = ranked_copy(rng, patch, coarse, fine + (fine - coarse) % 2)
+        picture.source[y:y + 16, 18 * j:18 * j + 16] = copy
+        picture.recon[y:y + 16, 18 * j:18 * j + 16] = copy
+        copies.append(copy)
+        fine_sads.append(int(np.abs(copy.astype(int) - patch).sum()))
+
+    # block k fills grid block k of the row, so copies turn valid from the left
+    stream = Stream(picture, coarse_w)
+    for index in range(16):
+        position = z_position(0, 3, index)
+        result = stream.block(position, rec=Position(0, index // 4, index % 4, grid_row), source=patch,
+                              first_row=int(index == 0))
+        valid = [j for j in range(14) if (18 * j + 15) // 16 <= index]
+        if len(valid) >= 3:
+            older, newer = valid[-3], valid[-2]
+            expect(result, (*vector(position, 18 * older, y), fine_sads[older]),
+                   (*vector(position, 18 * newer, y), fine_sads[newer]))
+
+    # the first block of CTU 4 clears slot 0 alone, so copy 10, across slots 2 and 3, is still found
+    position = z_position(0, 4, 0)
+    result = stream.block(position, source=copies[10])
+    expect(result, best=(*vector(position, 18 * 10 - 64, y), 0))
+    return stream
+
+
+# coarse_rank: sixteen blocks of CTU 3 that look for one noise patch. One grid row of the window
+# holds noise with fourteen altered copies of the patch at x = 18 j, so that their coarse positions
+# fall in fourteen columns. Copy j has coarse SAD 14 - j, from means moved up and down, and its fine
+# SAD rises with j. Block k writes grid block k of the row, so each new copy enters the coarse rank
+# first and the three kept are the last three valid. The result is the older two, so any change to
+# a kept coarse sum, or to the order of near-equal sums, changes it. A last block, the first of
+# CTU 4, clears slot 0 and must still find copy 10 exactly. Stream k uses grid row (k + 2) mod 4 and
+# seed 600 + k.
+def case_coarse_rank(coarse_w):
+    return {k: rank_stream(600 + k, (k + 2) % 4, coarse_w) for k in range(STREAMS)}
+
+
 # name, beat type, and the first and last index of the beat that it is put before
 ERROR_KINDS = (
     ("illegal 0", 0, 0, 32),
@@ -634,6 +717,7 @@ CASE_BUILDERS = {
     "r3_lag": case_r3_lag,
     "frame_tag": case_frame_tag,
     "ties": case_ties,
+    "coarse_rank": case_coarse_rank,
     "errors": case_errors,
     "random": case_random,
 }

@@ -670,9 +670,12 @@ module ibc_engine_tb;
     stream_on = 1'b1;
     while (blocks_sent < 2) tick();
     wait_cycles(300);
-    wait_quiet(32);
+
     bist_noise = 1'b0;
     wait_cycles(2);
+
+    // raised among SRC beats, so that in_ready must fall on the edge that samples it
+    while (!(in_ready && position > 1 && position < 12 && (due_count == 0 || due_cycle[due_head] > cycle + 32))) tick();
     bist_active = 1'b1;
     result_hold_off = 1'b1;
     restart_stream();
@@ -777,7 +780,12 @@ module ibc_engine_tb;
     start_up();
     case (test_name)
       "engine_workload": test_traffic("engine_workload", 1'b1);
-      "r1_header", "r2_boundary", "r3_lag", "ties", "frame_tag": test_traffic(test_name, 1'b0);
+      "r1_header", "r2_boundary", "r3_lag", "frame_tag": test_traffic(test_name, 1'b0);
+      "ranking": begin
+        test_traffic("ties", 1'b0);
+        restart_stream();
+        test_traffic("coarse_rank", 1'b0);
+      end
       "errors", "random": begin
         use_gaps(30);
         test_traffic(test_name, 1'b0);

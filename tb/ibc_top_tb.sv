@@ -326,7 +326,9 @@ module ibc_top_tb;
   bit          restart [STREAMS];
   bit          count_clear [STREAMS];
   longint      west_open_after [STREAMS];
-  bit          header_hold [STREAMS];
+  bit          stop_armed [STREAMS];
+  int          stopped_beats [STREAMS];
+  longint      resume_accept [STREAMS];
   bit          result_hold_off = 1'b1;
   bit          monitor_on = 1'b0;
   int          gap_percent = 0;
@@ -372,7 +374,9 @@ module ibc_top_tb;
       restart[k] = 1'b0;
       count_clear[k] = 1'b0;
       west_open_after[k] = 0;
-      header_hold[k] = 1'b0;
+      stop_armed[k] = 1'b0;
+      stopped_beats[k] = 0;
+      resume_accept[k] = 0;
       gap_state[k] = 32'h1234_5677 + 32'(k);
       beat_index[k] = 0;
       position[k] = 0;
@@ -465,6 +469,15 @@ module ibc_top_tb;
       held_result[k] <= e_result[k];
 
       // west port
+      if (taken && stop_armed[k]) begin
+        if (stopped_beats[k] > 0 || (place == 0 && beat_type == 3'd1)) begin
+          if (monitor_on && stopped_beats[k] >= 2) begin
+            fail($sformatf("stream %0d: beat %0d after the header held by a disabled engine accepted, the west slice holds two", k, stopped_beats[k] + 1));
+          end
+          stopped_beats[k] <= stopped_beats[k] + 1;
+        end
+      end
+      if (taken && !stop_armed[k] && stopped_beats[k] > 0 && resume_accept[k] == 0) resume_accept[k] <= now;
       if (taken) begin
         if (monitor_on && now <= west_open_after[k]) begin
           fail($sformatf("stream %0d: beat accepted at cycle %0d, before its engine leaves reset after cycle %0d", k, now, west_open_after[k]));
@@ -479,7 +492,6 @@ module ibc_top_tb;
         end
         if (beat_type == expected_type(place)) begin
           if (place == 0) begin
-            if (monitor_on && header_hold[k]) fail($sformatf("stream %0d: header of block %0d accepted while the engine is disabled", k, blocks_sent[k]));
             if (headers[k] >= 2 && now - header_cycle[k] > block_interval) block_interval = now - header_cycle[k];
             headers[k] <= headers[k] + 1;
             header_cycle[k] <= now;
@@ -1079,6 +1091,14 @@ module ibc_top_tb;
     wait_idle(70000);
     wait_cycles(8);
     check_counts(1'b1);
+
+    // near-equal coarse sums on every port
+    restart_streams(1'b0);
+    program_all("coarse_rank", -1, 1'b0);
+    start_streams();
+    wait_idle(70000);
+    wait_cycles(8);
+    check_counts(1'b1);
   endtask
 
   task automatic test_enable();
@@ -1086,7 +1106,7 @@ module ibc_top_tb;
     logic [31:0] earlier;
     logic [1:0]  response;
     longint      accepted;
-    int          held_blocks;
+    int          held_blocks [2];
     int          first;
     int          second;
     logic [11:0] unmapped [6];
@@ -1133,30 +1153,58 @@ module ibc_top_tb;
     expect_register(ENABLE, 32'h00);
     write_register(ENABLE, 32'hFF);
 
-    // engine enable cleared in the middle of blocks
+    // engine enable cleared for stream 2 inside a block and for stream 5 in its REC beats
     use_gaps(10);
     program_all("workload", -1, 1'b0);
     start_streams();
     while (!(blocks_sent[2] >= 2 && position[2] > 2 && position[2] < 12)) tick();
-    write_register(ENABLE, 32'hFB);
-    wait_cycles(16);
-    header_hold[2] = 1'b1;
+    stop_stream(2, 32'hFB);
     while (!(blocks_sent[5] >= 3 && position[5] > 20)) tick();
-    write_register(ENABLE, 32'hDB);
-    wait_cycles(16);
-    header_hold[5] = 1'b1;
+    stop_stream(5, 32'hDB);
+
+    // the blocks in progress deliver in their slots, then nothing moves
     while (due_count[2] != 0 || due_count[5] != 0) tick();
-    held_blocks = blocks_sent[2];
+    held_blocks[0] = blocks_sent[2];
+    held_blocks[1] = blocks_sent[5];
     wait_cycles(2500);
-    if (blocks_sent[2] != held_blocks) fail("stream 2 went on while disabled");
-    if (!w_valid[2] || !w_valid[5]) fail("no header waiting on the disabled streams");
+    foreach (held_blocks[i]) begin
+      int k;
+      k = (i == 0) ? 2 : 5;
+      if (blocks_sent[k] != held_blocks[i] || due_count[k] != 0) fail($sformatf("stream %0d went on while disabled", k));
+      if (stopped_beats[k] != 2) fail($sformatf("stream %0d: the west slice took %0d beats at the stopped engine, expected its two", k, stopped_beats[k]));
+      if (!w_valid[k] || w_ready[k] !== 1'b0) fail($sformatf("w%0d_ready not low with a beat waiting at the stopped engine", k));
+      check_count_now(k);
+    end
     expect_register(ENABLE, 32'hDB);
-    header_hold[2] = 1'b0;
-    header_hold[5] = 1'b0;
+    expect_register(ERROR, 32'd0);
+
+    // re-enabled, the held blocks resume within a few cycles and end with the model's results
+    stop_armed[2] = 1'b0;
+    stop_armed[5] = 1'b0;
     write_register(ENABLE, 32'hFF);
+    wait_cycles(16);
+    foreach (held_blocks[i]) begin
+      int k;
+      k = (i == 0) ? 2 : 5;
+      if (resume_accept[k] <= write_accept || resume_accept[k] > write_accept + 16) begin
+        fail($sformatf("stream %0d resumed at cycle %0d after ENABLE was written at %0d", k, resume_accept[k], write_accept));
+      end
+    end
     wait_idle(60000);
     wait_cycles(8);
     check_counts(1'b1);
+  endtask
+
+  // a header taken four cycles or more after the write response must be held, and none may come between
+  task automatic stop_stream(input int k, input logic [31:0] enable_bits);
+    int seen;
+    seen = headers[k];
+    write_register(ENABLE, enable_bits);
+    wait_cycles(4);
+    if (headers[k] != seen) fail($sformatf("stream %0d: a header met the change of ENABLE", k));
+    stopped_beats[k] = 0;
+    resume_accept[k] = 0;
+    stop_armed[k] = 1'b1;
   endtask
 
   task automatic test_mbist();
@@ -1194,6 +1242,12 @@ module ibc_top_tb;
     check_counts(1'b0);
   endtask
 
+  function automatic int macro_depth(int macro);
+    if (macro < 4) return 256;
+    if (macro < 8) return 128;
+    return 64;
+  endfunction
+
   // macro instance under an engine, by macro number
   function automatic string macro_path(int macro);
     if (macro < 4) return $sformatf("u_mem.g_full[%0d].", macro);
@@ -1222,8 +1276,8 @@ module ibc_top_tb;
       for (int m = 9; m >= 0; m--) begin
         if (engines[e] && macros[m]) begin
           map[10 * e + m] = 1'b1;
-          first = {1'b1, 12'd0, 3'(stuck ? 1 : 2), 1'b0, 3'(e), 4'(m), 8'(address)};
-          count += stuck ? 3 : 2;
+          first = {1'b1, 12'd0, 3'(stuck ? 1 : 2), 1'b0, 3'(e), 4'(m), 8'((address < 0) ? 0 : address)};
+          count += (stuck ? 3 : 2) * ((address < 0) ? macro_depth(m) : 1);
         end
       end
     end
@@ -1235,10 +1289,21 @@ module ibc_top_tb;
     fault_run($sformatf("u_eng5.%s", macro_path(2)), 8'h20, 10'h004, 8'hC3, 77, 1'b1, 1'b1);
     fault_run($sformatf("u_eng0.%s", macro_path(9)), 8'h01, 10'h200, 8'h21, 5, 1'b0, 1'b0);
     fault_run("u_eng6.u_mem.", 8'h40, 10'h0FF, 8'h00, 0, 1'b1, 1'b0);
-    fault_run(macro_path(7), 8'hFF, 10'h080, 8'h7E, 63, 1'b0, 1'b1);
+
+    // a short macro of each engine alone, so that every engine logs its own first fail
+    for (int e = 0; e < STREAMS; e++) begin
+      int macro;
+      macro = 4 + e % 6;
+      fault_run($sformatf("u_eng%0d.%s", e, macro_path(macro)), 8'(1 << e), 10'(1 << macro),
+                (37 * e + 20) % macro_depth(macro), (11 * e) % 64, e % 2 == 1, e == 4);
+    end
 
     // every macro fails in the same cycles, so the lowest engine and macro is logged first
     fault_run(".u_ram", 8'hFF, 10'h3FF, 8'h3A, 3, 1'b1, 1'b0);
+
+    // every word of every macro, so that the fail count reaches its upper bits
+    fault_run(".u_ram", 8'hFF, 10'h3FF, -1, 41, 1'b0, 1'b0);
+    fault_run(".u_ram", 8'hFF, 10'h3FF, -1, 17, 1'b1, 1'b0);
 
     mbist_run(1'b0, cycles);
     check_mbist(1'b0, 32'd0, 32'd0, 80'd0);

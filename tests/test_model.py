@@ -187,6 +187,42 @@ def test_predictor_beats_coarse_decoys():
     assert unpack_result(run_block(engine, header, base)) == ((-111, -16, 0), (-208, -16, 4))
 
 
+def test_ranked_copy_moves_means_both_ways():
+    rng = np.random.default_rng(9)
+    patch = rng.integers(40, 216, size=(16, 16)).astype(np.uint8)
+    copy = cases.ranked_copy(rng, patch, 14, 330)
+    moved = average_2x2(copy).astype(int) - average_2x2(patch)
+    assert np.abs(moved).sum() == 14
+    assert (moved > 0).any() and (moved < 0).any()
+    assert np.abs(copy.astype(int) - patch).sum() == 330
+
+
+def test_coarse_rank_keeps_near_equal_sums():
+    stream = cases.rank_stream(600, 2, 16)
+    engine = stream.engine
+    average = engine.window(3)[1].astype(int)
+    rows = [data for _, data in stream.beats[33 * 15 + 1:33 * 15 + 17]]
+    patch = np.array([np.frombuffer(row.to_bytes(16, "little"), np.uint8) for row in rows])
+    source = average_2x2(patch).astype(int)
+
+    # once every copy is valid, copies 10 to 13 hold the four lowest coarse sums, 4 down to 1
+    sums = {}
+    for px in range(121):
+        sums[px] = int(np.abs(average[16:24, px:px + 8] - source).sum())
+    lowest = sorted(sums, key=sums.get)[:4]
+    assert lowest == [9 * 13, 9 * 12, 9 * 11, 9 * 10]
+    assert [sums[px] for px in lowest] == [1, 2, 3, 4]
+
+    # the kept three are copies 11 to 13, and the result is the older two
+    last = cases.z_position(0, 3, 15)
+    best, second = unpack_result(engine.results[15])
+    assert best[:2] == cases.vector(last, 18 * 11, 32)
+    assert second[:2] == cases.vector(last, 18 * 12, 32)
+
+    # after slot 0 is cleared, copy 10 is found exactly
+    assert unpack_result(engine.results[16])[0] == (*cases.vector(cases.z_position(0, 4, 0), 116, 32), 0)
+
+
 # window memory
 
 @pytest.mark.parametrize("slot", range(4))
