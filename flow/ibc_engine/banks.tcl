@@ -71,8 +71,11 @@ foreach bank $banks {
       if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
         continue
       }
+      # only the functional register feeds its collar gate alone; the MBIST value and select
+      # nets fan out over every bank and stay free for repair
       set source [driver_of [$input getNet]]
-      if {$source ne "NULL" && [is_flop [$source getInst]]} {
+      set loads [llength [lmap term [[$input getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+      if {$source ne "NULL" && [is_flop [$source getInst]] && $loads == 1} {
         lappend members [$source getInst]
         [$input getNet] setDoNotTouch 1
       }
