@@ -18,3 +18,12 @@ layout 8,ibc_engine,clock tree,+22.3,0.0,+2.5,,,12532,runs/engine_layout.rst
 layout 8,ibc_engine,global route,+12.9,0.0,,15,,12565,runs/engine_layout.rst
 layout 8,ibc_engine,GDS,+19.1,0.0,+8.8,15,0,12565,runs/engine_layout.rst
 layout 8 sign-off timing,ibc_engine,GDS (sign-off slack),+26.1,0.0,+8.3,,0,12565,runs/engine_layout.rst
+placement 0 (scratch views),ibc_top,detailed placement,-1111.1,-156167,,,,,runs/top_layout.rst
+placement 2,ibc_top,detailed placement,-1094.0,-667439,,,,,runs/top_layout.rst
+layout 5,ibc_top,global route (DRT-0073 on 1586 pins),,,,,,,runs/top_layout.rst
+layout 7,ibc_top,global route (GRT-0116 in channel 4),0.0 (clock tree),,-82.0 (clock tree),2810 tracks,,,runs/top_layout.rst
+layout 8,ibc_top,GDS,-17.4 (sign-off),-303 (sign-off),-136.7 (sign-off),80 tracks,0,198059,runs/top_layout.rst
+layout 10 (trees per leaf),ibc_top,GDS,-123.5 (sign-off),-1933 (sign-off),-167.1 (sign-off),,0,,runs/top_layout.rst
+layout 11 (hold repair share 60%),ibc_top,GDS,-108.1 (sign-off),-10450 (sign-off),-81.2 (sign-off),,0,198500,runs/top_layout.rst
+layout 12 (spine repeaters every 65 um),ibc_top,GDS,-119.3 (sign-off),-56870 (sign-off),-119.8 (sign-off),,0,,runs/top_layout.rst
+layout 14,ibc_top,GDS,-95.7 (sign-off),-5874 (sign-off),-20.0 (sign-off),189 tracks,0,198498,runs/top_layout.rst

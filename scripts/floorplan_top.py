@@ -10,6 +10,7 @@ from floorplan_engine import zone_edges
 REPO = Path(__file__).resolve().parent.parent
 
 ENGINES = 8
+MACROS = 10
 GAP_LIMIT = 12.0
 # gaps on rows and M4 tracks, so that every engine keeps its pins on the top's tracks
 GAP_GRID = 2.16
@@ -42,17 +43,18 @@ foreach name $engines {
   incr row
 }
 
-proc starts_with_any {name prefixes} {
-  foreach prefix $prefixes {
-    if {[string first "$prefix." $name] == 0} {
-      return 1
-    }
-  }
-  return 0
+proc plain_name {inst} {
+  return [string map {\\\\ {}} [$inst getName]]
 }
 
-# keep each unit in the channel that its data flow needs; pipelines that run along the column stay free
-proc fence {name box prefixes {free {}}} {
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+}
+
+# Registers go to the first fence whose patterns match their names. Synthesis is flat and names
+# only registers, so the logic that feeds them is added afterwards by tracing their inputs.
+set ::fenced [dict create]
+proc fence {name box patterns} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -61,31 +63,137 @@ proc fence {name box prefixes {free {}}} {
   $region setRegionType INCLUSIVE
   set members 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[starts_with_any $name $prefixes] && ![starts_with_any $name $free]} {
-      $region addInst $inst
-      incr members
+    if {![is_register $inst] || [dict exists $::fenced $inst]} {
+      continue
+    }
+    set name [plain_name $inst]
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        $region addInst $inst
+        dict set ::fenced $inst $region
+        incr members
+        break
+      }
     }
   }
   if {$members == 0} {
-    error "fence $name holds no cell of $prefixes"
+    error "fence $name holds no register of $patterns"
   }
 }
 
+# box in a channel over the engine pins whose names match, widened on both sides
+proc channel_box {channel pattern margin} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set master [[$block findInst u_eng0] getMaster]
+  set xs {}
+  foreach mterm [$master getMTerms] {
+    if {[regexp $pattern [$mterm getName]]} {
+      set box [$mterm getBBox]
+      lappend xs [expr {[$box xMin] / $units}] [expr {[$box xMax] / $units}]
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "no engine pin matches $pattern"
+  }
+  set low [expr {max(%(gap).3f + [tcl::mathfunc::min {*}$xs] - $margin, %(gap).3f)}]
+  set high [expr {min(%(gap).3f + [tcl::mathfunc::max {*}$xs] + $margin, %(east).3f)}]
+  set bottom [expr {$channel * %(pitch).3f}]
+  return [list $low $bottom $high [expr {$bottom + %(gap).3f}]]
+}
+
+# pipeline stages along the column, each beside the engine pins that it serves
+%(pipeline_fences)s
 # stations beside their engine
 for {set k 0} {$k < %(engines)d} {incr k} {
   set low [expr {%(gap).3f + $k * %(pitch).3f}]
   set high [expr {$low + %(height).3f}]
-  fence west_station_$k [list %(core)s $low %(gap).3f $high] u_west$k
-  fence east_station_$k [list %(east).3f $low %(right).3f $high] u_east$k
+  fence west_station_$k [list %(core)s $low %(gap).3f $high] [list "^u_west$k\\\\."]
+  fence east_station_$k [list %(east).3f $low %(right).3f $high] [list "^u_east$k\\\\."]
 }
 
-# AXI slave, its status registers and its reset synchronizer in the middle of the north channel
-fence north_channel {%(axi_low).3f %(north).3f %(axi_high).3f %(top).3f} {u_regs u_status u_reset.u_axi_sync} {u_status.g_engine}
+# AXI slave, block counters, error flags and the AXI reset synchronizer in the north channel
+fence north_channel {%(status_low).3f %(north).3f %(status_high).3f %(top).3f} {
+  {^u_regs\\.} {^u_status\\.} {^u_enable_pipe\\.} {^u_reset\\.u_axi_sync\\.} {^u_reset\\.north_rst_n}
+}
 
-# MBIST controller and the core reset synchronizer in the south, below the engines' MBIST pins, where
-# the bus and the reset pipeline start
-fence south_channel {%(mbist_low).3f %(core)s %(mbist_high).3f %(gap).3f} {u_mbist u_reset.u_core_sync} {u_mbist.u_bus u_mbist.u_return}
+# MBIST controller and the core reset in the south, below the engines' MBIST pins, where the bus
+# and the reset pipeline start
+fence south_channel {%(mbist_low).3f %(core)s %(mbist_high).3f %(gap).3f} {
+  {^u_mbist\\.} {^u_reset\\.}
+}
+
+# Logic whose registers all lie in one fence joins it. Logic shared between fences stays free.
+set owners [dict create]
+foreach region [lsort -unique [dict values $::fenced]] {
+  set seen [dict create]
+  set nets {}
+  dict for {inst owner} $::fenced {
+    if {$owner ne $region} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && ![$term isClocked] && [$term getNet] ne "NULL"} {
+        lappend nets [$term getNet]
+      }
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        continue
+      }
+      set driver [$term getInst]
+      if {[$driver isBlock] || [is_register $driver] || [dict exists $seen $driver]} {
+        continue
+      }
+      dict set seen $driver 1
+      dict lappend owners $driver $region
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+}
+set joined 0
+dict for {inst regions} $owners {
+  if {[llength $regions] == 1} {
+    [lindex $regions 0] addInst $inst
+    incr joined
+  }
+}
+
+# Logic shared between fences, such as the inverters of a reset, stays beside the fence that
+# drives it. Left free, it settles among its loads in the middle of the column.
+set shared 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  dict for {inst regions} $owners {
+    if {[$inst getRegion] ne "NULL"} {
+      continue
+    }
+    set sources {}
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach term [[$input getNet] getITerms] {
+        if {[$term isOutputSignal] && [[$term getInst] getRegion] ne "NULL"} {
+          lappend sources [[$term getInst] getRegion]
+        }
+      }
+    }
+    set sources [lsort -unique $sources]
+    if {[llength $sources] == 1} {
+      [lindex $sources 0] addInst $inst
+      incr shared
+    }
+  }
+}
+puts "fences: [dict size $::fenced] registers, $joined cells of their input logic, $shared shared cells beside their drivers, [expr {[dict size $owners] - $joined - $shared}] left free"
 """
 
 PIN_TCL = """\
@@ -110,15 +218,15 @@ for {set k 0} {$k < %(engines)d} {incr k} {
     set name [$bterm getName]
     if {[regexp "^w${k}_(valid|ready|data|type)(.*)$" $name -> field bit]} {
       set y [engine_pin_height $k in_$field$bit]
-      place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.024 0.192} -force_to_die_boundary
+      place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.192 0.024} -force_to_die_boundary
     } elseif {[regexp "^e${k}_(valid|result)(.*)$" $name -> field bit]} {
       set y [engine_pin_height $k [string map {result res_data valid res_valid} $field]$bit]
-      place_pin -pin_name $name -layer M4 -location [list $die_width $y] -pin_size {0.024 0.192} -force_to_die_boundary
+      place_pin -pin_name $name -layer M4 -location [list $die_width $y] -pin_size {0.192 0.024} -force_to_die_boundary
     }
   }
 }
 
-# spread pins evenly over a span of one edge, each centred on a track of its layer
+# spread pins evenly over a span of one edge, each centred on a track of its layer and drawn along it
 proc place_edge_pins {edge layer from to names} {
   set block [ord::get_db_block]
   set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -129,11 +237,11 @@ proc place_edge_pins {edge layer from to names} {
   foreach name $names {
     set along [expr {0.012 + round(($from + $i * $step - 0.012) / 0.048) * 0.048}]
     switch $edge {
-      west  { set location [list 0 $along] }
-      south { set location [list $along 0] }
-      north { set location [list $along $height] }
+      west  { set location [list 0 $along]; set size {0.192 0.024} }
+      south { set location [list $along 0]; set size {0.024 0.192} }
+      north { set location [list $along $height]; set size {0.024 0.192} }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.192} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr i
   }
 }
@@ -162,6 +270,54 @@ if {[llength $unplaced] > 0} {
   error "ports without a place: $unplaced"
 }
 """
+
+
+# Channel of each pipeline stage, 0 below u_eng0 to 8 above u_eng7, and the engine pins that it
+# lies beside. The reset stage, the MBIST leaves and the return leaves of engine k sit below it at
+# its rst_n and bist pins, the first event and enable stages above it at stat_error and cfg_enable.
+# The second event stage lies halfway to the counters in the north. The MBIST bus and return
+# trunks fan out from channels 2 and 6, so that no stage spans more than three engines.
+# Stages that carry a bus along the column stand at the west end of their channel, beside the
+# west channel. Placed over the engines' bist pins, the column's repair buffers went to the west
+# channel all the same, and 230 bits then crossed channel 4 sideways, more than it has tracks for.
+PIN_GROUPS = {
+    "column": (r"^(cfg_enable|stat_error)$", 30.0),
+    "bist": (r"^bist_", 12.0),
+    "reset": (r"^rst_n$", 12.0),
+}
+
+
+def pipeline_stages():
+    stages = {gap: {group: [] for group in PIN_GROUPS} for gap in range(ENGINES + 1)}
+    for k in range(ENGINES):
+        # return bits of engine k are k * MACROS to k * MACROS + 9
+        tens = rf"{k}\d" if k else r"\d"
+        stages[k]["reset"].append(rf"^u_reset\.engine_rst_n\[{k}\]")
+        stages[k]["bist"] += [rf"^u_mbist\.u_bus\.leaf\[{k}\]", rf"^u_mbist\.u_return\.leaf\[{tens}\]"]
+        stages[k + 1]["column"] += [rf"^u_status\.g_engine\[{k}\]\.u_pipe\.stage_\w+\[0\]",
+                                    rf"^u_enable_pipe\.stage\[0\]\[{k}\]"]
+        stages[(k + 1 + ENGINES) // 2]["column"].append(rf"^u_status\.g_engine\[{k}\]\.u_pipe\.stage_\w+\[1\]")
+    stages[1]["column"] += [r"^u_mbist\.u_bus\.trunk\[0\]", r"^u_mbist\.u_return\.trunk\[1\]"]
+    stages[2]["column"] += [r"^u_mbist\.u_bus\.half\[0\]", r"^u_mbist\.u_return\.half\[[0-3]?\d\]"]
+    stages[6]["column"] += [r"^u_mbist\.u_bus\.half\[1\]", r"^u_mbist\.u_return\.half\[[4-7]\d\]"]
+    stages[4]["column"] += [r"^u_mbist\.u_bus\.trunk\[1\]", r"^u_mbist\.u_return\.trunk\[0\]",
+                            r"^u_mbist_status_pipe\.", r"^u_mbist\.request\[0\]", r"^u_reset\.north\[1\]"]
+    return stages
+
+
+# The stages of the south and north channels join the fences of the units there.
+def pipeline_fences():
+    lines = []
+    for channel, groups in pipeline_stages().items():
+        if channel in (0, ENGINES):
+            continue
+        for group, patterns in groups.items():
+            if not patterns:
+                continue
+            pins, margin = PIN_GROUPS[group]
+            words = " ".join("{" + pattern + "}" for pattern in patterns)
+            lines.append(f"fence channel_{channel}_{group} [channel_box {channel} {{{pins}}} {margin:g}] {{{words}}}")
+    return "\n".join(lines) + "\n"
 
 
 def main(argv=None):
@@ -201,9 +357,12 @@ def main(argv=None):
         "top": die_height - CORE_MARGIN,
         "axi_low": gap + 0.3 * width,
         "axi_high": gap + 0.7 * width,
-        "mbist_low": mbist - 0.15 * width,
-        "mbist_high": mbist + 0.15 * width,
+        "status_low": gap + 0.2 * width,
+        "status_high": gap + 0.8 * width,
+        "mbist_low": mbist - 0.25 * width,
+        "mbist_high": mbist + 0.25 * width,
     }
+    values["pipeline_fences"] = pipeline_fences()
     (out / "macros.tcl").write_text(MACRO_TCL % values)
 
     values.update({

@@ -1,4 +1,4 @@
-include = "signoff/ibc_top.limits.toml"
+include = ["signoff/ibc_top.limits.toml", "signoff/ibc_top.bumps.toml"]
 design = "design.json"
 
 # axi_clk is divided from clk outside the block, with coincident rising edges

@@ -7,15 +7,16 @@ export PLATFORM = asap7
 
 # netlist, constraints and the engine's views
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/ibc_top/synth.v
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ibc_top_func.sdc
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/ibc_top_func.sdc
+export SDC_FILE ?= $(FUNC_SDC)
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
-ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/ibc_engine
+ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/ibc_engine/views
 export ADDITIONAL_LEFS = $(ENGINE_VIEWS)/ibc_engine.lef
+export ADDITIONAL_GDS = $(ENGINE_VIEWS)/ibc_engine.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # corners, slow for setup and fast for hold
-# The engine's timing views join once they exist. Until then paths into and out of the engines
-# are not timed, and only the abstract places them.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(ENGINE_VIEWS)/ibc_engine_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(ENGINE_VIEWS)/ibc_engine_fast.lib)
@@ -24,7 +25,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(ENGINE_VIEWS)/ibc_engi
 include $(TOP_FLOW)/outline.mk
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/region_trees.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -36,4 +38,24 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
+# Timing-driven placement rebuffers long nets along the channels round the engines, which strings
+# the loads beside a driver at the end of a chain. Placement goes by wire length and fences, and
+# timing is repaired after the clock tree.
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/write_placed_def.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# routing and finish
+# The repair after global routing buffered 14,000 nets that run into or over the engines, against
+# crosstalk that no limit asks for, and the routes then overflowed. Timing is repaired once, after
+# the clock tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/write_global_route_def.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/write_routed_def.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_pre.tcl

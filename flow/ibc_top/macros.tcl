@@ -11,21 +11,22 @@ if {[llength $engines] != 8} {
 }
 set row 0
 foreach name $engines {
-  place_macro -macro_name $name -location [list 10.800 [expr {10.800 + $row * 118.800}]] -orientation R0
+  place_macro -macro_name $name -location [list 10.800 [expr {10.800 + $row * 120.960}]] -orientation R0
   incr row
 }
 
-proc starts_with_any {name prefixes} {
-  foreach prefix $prefixes {
-    if {[string first "$prefix." $name] == 0} {
-      return 1
-    }
-  }
-  return 0
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
 }
 
-# keep each unit in the channel that its data flow needs; pipelines that run along the column stay free
-proc fence {name box prefixes {free {}}} {
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+}
+
+# Registers go to the first fence whose patterns match their names. Synthesis is flat and names
+# only registers, so the logic that feeds them is added afterwards by tracing their inputs.
+set ::fenced [dict create]
+proc fence {name box patterns} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -34,28 +35,155 @@ proc fence {name box prefixes {free {}}} {
   $region setRegionType INCLUSIVE
   set members 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[starts_with_any $name $prefixes] && ![starts_with_any $name $free]} {
-      $region addInst $inst
-      incr members
+    if {![is_register $inst] || [dict exists $::fenced $inst]} {
+      continue
+    }
+    set name [plain_name $inst]
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        $region addInst $inst
+        dict set ::fenced $inst $region
+        incr members
+        break
+      }
     }
   }
   if {$members == 0} {
-    error "fence $name holds no cell of $prefixes"
+    error "fence $name holds no register of $patterns"
   }
 }
 
-# stations beside their engine
-for {set k 0} {$k < 8} {incr k} {
-  set low [expr {10.800 + $k * 118.800}]
-  set high [expr {$low + 108.000}]
-  fence west_station_$k [list 1.08 $low 10.800 $high] u_west$k
-  fence east_station_$k [list 226.800 $low 236.520 $high] u_east$k
+# box in a channel over the engine pins whose names match, widened on both sides
+proc channel_box {channel pattern margin} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set master [[$block findInst u_eng0] getMaster]
+  set xs {}
+  foreach mterm [$master getMTerms] {
+    if {[regexp $pattern [$mterm getName]]} {
+      set box [$mterm getBBox]
+      lappend xs [expr {[$box xMin] / $units}] [expr {[$box xMax] / $units}]
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "no engine pin matches $pattern"
+  }
+  set low [expr {max(10.800 + [tcl::mathfunc::min {*}$xs] - $margin, 10.800)}]
+  set high [expr {min(10.800 + [tcl::mathfunc::max {*}$xs] + $margin, 231.120)}]
+  set bottom [expr {$channel * 120.960}]
+  return [list $low $bottom $high [expr {$bottom + 10.800}]]
 }
 
-# AXI slave, its status registers and its reset synchronizer in the middle of the north channel
-fence north_channel {75.600 950.400 162.000 960.120} {u_regs u_status u_reset.u_axi_sync} {u_status.g_engine}
+# pipeline stages along the column, each beside the engine pins that it serves
+fence channel_1_column [channel_box 1 {^(cfg_enable|stat_error)$} 30] {{^u_status\.g_engine\[0\]\.u_pipe\.stage_\w+\[0\]} {^u_enable_pipe\.stage\[0\]\[0\]} {^u_mbist\.u_bus\.trunk\[0\]} {^u_mbist\.u_return\.trunk\[1\]}}
+fence channel_1_bist [channel_box 1 {^bist_} 12] {{^u_mbist\.u_bus\.leaf\[1\]} {^u_mbist\.u_return\.leaf\[1\d\]}}
+fence channel_1_reset [channel_box 1 {^rst_n$} 12] {{^u_reset\.engine_rst_n\[1\]}}
+fence channel_2_column [channel_box 2 {^(cfg_enable|stat_error)$} 30] {{^u_status\.g_engine\[1\]\.u_pipe\.stage_\w+\[0\]} {^u_enable_pipe\.stage\[0\]\[1\]} {^u_mbist\.u_bus\.half\[0\]} {^u_mbist\.u_return\.half\[[0-3]?\d\]}}
+fence channel_2_bist [channel_box 2 {^bist_} 12] {{^u_mbist\.u_bus\.leaf\[2\]} {^u_mbist\.u_return\.leaf\[2\d\]}}
+fence channel_2_reset [channel_box 2 {^rst_n$} 12] {{^u_reset\.engine_rst_n\[2\]}}
+fence channel_3_column [channel_box 3 {^(cfg_enable|stat_error)$} 30] {{^u_status\.g_engine\[2\]\.u_pipe\.stage_\w+\[0\]} {^u_enable_pipe\.stage\[0\]\[2\]}}
+fence channel_3_bist [channel_box 3 {^bist_} 12] {{^u_mbist\.u_bus\.leaf\[3\]} {^u_mbist\.u_return\.leaf\[3\d\]}}
+fence channel_3_reset [channel_box 3 {^rst_n$} 12] {{^u_reset\.engine_rst_n\[3\]}}
+fence channel_4_column [channel_box 4 {^(cfg_enable|stat_error)$} 30] {{^u_status\.g_engine\[0\]\.u_pipe\.stage_\w+\[1\]} {^u_status\.g_engine\[3\]\.u_pipe\.stage_\w+\[0\]} {^u_enable_pipe\.stage\[0\]\[3\]} {^u_mbist\.u_bus\.trunk\[1\]} {^u_mbist\.u_return\.trunk\[0\]} {^u_mbist_status_pipe\.} {^u_mbist\.request\[0\]} {^u_reset\.north\[1\]}}
+fence channel_4_bist [channel_box 4 {^bist_} 12] {{^u_mbist\.u_bus\.leaf\[4\]} {^u_mbist\.u_return\.leaf\[4\d\]}}
+fence channel_4_reset [channel_box 4 {^rst_n$} 12] {{^u_reset\.engine_rst_n\[4\]}}
+fence channel_5_column [channel_box 5 {^(cfg_enable|stat_error)$} 30] {{^u_status\.g_engine\[1\]\.u_pipe\.stage_\w+\[1\]} {^u_status\.g_engine\[2\]\.u_pipe\.stage_\w+\[1\]} {^u_status\.g_engine\[4\]\.u_pipe\.stage_\w+\[0\]} {^u_enable_pipe\.stage\[0\]\[4\]}}
+fence channel_5_bist [channel_box 5 {^bist_} 12] {{^u_mbist\.u_bus\.leaf\[5\]} {^u_mbist\.u_return\.leaf\[5\d\]}}
+fence channel_5_reset [channel_box 5 {^rst_n$} 12] {{^u_reset\.engine_rst_n\[5\]}}
+fence channel_6_column [channel_box 6 {^(cfg_enable|stat_error)$} 30] {{^u_status\.g_engine\[3\]\.u_pipe\.stage_\w+\[1\]} {^u_status\.g_engine\[4\]\.u_pipe\.stage_\w+\[1\]} {^u_status\.g_engine\[5\]\.u_pipe\.stage_\w+\[0\]} {^u_enable_pipe\.stage\[0\]\[5\]} {^u_mbist\.u_bus\.half\[1\]} {^u_mbist\.u_return\.half\[[4-7]\d\]}}
+fence channel_6_bist [channel_box 6 {^bist_} 12] {{^u_mbist\.u_bus\.leaf\[6\]} {^u_mbist\.u_return\.leaf\[6\d\]}}
+fence channel_6_reset [channel_box 6 {^rst_n$} 12] {{^u_reset\.engine_rst_n\[6\]}}
+fence channel_7_column [channel_box 7 {^(cfg_enable|stat_error)$} 30] {{^u_status\.g_engine\[5\]\.u_pipe\.stage_\w+\[1\]} {^u_status\.g_engine\[6\]\.u_pipe\.stage_\w+\[0\]} {^u_enable_pipe\.stage\[0\]\[6\]} {^u_status\.g_engine\[6\]\.u_pipe\.stage_\w+\[1\]}}
+fence channel_7_bist [channel_box 7 {^bist_} 12] {{^u_mbist\.u_bus\.leaf\[7\]} {^u_mbist\.u_return\.leaf\[7\d\]}}
+fence channel_7_reset [channel_box 7 {^rst_n$} 12] {{^u_reset\.engine_rst_n\[7\]}}
 
-# MBIST controller and the core reset synchronizer in the south, below the engines' MBIST pins, where
-# the bus and the reset pipeline start
-fence south_channel {60.514 1.08 125.314 10.800} {u_mbist u_reset.u_core_sync} {u_mbist.u_bus u_mbist.u_return}
+# stations beside their engine
+for {set k 0} {$k < 8} {incr k} {
+  set low [expr {10.800 + $k * 120.960}]
+  set high [expr {$low + 110.160}]
+  fence west_station_$k [list 1.08 $low 10.800 $high] [list "^u_west$k\\."]
+  fence east_station_$k [list 231.120 $low 240.840 $high] [list "^u_east$k\\."]
+}
+
+# AXI slave, block counters, error flags and the AXI reset synchronizer in the north channel
+fence north_channel {54.864 967.680 187.056 977.400} {
+  {^u_regs\.} {^u_status\.} {^u_enable_pipe\.} {^u_reset\.u_axi_sync\.} {^u_reset\.north_rst_n}
+}
+
+# MBIST controller and the core reset in the south, below the engines' MBIST pins, where the bus
+# and the reset pipeline start
+fence south_channel {39.471 1.08 149.631 10.800} {
+  {^u_mbist\.} {^u_reset\.}
+}
+
+# Logic whose registers all lie in one fence joins it. Logic shared between fences stays free.
+set owners [dict create]
+foreach region [lsort -unique [dict values $::fenced]] {
+  set seen [dict create]
+  set nets {}
+  dict for {inst owner} $::fenced {
+    if {$owner ne $region} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && ![$term isClocked] && [$term getNet] ne "NULL"} {
+        lappend nets [$term getNet]
+      }
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        continue
+      }
+      set driver [$term getInst]
+      if {[$driver isBlock] || [is_register $driver] || [dict exists $seen $driver]} {
+        continue
+      }
+      dict set seen $driver 1
+      dict lappend owners $driver $region
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+}
+set joined 0
+dict for {inst regions} $owners {
+  if {[llength $regions] == 1} {
+    [lindex $regions 0] addInst $inst
+    incr joined
+  }
+}
+
+# Logic shared between fences, such as the inverters of a reset, stays beside the fence that
+# drives it. Left free, it settles among its loads in the middle of the column.
+set shared 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  dict for {inst regions} $owners {
+    if {[$inst getRegion] ne "NULL"} {
+      continue
+    }
+    set sources {}
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach term [[$input getNet] getITerms] {
+        if {[$term isOutputSignal] && [[$term getInst] getRegion] ne "NULL"} {
+          lappend sources [[$term getInst] getRegion]
+        }
+      }
+    }
+    set sources [lsort -unique $sources]
+    if {[llength $sources] == 1} {
+      [lindex $sources 0] addInst $inst
+      incr shared
+    }
+  }
+}
+puts "fences: [dict size $::fenced] registers, $joined cells of their input logic, $shared shared cells beside their drivers, [expr {[dict size $owners] - $joined - $shared}] left free"

@@ -10,7 +10,7 @@ proc engine_pin_height {row pin} {
   set units [expr {double([$block getDbUnitsPerMicron])}]
   set master [[$block findInst u_eng$row] getMaster]
   set box [[$master findMTerm $pin] getBBox]
-  return [expr {10.800 + $row * 118.800 + ([$box yMin] + [$box yMax]) / 2 / $units}]
+  return [expr {10.800 + $row * 120.960 + ([$box yMin] + [$box yMax]) / 2 / $units}]
 }
 
 # each stream and result port level with the engine pin that it feeds or comes from
@@ -19,15 +19,15 @@ for {set k 0} {$k < 8} {incr k} {
     set name [$bterm getName]
     if {[regexp "^w${k}_(valid|ready|data|type)(.*)$" $name -> field bit]} {
       set y [engine_pin_height $k in_$field$bit]
-      place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.024 0.192} -force_to_die_boundary
+      place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.192 0.024} -force_to_die_boundary
     } elseif {[regexp "^e${k}_(valid|result)(.*)$" $name -> field bit]} {
       set y [engine_pin_height $k [string map {result res_data valid res_valid} $field]$bit]
-      place_pin -pin_name $name -layer M4 -location [list $die_width $y] -pin_size {0.024 0.192} -force_to_die_boundary
+      place_pin -pin_name $name -layer M4 -location [list $die_width $y] -pin_size {0.192 0.024} -force_to_die_boundary
     }
   }
 }
 
-# spread pins evenly over a span of one edge, each centred on a track of its layer
+# spread pins evenly over a span of one edge, each centred on a track of its layer and drawn along it
 proc place_edge_pins {edge layer from to names} {
   set block [ord::get_db_block]
   set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -38,11 +38,11 @@ proc place_edge_pins {edge layer from to names} {
   foreach name $names {
     set along [expr {0.012 + round(($from + $i * $step - 0.012) / 0.048) * 0.048}]
     switch $edge {
-      west  { set location [list 0 $along] }
-      south { set location [list $along 0] }
-      north { set location [list $along $height] }
+      west  { set location [list 0 $along]; set size {0.192 0.024} }
+      south { set location [list $along 0]; set size {0.024 0.192} }
+      north { set location [list $along $height]; set size {0.024 0.192} }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.192} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr i
   }
 }
@@ -55,14 +55,14 @@ proc ports_matching {pattern} {
 }
 
 # clock and reset enter at the west middle, in the channel between u_eng3 and u_eng4
-place_edge_pins west M4 478.600 482.600 [list clk rst_n]
+place_edge_pins west M4 487.240 491.240 [list clk rst_n]
 
 # AXI slave on the north edge
-place_edge_pins north M5 75.600 162.000 [ports_matching s_axi_*]
+place_edge_pins north M5 76.896 165.024 [ports_matching s_axi_*]
 
 # scan pairs in order on the south edge, west of the test controls and MBIST under the controller
-place_edge_pins south M5 21.600 49.714 [concat [ports_matching scan_in*] [ports_matching scan_out*]]
-place_edge_pins south M5 88.594 97.234 [list scan_en scan_mode mbist_start mbist_done mbist_fail]
+place_edge_pins south M5 21.816 50.487 [concat [ports_matching scan_in*] [ports_matching scan_out*]]
+place_edge_pins south M5 90.145 98.958 [list scan_en scan_mode mbist_start mbist_done mbist_fail]
 
 set unplaced [lmap bterm [$block getBTerms] {
   expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}
