@@ -27,3 +27,4 @@ layout 10 (trees per leaf),ibc_top,GDS,-123.5 (sign-off),-1933 (sign-off),-167.1
 layout 11 (hold repair share 60%),ibc_top,GDS,-108.1 (sign-off),-10450 (sign-off),-81.2 (sign-off),,0,198500,runs/top_layout.rst
 layout 12 (spine repeaters every 65 um),ibc_top,GDS,-119.3 (sign-off),-56870 (sign-off),-119.8 (sign-off),,0,,runs/top_layout.rst
 layout 14,ibc_top,GDS,-95.7 (sign-off),-5874 (sign-off),-20.0 (sign-off),189 tracks,0,198498,runs/top_layout.rst
+signoff 4,ibc_engine,GDS (SIGNOFF PASS),+30.0,0.0,+8.3,0,0,24270,runs/engine_signoff.rst
