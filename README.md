@@ -10,35 +10,39 @@ stream against the current CTU and the three to its left, with a coarse
 search on 2x2-averaged samples and a fine refinement of four candidates, and
 returns the two best block vectors 2,112 cycles after the block's header.
 
-![engine after detailed placement](doc/images/ibc_engine.png)
+![routed engine](doc/images/ibc_engine.png)
 
-The engine after detailed placement (run 6 of `runs/runs.csv`): SRAM banks
-in bands from the input stage at the west to the result stage at the east.
+The routed engine (220.3 x 110.2 um): SRAM banks in bands from the input stage
+at the west to the result stage at the east, with the arrays in the channels.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size,
-the engine is placed on its designed floorplan, and both testbenches run on
-the RTL. Routing, the full sign-off at both levels and RTL freeze are still
-open. Figures below come from commit `COMMIT` unless a row says otherwise;
-`signoff/pending` lists every open sign-off item with its reason.
+The engine (`ibc_engine`) is **signed off**: the whole sign-off gives SIGNOFF
+PASS on its routed layout (`runs/engine_signoff.rst`). The top (`ibc_top`) and
+so the design as a whole is **not signed off**. The top is routed to GDS with
+eight engine instances, but its timing misses (setup -96 ps on west-port
+enables, hold -20 ps at FF) and no whole sign-off has run on it; every open
+item stands in `signoff/pending` with its reason. RTL freeze is not declared.
+Figures come from commit `7d8e35e` and the runs named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block interval (cycles) | at most 2,048 | 1,853 | top and engine bench, workload runs |
-| latency, header to result (cycles) | exactly 2,112 | 2,112 | top bench, workload |
-| MBIST run (cycles) | at most 3,000 | 2,584 | top bench, mbist |
-| engine cells at `COARSE_W` 16 | about 25,000 | 26,685 | `make synth LEVEL=ibc_engine` |
+| block interval (cycles) | at most 2,048 | 1,853 | bench workload runs, both levels |
+| latency, header to result (cycles) | exactly 2,112 | 2,112 (engine 2,110) | top bench workload |
+| MBIST run (cycles) | at most 3,000 | 2,584 | top bench mbist |
+| engine cells at `COARSE_W` 16 | about 25,000 | 26,602 | engine sign-off, `synth_cells` |
 | top cells (engines aside) | about 14,000 | 13,498 | `make synth LEVEL=ibc_top` |
-| engine outline | 2:1 at 53% | 216.0 x 108.0 um, 52.6% | engine placement, run 6 |
-| top gaps | at most 12 um | 10.8 um (die 237.6 x 961.2 um) | top floorplan |
-| engine setup slack, placed, SS | at least -47 ps | -27.9 ps | engine placement, run 6 |
-| SLVT share | at most 35% | 6.3% (engine synthesis) | `scripts/check_slvt.py` |
-| collars | one gate on inputs, none on read data | pass, 10 of 10 macros | `scripts/check_collars.py` on the synthesized engine |
-| scan chains | 32 pairs within 10% | engine 4 chains, 0.1% spread; top not stitched | `scripts/check_scan_chains.py` |
-| IR drop | 3% per rail (engine 1%, top 2%) | not measured by sign-off yet | open |
-| timing with extracted parasitics | setup and hold met at SS and FF | not routed yet | open |
-| mutants caught | 26 of 30, 14 of 20 control | see `doc/verification.rst` | open |
+| engine outline | 2:1 at 53% | 220.3 x 110.2 um, 53.3% | engine layout (`runs/engine_layout.rst`) |
+| top gaps | at most 12 um | 10.8 um, die 241.9 x 978.5 um | top layout (`runs/top_layout.rst`) |
+| engine setup / hold, extracted | at least 0 | +30.0 ps SS / +8.3 ps FF | engine sign-off run 4 |
+| top setup / hold, extracted | at least 0 | -96 ps SS / -20 ps FF | top layout run 14, timing checks only |
+| engine static IR drop | at most 1% | 0.69% VDD, 0.67% VSS | engine sign-off run 4 |
+| top static IR drop | at most 2% | not run | open |
+| SLVT share | at most 35% | 11.2% (routed engine) | `scripts/check_slvt.py` |
+| collars | one gate on inputs, none on read data | pass, 10 of 10 macros | `scripts/check_collars.py`, routed engine |
+| scan chains | 32 pairs within 10% | 32 chains, 1,514 to 1,607 flops, 5.8% | `scripts/check_scan_chains.py`, routed top |
+| mutants caught | 26 of 30, 14 of 20 control | engine 28, 18; top 26, 19 | sign-off mutants |
+| coverage, lines and branches | 90% | engine 99.7%, 99.6%; top 99.8%, 99.4% | sign-off coverage |
 
 ## Running
 
@@ -46,7 +50,8 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the model's unit tests, `signoff run --only lock,design,bench` on both
+It runs the unit tests of the model and of the own checks, `signoff run --only
+lock,design,bench,mutants` on both
 levels, synthesis of both levels, the engine's flow through detailed
 placement with its message checks, equivalence of the placed engine netlist
 and of the top netlist with the RTL, `signoff run --early` on both levels and
