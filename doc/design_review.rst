@@ -168,4 +168,4 @@ Second review
        result cannot be checked bit by bit against the model.
      - Tie orders for the coarse and the fine search are part of the
        interface.
-     - engine bench ``ties``
+     - engine bench ``ranking`` (the ``ties`` case, then ``coarse_rank``)
