@@ -243,3 +243,20 @@ Open
   sign-off. The layout targets of the Makefile were not run: the runs used
   the same flow with a copy of the engine's first routed views, and ``make layout
   LEVEL=ibc_top`` must be run again on the engine's next views.
+
+Partial sign-off of run 14
+--------------------------
+
+Sign-off's layout and timing checks were run on the routed top with the
+engine views of that run (``signoff run signoff/ibc_top.toml --only
+slack,electrical,clocks,grid,placement,routing,power,ir``). Placement, grid
+and routing pass. Slack and electrical fail as above::
+
+   setup/func/SS  -0.095722 ns, w2_valid to u_west2.skid_data[119]; 190 of 9045 endpoints miss
+   hold/func/FF   -0.020018 ns, u_mbist.u_return.leaf[37] to u_mbist.u_bus.leaf[2][1]/SI; 386 miss
+   slew/func/SS   3 pins over; worst output1170/A 0.3521 ns (at most 0.32)
+
+Power and IR did not run. Sign-off's netlist reader refuses the routed top
+because a buffer of ``flow/ibc_top/region_trees.tcl`` and its output net share
+the name ``_00155__channel_3_bist``, the fault that the engine's scan stitch
+had before its sign-off. The clocks check gave no verdict within the run.
