@@ -35,3 +35,8 @@ run_equivalence = cd $(1) && $(EQCHECK) --config job.yaml
 
 # tool messages that fail a placed layout
 check_place_messages = tools/place_messages.sh
+
+# simulations of the final netlists
+scan_flush = tools/scan_flush.sh
+four_state = tools/xprop.sh
+four_state_engine = env XPROP_BENCH=ibc_engine_xprop_tb tools/xprop.sh

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tools/xprop.sh LOG FILE... [+reset_cycles=N]
+# usage: [XPROP_BENCH=NAME] tools/xprop.sh LOG FILE... [+reset_cycles=N]
 # The kit's cell models set a timescale of their own, so they go last.
 set -uo pipefail
 
@@ -8,7 +8,7 @@ shift
 mkdir -p "$(dirname "$log")"
 
 # four states from X, cell timing off
-poppy sim "$@" -nospecify --timescale 1ps/1ps --top ibc_xprop_tb --threads "${THREADS:-2}" > "$log" 2>&1
+poppy sim "$@" -nospecify --timescale 1ps/1ps --top "${XPROP_BENCH:-ibc_xprop_tb}" --threads "${THREADS:-2}" > "$log" 2>&1
 status=$?
 
 grep '^xprop:' "$log"
