@@ -73,6 +73,7 @@ help:
 	echo "make test     unit tests and the testbench checks of both levels"
 	echo "make ci       every step of the continuous integration"
 	echo "make signoff  both levels to GDS and the whole sign-off"
+	echo "make scan-flush|xprop-netlist  simulations of the final netlists of both levels"
 
 .PHONY: require-level
 require-level:
@@ -260,6 +261,54 @@ picture:
 	convert $(OUT)/layout.png -resize 900x -colors 32 $(PICTURE)
 	echo "$(PICTURE) from $(PICTURE_DEF)"
 
+# scan shift and four-state simulations of the final netlists, which are
+# copied first because a layout run may rewrite them
+NETSIM_OUT ?= build/netsim
+NETSIM_THREADS ?= $(THREADS)
+NETSIM_INPUT = $(NETSIM_OUT)/input
+STDCELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SRAM_MODELS := tb/ibc_fault_pkg.sv $(sort $(wildcard models/*.sv))
+NETSIM_ENGINE = $(NETSIM_INPUT)/ibc_engine.v
+NETSIM_TOP = $(NETSIM_INPUT)/ibc_top.v $(NETSIM_ENGINE)
+NETSIM_CELLS = $(NETSIM_OUT)/cells/cells_*.v
+
+.PHONY: netsim-inputs
+netsim-inputs:
+	mkdir -p $(NETSIM_INPUT)
+	for level in $(LEVELS); do
+	  [ -f build/$$level/final.v ] || { echo "missing build/$$level/final.v"; exit 1; }
+	  cp build/$$level/final.v $(NETSIM_INPUT)/$$level.v
+	done
+	python3 scripts/sim_cells.py --out $(NETSIM_OUT)/cells $(STDCELL_MODELS)
+
+.PHONY: scan-flush
+scan-flush: netsim-inputs
+	status=0
+	export THREADS=$(NETSIM_THREADS)
+	start=$$SECONDS
+	timeout $(TIME_LIMIT) $(scan_flush) $(NETSIM_OUT)/scan_ibc_engine ibc_engine $(NETSIM_ENGINE) \
+	  -- $(SRAM_MODELS) $(NETSIM_CELLS) || status=1
+	echo "scan flush of ibc_engine: $$((SECONDS - start)) s"
+	start=$$SECONDS
+	timeout $(TIME_LIMIT) $(scan_flush) $(NETSIM_OUT)/scan_ibc_top ibc_top $(NETSIM_TOP) \
+	  -- $(SRAM_MODELS) $(NETSIM_CELLS) || status=1
+	echo "scan flush of ibc_top: $$((SECONDS - start)) s"
+	exit $$status
+
+.PHONY: xprop-netlist
+xprop-netlist: netsim-inputs
+	status=0
+	export THREADS=$(NETSIM_THREADS)
+	start=$$SECONDS
+	timeout $(TIME_LIMIT) $(four_state_engine) $(NETSIM_OUT)/xprop_ibc_engine.log $(SRAM_MODELS) $(NETSIM_ENGINE) \
+	  tb/ibc_engine_xprop_tb.sv $(NETSIM_CELLS) || status=1
+	echo "four-state simulation of ibc_engine: $$((SECONDS - start)) s"
+	start=$$SECONDS
+	timeout $(TIME_LIMIT) $(four_state) $(NETSIM_OUT)/xprop_ibc_top.log $(SRAM_MODELS) $(NETSIM_TOP) \
+	  tb/ibc_xprop_tb.sv $(NETSIM_CELLS) || status=1
+	echo "four-state simulation of ibc_top: $$((SECONDS - start)) s"
+	exit $$status
+
 # the project's own checks of targets that sign-off does not measure
 SIGNOFF_OUT = build/signoff
 FLAT_CORNERS ?= slow fast
@@ -271,6 +320,8 @@ project-checks:
 	python3 scripts/check_scan_chains.py --top ibc_engine build/ibc_engine/final.v || status=1
 	python3 scripts/check_scan_chains.py --top ibc_top build/ibc_top/final.v build/ibc_engine/final.v || status=1
 	python3 scripts/check_slvt.py --top ibc_top build/ibc_top/final.v build/ibc_engine/final.v || status=1
+	$(SUBMAKE) scan-flush || status=1
+	$(SUBMAKE) xprop-netlist || status=1
 	for corner in $(FLAT_CORNERS); do
 	  FLAT_CORNER=$$corner \
 	  FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/ibc_top/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_OUT)/ibc_top/parasitics \

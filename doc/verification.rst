@@ -371,6 +371,101 @@ that the logic can load is named. The saturation of ``MBIST_FAIL_COUNT`` at
 at most three of the five reads of a word, 39,936 reads over all 80 macros, so
 the fault model cannot reach it.
 
+Netlist simulations
+-------------------
+
+Two short simulations run on the routed netlists, of the engine alone and of
+the top with its eight engines. The cells are simulated with the kit's
+behavioural models, of which ``scripts/sim_cells.py`` writes LVT and SLVT
+copies into the build folder, and the SRAM macros with the models in
+``models/``. Cell timing is off, and every flop and latch starts at X. Both
+targets copy ``build/ibc_engine/final.v`` and ``build/ibc_top/final.v`` into
+``NETSIM_OUT`` (``build/netsim`` by default) before they start, and both run
+under ``make project-checks``.
+
+``make scan-flush`` holds ``scan_en`` and ``scan_mode`` high, drives ``clk``
+and ``s_axi_aclk`` from one 10 ns clock and ties every other input to 0. The
+bench ``ibc_scan_flush_tb`` first shifts zeros into every chain for 1.25 times
+the longest chain of the static trace plus 16 cycles. It then shifts a one,
+64 random bits and zeros again. The value left at ``scan_out[k]`` by the zeros
+gives the polarity of chain k, and the cycle in which the one arrives gives its
+length in flops, because a lockup latch adds no cycle. A chain fails when its
+output is unknown after the fill or later, when the one or any random bit is
+lost, or when its length differs from the static trace of
+``scripts/check_scan_chains.py``. The run also fails when the lengths spread
+by more than 10%.
+
+``make xprop-netlist`` runs the four-state bench of the RTL,
+``ibc_xprop_tb``, on the top netlist, and ``ibc_engine_xprop_tb`` on the
+engine netlist. The engine bench holds ``rst_n`` low for 16 cycles and
+requires ``in_ready``, ``res_valid``, ``stat_error`` and ``bist_fail`` to be
+known in every cycle from cycle 4, and ``res_data`` while ``res_valid`` is
+high.
+
+Both simulations were seen to fail. The flush fails on the small netlists in
+``tests/cases/scan_small/``, in which one chain is cut from its scan input,
+clocked through a clock gate whose test pin is tied low or passes a flop on
+the falling edge, and on the routed engine and top with ``scan_mode`` held
+low, where every chain stays unknown. Without a reset (``+reset_cycles=0``)
+both four-state benches fail on the netlists, with every ready, valid and
+MBIST output unknown.
+
+The figures below come from the current routed netlists of both levels, with
+four simulation threads on a shared machine. In the top, 30 s of the flush is
+the static trace. Every measured length equals the static trace, and a chain
+inverts exactly when it holds an odd number of flops. The spread comes from
+the top segments, since every engine chain holds 1,419 or 1,420 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - scan flush, engine
+     - 4 chains, 1,419 to 1,420 flops, spread 0.1%, 3,647 cycles
+     - 10 s
+   * - scan flush, top
+     - 32 chains, 1,515 to 1,609 flops, spread 5.8%, 4,119 cycles
+     - 37 to 41 s
+   * - four-state, engine
+     - every control output known from cycle 4 to 66
+     - 1 s
+   * - four-state, top
+     - every control output known from cycle 12 to 66
+     - 4 to 6 s
+
+.. list-table:: Top chains by engine
+   :header-rows: 1
+
+   * - chains
+     - engine
+     - flops
+   * - 0 to 3
+     - ``u_eng0``
+     - 1,561, 1,562, 1,562, 1,563
+   * - 4 to 7
+     - ``u_eng1``
+     - 1,516, 1,518, 1,517, 1,518
+   * - 8 to 11
+     - ``u_eng2``
+     - 1,515, 1,516, 1,516, 1,517
+   * - 12 to 15
+     - ``u_eng3``
+     - 1,528, 1,530, 1,530, 1,530
+   * - 16 to 19
+     - ``u_eng4``
+     - 1,540, 1,542, 1,542, 1,542
+   * - 20 to 23
+     - ``u_eng5``
+     - 1,526, 1,527, 1,527, 1,528
+   * - 24 to 27
+     - ``u_eng6``
+     - 1,529, 1,530, 1,530, 1,530
+   * - 28 to 31
+     - ``u_eng7``
+     - 1,607, 1,608, 1,608, 1,609
+
 What is not checked
 -------------------
 

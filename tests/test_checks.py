@@ -181,3 +181,88 @@ def test_xprop_without_reset_fails(tmp_path):
     assert result.returncode == 1
     assert "w7_ready is unknown" in result.stdout
     assert "mbist_done is unknown" in result.stdout
+
+
+# scan shift simulation
+
+def cell_models(folder):
+    stdcell = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
+    models = sorted(glob.glob(str(stdcell / "asap7sc7p5t_*.v"))) + [str(stdcell / "empty.v")]
+    cells = run(sys.executable, ROOT / "scripts" / "sim_cells.py", "--out", folder, *models)
+    assert cells.returncode == 0, cells.stdout
+    return sorted(glob.glob(str(folder / "cells_*.v")))
+
+
+def flush(tmp_path, *names):
+    netlists = [CASES / "scan_small" / name for name in names]
+    return run(ROOT / "tools" / "scan_flush.sh", tmp_path / "flush", "scan_top", *netlists,
+               "--", *cell_models(tmp_path / "cells"))
+
+
+def flush_failures(result):
+    return [line for line in result.stdout.splitlines() if line.startswith("flush: FAIL")]
+
+
+def test_scan_flush_pass(tmp_path):
+    result = flush(tmp_path, "top_good.v", "block.v")
+    assert result.returncode == 0, result.stdout
+    assert "flush: chain 1: 4 flops, straight, static trace 4" in result.stdout
+    assert "flush: lengths 4 to 4 flops, spread 0.0%, limit 10%" in result.stdout
+    assert "flush: all 4 chains pass" in result.stdout
+
+
+def test_scan_flush_broken_chain_fails(tmp_path):
+    result = flush(tmp_path, "top_good.v", "block_broken.v")
+    assert result.returncode == 1
+    assert flush_failures(result) == ["flush: FAIL chain 1: marker lost, no change within 86 cycles"]
+
+
+def test_scan_flush_closed_clock_gate_fails(tmp_path):
+    # the static trace follows scan inputs only and passes this chain
+    assert scan("top_good.v", "block_gated.v").returncode == 0
+    result = flush(tmp_path, "top_good.v", "block_gated.v")
+    assert result.returncode == 1
+    assert flush_failures(result) == ["flush: FAIL chain 1: unknown after 21 cycles of fill"]
+
+
+def test_scan_flush_length_differs_fails(tmp_path):
+    result = flush(tmp_path, "top_good.v", "block_falling_edge.v")
+    assert result.returncode == 1
+    assert "flush: FAIL chain 1: 3 flops, straight, static trace 4" in flush_failures(result)
+
+
+def test_scan_flush_unbalanced_fails(tmp_path):
+    result = flush(tmp_path, "top_unbalanced.v", "block.v")
+    assert result.returncode == 1
+    assert "flush: chain 3: 5 flops, inverting, static trace 5" in result.stdout
+    assert flush_failures(result) == ["flush: FAIL spread 20.0% over 10%"]
+
+
+def test_scan_flush_missing_netlist_fails(tmp_path):
+    result = flush(tmp_path, "top_good.v", "none.v")
+    assert result.returncode == 1
+    assert "no chain plan for scan_top" in result.stdout
+
+
+# four-state simulation of the engine alone
+
+def engine_xprop(tmp_path, *plusargs):
+    rtl = (["rtl/ibc_pkg.sv"] + sorted(glob.glob(str(ROOT / "rtl/lib/*.sv")))
+           + sorted(glob.glob(str(ROOT / "rtl/engine/*.sv"))))
+    files = (["tb/ibc_fault_pkg.sv"] + sorted(glob.glob(str(ROOT / "models/*.sv"))) + rtl
+             + ["tb/ibc_engine_xprop_tb.sv"] + cell_models(tmp_path / "cells"))
+    env = dict(os.environ, XPROP_BENCH="ibc_engine_xprop_tb")
+    return run(ROOT / "tools" / "xprop.sh", tmp_path / "xprop.log", *files, *plusargs, env=env)
+
+
+def test_xprop_engine_rtl_known_after_reset(tmp_path):
+    result = engine_xprop(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "every control output known" in result.stdout
+
+
+def test_xprop_engine_without_reset_fails(tmp_path):
+    result = engine_xprop(tmp_path, "+reset_cycles=0")
+    assert result.returncode == 1
+    assert "in_ready is unknown at cycle 4" in result.stdout
+    assert "bist_fail is unknown at cycle 4" in result.stdout
