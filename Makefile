@@ -311,22 +311,36 @@ xprop-netlist: netsim-inputs
 
 # the project's own checks of targets that sign-off does not measure
 SIGNOFF_OUT = build/signoff
+FLAT_MODES ?= func mbist shift
 FLAT_CORNERS ?= slow fast
 
 .PHONY: project-checks
 project-checks:
 	status=0
+	python3 scripts/check_floorplan.py --level ibc_engine --def build/ibc_engine/final.def \
+	  --config flow/ibc_engine/config.mk --require-scan || status=1
+	python3 scripts/check_floorplan.py --level ibc_top --def build/ibc_top/final.def \
+	  --config flow/ibc_top/config.mk --lef build/ibc_engine/views/ibc_engine.lef --require-scan || status=1
 	python3 scripts/check_collars.py --top ibc_engine build/ibc_engine/final.v || status=1
 	python3 scripts/check_scan_chains.py --top ibc_engine build/ibc_engine/final.v || status=1
 	python3 scripts/check_scan_chains.py --top ibc_top build/ibc_top/final.v build/ibc_engine/final.v || status=1
 	python3 scripts/check_slvt.py --top ibc_top build/ibc_top/final.v build/ibc_engine/final.v || status=1
+	python3 scripts/check_ir_sum.py \
+	  --func $(SIGNOFF_OUT)/ibc_engine/report.json $(SIGNOFF_OUT)/ibc_top/report.json \
+	  --mbist $(SIGNOFF_OUT)/ibc_engine_mbist/report.json $(SIGNOFF_OUT)/ibc_top_mbist/report.json || status=1
 	$(SUBMAKE) scan-flush || status=1
 	$(SUBMAKE) xprop-netlist || status=1
-	for corner in $(FLAT_CORNERS); do
-	  FLAT_CORNER=$$corner \
-	  FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/ibc_top/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_OUT)/ibc_top/parasitics \
-	  FLAT_BLOCK_NETLIST=$(SIGNOFF_OUT)/ibc_engine/layout/final.v FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/ibc_engine/parasitics \
-	    $(call route_script,scripts/flat_timing.tcl) || status=1
+	mkdir -p $(SIGNOFF_OUT)/flat
+	for mode in $(FLAT_MODES); do
+	  for corner in $(FLAT_CORNERS); do
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/ibc_top/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_OUT)/ibc_top/parasitics \
+	    FLAT_BLOCK_NETLIST=$(SIGNOFF_OUT)/ibc_engine/layout/final.v FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/ibc_engine/parasitics \
+	      $(call route_script,scripts/flat_timing.tcl) > $(SIGNOFF_OUT)/flat/$${mode}_$$corner.log 2>&1 || status=1
+	    grep -E '^(pass|FAIL)  |^flat timing' $(SIGNOFF_OUT)/flat/$${mode}_$$corner.log || true
+	    grep -qE '^flat timing (passes|fails)' $(SIGNOFF_OUT)/flat/$${mode}_$$corner.log \
+	      || { echo "FAIL  flat timing in mode $$mode at the $$corner corner gave no verdict"; status=1; }
+	  done
 	done
 	exit $$status
 
@@ -337,6 +351,11 @@ signoff:
 	status=0
 	for level in $(LEVELS); do
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level || status=1
+	done
+	# power and IR again under one whole March
+	for level in $(LEVELS); do
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) -D power=mbist --only power,ir \
+	    --out $(SIGNOFF_OUT)/$${level}_mbist || status=1
 	done
 	$(SUBMAKE) project-checks || status=1
 	exit $$status

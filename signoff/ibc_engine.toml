@@ -1,4 +1,4 @@
-include = "signoff/ibc_engine.limits.toml"
+include = ["signoff/ibc_engine.limits.toml", "signoff/ibc_engine.$power.power.toml"]
 design = "designs/ibc_engine.json"
 
 [files]
@@ -6,8 +6,9 @@ synth = "build/ibc_engine/synth.v"
 def = "build/ibc_engine/final.def"
 gds = "build/ibc_engine/final.gds"
 
-[power]
-workload = "test=engine_workload"
+# workload of the power and IR checks: func, or mbist for one whole March (-D power=mbist)
+[vars]
+power = "func"
 
 [[mode]]
 name = "func"

@@ -1,19 +1,20 @@
-include = ["signoff/ibc_top.limits.toml", "signoff/ibc_top.bumps.toml"]
+include = ["signoff/ibc_top.limits.toml", "signoff/ibc_top.bumps.toml", "signoff/ibc_top.$power.power.toml"]
 design = "design.json"
+# the port audit of the clocks check takes over half an hour on 1,700 ports
+patience = 4
 
 # axi_clk is divided from clk outside the block, with coincident rising edges
 related_clocks = [["clk", "axi_clk"]]
 
+# workload of the power and IR checks: func, or mbist for one whole March (-D power=mbist)
 [vars]
 engine_views = "build/ibc_engine/views"
+power = "func"
 
 [files]
 synth = "build/ibc_top/synth.v"
 def = "build/ibc_top/final.def"
 gds = "build/ibc_top/final.gds"
-
-[power]
-workload = "test=workload"
 
 [[mode]]
 name = "func"

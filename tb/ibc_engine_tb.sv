@@ -663,6 +663,7 @@ module ibc_engine_tb;
   endtask
 
   task automatic test_bist(input bit with_fault);
+    realtime march_start;
 
     // MBIST in the middle of traffic drops the blocks held
     use_gaps(10);
@@ -684,8 +685,10 @@ module ibc_engine_tb;
     stream_on = 1'b1;
 
     if (with_fault) set_fault(macro_path(6), 10'h040, 8'h45, 9, 1'b1);
+    march_start = $realtime;
     add_march();
     play_ops();
+    $display("MBIST window %.1f ns to %.1f ns", march_start / 1ns, $realtime / 1ns);
 
     if (with_fault) begin
 

@@ -1208,14 +1208,17 @@ module ibc_top_tb;
   endtask
 
   task automatic test_mbist();
+    realtime     march_start;
     longint      cycles;
     longint      quiet_run;
     longint      busy_run;
     logic [31:0] data;
 
     expect_register(MBIST_STATUS, 32'd0);
+    march_start = $realtime;
     mbist_run(1'b1, cycles);
     $display("FIGURE mbist_cycles %0d", cycles);
+    $display("MBIST window %.1f ns to %.1f ns", march_start / 1ns, $realtime / 1ns);
     check_mbist(1'b0, 32'd0, 32'd0, 80'd0);
 
     // a start while busy is ignored
