@@ -42,21 +42,30 @@ module ibc_top_west (
   end
 
   // beat registers
+  // Data registers load on the handshake state alone, never on west_valid,
+  // which arrives late and would enable every data bit, and the skid takes a
+  // beat whenever it is empty, so that engine_ready enables only the output
+  // half. A value loaded while its valid flag is low is never read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_data <= '0;
       engine_type <= '0;
-      skid_data <= '0;
-      skid_type <= '0;
     end else if (advance) begin
       if (skid_valid) begin
         engine_data <= skid_data;
         engine_type <= skid_type;
-      end else if (accept) begin
+      end else begin
         engine_data <= west_data;
         engine_type <= west_type;
       end
-    end else if (accept) begin
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+      skid_type <= '0;
+    end else if (!skid_valid) begin
       skid_data <= west_data;
       skid_type <= west_type;
     end
