@@ -164,7 +164,7 @@ floorplan-check: place
 # sign-off checks of the function, and of the constraints before routing
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 EARLY_INPUT_ibc_engine = $(OUT)/placed.def
 EARLY_INPUT_ibc_top = $(OUT)/synth.v
 

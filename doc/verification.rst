@@ -285,10 +285,13 @@ a run fails or hangs. Mutants proved equivalent are replaced and not counted.
      - 23 of 30
      - 26 of 30
      - 18 of 20
-     - 19 of 20
+     - 18 of 20
 
 The bars are 26 of 30 and 14 of 20. The earlier top figures left out the
-``enable`` run, which failed then. The ``coarse_rank`` case caught the
+``enable`` run, which failed then. The top's present figures come from the run
+on the station RTL that loads its data registers on the handshake state alone
+(``make function LEVEL=ibc_top FUNCTION_CHECKS=lock,design,bench,coverage,mutants``),
+which drew one new control survivor, listed last below. The ``coarse_rank`` case caught the
 coarse-sum mutants (a stuck bit of an averaged write, a distance compare) and a
 first-CTU clear that wiped a grid block of another slot. ``bist_active`` raised
 while ``in_ready`` is high caught an admit gate that ignored MBIST. At the top,
@@ -343,6 +346,13 @@ given here instead.
    * - top: ``fine_cx_1`` neither reset nor held (engine 3, control)
      - The register is loaded in every cycle, and its value reaches the banks
        and the fine array only through stages whose valid bits are reset.
+   * - top: bit 1 of the value that ``block_row`` takes under reset or hold
+       inverted (engine 6, control)
+     - Not explained. A start at 2 would shorten the first position row of the
+       coarse pass, which the workload run should see in the results of
+       engine 6. The mutated multiplexer input may not be the reset branch.
+       This survivor stays open until a run that catches it, or an argument,
+       is found.
 
 Coverage
 --------

@@ -28,3 +28,8 @@ layout 11 (hold repair share 60%),ibc_top,GDS,-108.1 (sign-off),-10450 (sign-off
 layout 12 (spine repeaters every 65 um),ibc_top,GDS,-119.3 (sign-off),-56870 (sign-off),-119.8 (sign-off),,0,,runs/top_layout.rst
 layout 14,ibc_top,GDS,-95.7 (sign-off),-5874 (sign-off),-20.0 (sign-off),189 tracks,0,198498,runs/top_layout.rst
 signoff 4,ibc_engine,GDS (SIGNOFF PASS),+30.0,0.0,+8.3,0,0,24270,runs/engine_signoff.rst
+layout 15,ibc_top,GDS,-26.7 (sign-off),-353 (sign-off),-45.7 FF (sign-off),103 tracks,0,,runs/top_clock_rows.rst
+layout 16,ibc_top,global route (stopped: overflow),,,,7000 tracks,,,runs/top_clock_rows.rst
+layout 17,ibc_top,GDS,-118.2 (sign-off),-29360 (sign-off),-44.0 FF (sign-off),,0,,runs/top_clock_rows.rst
+layout 18,ibc_top,GDS,-440.6 (sign-off),-8855 (sign-off),-41.0 FF (sign-off),,0,,runs/top_clock_rows.rst
+layout 19,ibc_top,GDS,-61.4 (sign-off),-4343 (sign-off),-34.5 FF (sign-off),3561 tracks (all with free tracks),0,198399,runs/top_clock_rows.rst

@@ -49,6 +49,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/write_placed_def.tcl
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# port buffers stay through setup repair, since sign-off wants one at every port
+export SKIP_BUFFER_REMOVAL = 1
 export HOLD_SLACK_MARGIN = 10
 
 # routing and finish
@@ -56,6 +58,6 @@ export HOLD_SLACK_MARGIN = 10
 # crosstalk that no limit asks for, and the routes then overflowed. Timing is repaired once, after
 # the clock tree.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/write_global_route_def.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/write_routed_def.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_pre.tcl

@@ -10,30 +10,12 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] engine_insertion.tcl]
 
-# The spine against the top's registers. Buffers go in ahead of whichever side is early, the
-# spine's root or the root of the top's registers, until the engines' registers, at the mean
-# arrival of the engine pins plus the engines' own insertion delay, meet the mean arrival of the
-# top's registers.
-set engine_pins [get_pins u_eng*/clk]
-for {set added 0} {$added < 16} {incr added} {
-  set top_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
-  set total 0.0
-  foreach pin $engine_pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  set engine_mean [expr {$total / [llength $engine_pins] + $::engine_insertion}]
-  puts [format "clock arrival: engine registers %.1f ps, the top's registers %.1f ps" $engine_mean $top_mean]
-  if {abs($top_mean - $engine_mean) < 20.0} {
-    break
-  }
-  set early [expr {$top_mean > $engine_mean ? "clk_spine" : "clk_registers"}]
-  insert_buffer -buffer_cell [get_lib_cells */BUFx4f_ASAP7_75t_R] -load_pins [get_pins $early/A] \
-    -buffer_name ${early}_delay -net_name ${early}_delay
-  estimate_parasitics -placement
-}
-foreach pin $engine_pins {
-  puts [format "clock at %s: %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
-}
+# Each engine and its rows against the latest of them, adding delay only. One target for the whole
+# column (layout run 16) put up to twelve delay buffers ahead of a row, whose derate then set the
+# hold needs of every port path.
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance::run 16 {estimate_parasitics -placement}
+set top_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
 
 # axi_clk balanced against clk
 # The AXI tree is built from its own pin in the north and comes out shorter than the core tree.
@@ -54,6 +36,31 @@ for {set added 0} {$added < 16} {incr added} {
 # Scan shift paths and the west ports need several thousand hold buffers, more than the default
 # share of new cells allows, so the share is raised.
 repair_timing_helper -max_buffer_percent 60
+
+# Repair removes buffers that it finds of no use, port buffers among them, and sign-off wants a
+# buffer between every port that switches and its logic. A port net that reaches anything else
+# gets a buffer again.
+set port_cell [get_lib_cells */BUFx4f_ASAP7_75t_R]
+set added 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set bare 0
+  foreach term [$net getITerms] {
+    if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+    insert_buffer -buffer_cell $port_cell -net [get_nets [$net getName]] \
+      -buffer_name ${name}_port -net_name ${name}_port
+    incr added
+  }
+}
+puts "port buffers added again: $added"
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

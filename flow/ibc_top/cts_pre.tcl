@@ -7,9 +7,7 @@ unset_clock_latency -clock clk [get_pins u_eng*/clk]
 # Clock spine in the west channel, from the clk pin at the west middle to the eight engine clk
 # pins. It splits in two at every level, each branch at the middle of the engine pins that it
 # serves, so every engine is reached through the same cells and the same length of wire. Branches
-# get repeaters at least every 130 um, and mirror branches the same number. The top's registers
-# hang on a tree of their own from the same pin, and the side that comes out early, the spine or
-# that tree, is delayed at its root once both are built.
+# get repeaters at least every 130 um, and mirror branches the same number.
 set ::spine_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 set ::spine_reach [expr {130 * $units}]
 set clock_port [$block findBTerm clk]
@@ -79,21 +77,53 @@ foreach entry $engines {
   }
 }
 
-# the top's registers and lockup latches on a root of their own beside the pin
-set root [odb::dbInst_create $block $::spine_master clk_registers]
-set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-$root setLocation $::spine_x [$pin_box yMin]
-$root setPlacementStatus PLACED
-[$root findITerm A] connect $clock_net
-set register_net [odb::dbNet_create $block clk_registers_out]
-$register_net setSigType CLOCK
-[$root findITerm Y] connect $register_net
+# Each engine row's registers hang on a tree of their own, fed from the spine leaf of that row, so
+# that the stations, the channel stages and the engine that they serve share every cell above the
+# row's root. A register belongs to the row whose engine centre lies nearest in y, which puts the
+# MBIST controller on the south row. The AXI block in the north channel gets a tree of its own from
+# the north leaf, since it would stretch that row's tree over the whole channel.
+set north_edge [[[lindex $engines end 1] getBBox] yMax]
+set row_sinks [dict create]
 foreach term $sinks {
-  $term disconnect
-  $term connect $register_net
+  lassign [$term getAvgXY] found x y
+  if {$y > $north_edge} {
+    dict lappend row_sinks north $term
+    continue
+  }
+  set index 0
+  set best -1
+  foreach entry $engines {
+    set gap [expr {abs([lindex $entry 0] - $y)}]
+    if {$best < 0 || $gap < $best} {
+      set best $gap
+      set row $index
+    }
+    incr index
+  }
+  dict lappend row_sinks $row $term
+}
+
+set row_nets {}
+dict for {row terms} $row_sinks {
+  set entry [lindex $engines [expr {$row eq "north" ? [llength $engines] - 1 : $row}]]
+  lassign $entry y engine
+  set leaf [[$engine findITerm clk] getNet]
+  set root [odb::dbInst_create $block $::spine_master clk_row_$row]
+  $root setLocation $::spine_x [expr {int($y)}]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $leaf
+  set row_net [odb::dbNet_create $block clk_row_${row}_out]
+  $row_net setSigType CLOCK
+  [$root findITerm Y] connect $row_net
+  foreach term $terms {
+    $term disconnect
+    $term connect $row_net
+  }
+  lappend row_nets clk_row_${row}_out
+  puts "row $row: [llength $terms] registers"
 }
 global_connect
-puts "clock spine: [dict size $::spine_leaves] engine leaves, [llength $sinks] registers on their own root"
+puts "clock spine: [dict size $::spine_leaves] engine leaves, [llength $sinks] registers on [llength $row_nets] row trees"
 
 set axi_net [[$block findBTerm s_axi_aclk] getNet]
-set ::env(CTS_ARGS) [list -clk_nets [list clk_registers_out [$axi_net getName]]]
+set ::env(CTS_ARGS) [list -clk_nets [concat $row_nets [list [$axi_net getName]]]]

@@ -38,7 +38,7 @@ foreach net [$block getNets] {
     }
     set box [lindex [$region getBoundaries] 0]
     set name "[regsub -all {[^A-Za-z0-9]+} [$net getName] _]_[$region getName]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $region addInst $buffer
     set branch [odb::dbNet_create $block $name]
