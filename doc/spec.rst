@@ -437,8 +437,11 @@ test enable of all gates.
 
 Inside an engine the tree starts at its ``clk`` pin. The top's clock enters at
 the middle of the west edge and is driven to the eight engine ``clk`` pins by
-a balanced spine. The registers of the top are balanced to the insertion delay
-of the engines, which the engine's timing views give. ``axi_clk`` enters on
+a balanced spine. The registers of the top hang on one tree for each engine
+row, fed from that row's spine leaf, and the AXI block in the north channel
+has a tree of its own from the north leaf. Each row tree is balanced to the
+insertion delay of its engine, which the engine's timing views give, so a
+station and its engine share every clock cell above the row. ``axi_clk`` enters on
 the north edge beside the AXI block, and its tree is balanced with the tree
 of ``clk`` at the registers where the two domains meet.
 

@@ -26,8 +26,10 @@ set block [setting FLAT_BLOCK ibc_engine]
 set platform [setting FLAT_PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set top_netlist [require [setting FLAT_TOP_NETLIST build/$top/final.v]]
 set block_netlist [require [setting FLAT_BLOCK_NETLIST build/$block/final.v]]
-set top_spef [require [setting FLAT_TOP_SPEF build/$top/parasitics]/$corner.spef]
-set block_spef [require [setting FLAT_BLOCK_SPEF build/$block/parasitics]/$corner.spef]
+# parasitics are named by the kit's corner, as sign-off writes them
+set process [dict get {slow SS fast FF} $corner]
+set top_spef [require [setting FLAT_TOP_SPEF build/$top/parasitics]/$process.spef]
+set block_spef [require [setting FLAT_BLOCK_SPEF build/$block/parasitics]/$process.spef]
 set sdc [require [setting FLAT_SDC constraints/${top}_$mode.sdc]]
 
 # block instances, from the text of the top netlist
@@ -41,7 +43,6 @@ if {[llength $instances] == 0} {
 }
 
 # cell libraries of the corner, every flavour
-set process [dict get {slow SS fast FF} $corner]
 set groups {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SIMPLE 211120 .lib.gz SEQ 220123 .lib}
 foreach vt {RVT LVT SLVT} {
   foreach {group date suffix} $groups {
