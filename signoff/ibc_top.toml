@@ -98,8 +98,19 @@ from = ["mbist_start"]
 modes = ["func", "mbist"]
 reason = "asynchronous at the pin; a rising edge is taken after a two-flop synchronizer on clk"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axi_aresetn", "mbist_start"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are scan cells, loaded through the chains and never used as synchronizers"
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain enters and leaves an engine"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of every response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+         "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+         "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word aligned, and every writable field lies in the low byte of its word"

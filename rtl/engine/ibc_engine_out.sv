@@ -61,8 +61,19 @@ module ibc_engine_out
     end
   end
 
+  // Registers start at random values in simulation and the reset reaches
+  // the engine through the top's pipeline, so the check waits for a reset.
+  // The flag drives nothing else and is removed by synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a third block in flight would need a third entry
-  a_queue_room: assert property (@(posedge clk) disable iff (!rst_n || hold) rec_done |-> !(&due_valid));
+  a_queue_room: assert property (@(posedge clk) disable iff (!rst_n || hold || !reset_seen) rec_done |-> !(&due_valid));
 
   // vectors relative to the block
   logic [8:0]  block_x;

@@ -135,7 +135,18 @@ module ibc_engine_seq
     end
   end
 
-  a_apply_idle: assert property (@(posedge clk) disable iff (!rst_n || hold) apply |-> phase == IDLE);
+  // Registers start at random values in simulation and the reset reaches
+  // the engine through the top's pipeline, so the check waits for a reset.
+  // The flag drives nothing else and is removed by synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_apply_idle: assert property (@(posedge clk) disable iff (!rst_n || hold || !reset_seen) apply |-> phase == IDLE);
 
   // phase counters
   logic [3:0] average_row;
