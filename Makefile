@@ -248,13 +248,15 @@ abstract: layout
 # layout picture for the documents, of the routed DEF once there is one
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+PICTURE_LEFS_ibc_engine := $(MACRO_LEFS)
+PICTURE_LEFS_ibc_top := $(MACRO_LEFS) build/ibc_engine/views/ibc_engine.lef
 PICTURE_DEF ?= $(firstword $(wildcard $(OUT)/final.def) $(OUT)/placed.def)
 PICTURE ?= doc/images/$(LEVEL).png
 
 .PHONY: picture
 picture:
 	[ -f $(PICTURE_DEF) ] || { echo "$(LEVEL): no placed or routed DEF"; exit 1; }
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(MACRO_LEFS)' \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(PICTURE_LEFS_$(LEVEL))' \
 	  LAYOUT_DEF=$(PICTURE_DEF) IMAGE=$(OUT)/layout.png IMAGE_RESOLUTION=0.2 \
 	  openroad -exit -no_splash flow/common/save_image.tcl > $(OUT)/picture.log 2>&1 || { tail -5 $(OUT)/picture.log; exit 1; }
 	# a small palette keeps the picture under 300 kB
