@@ -89,13 +89,38 @@ foreach instance $instances {
   read_spef -path $instance $block_spef
 }
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> bare partial]} {
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $annotation -> listed names partial]} {
   puts "FAIL  the parasitic annotation report could not be read"
   exit 1
 }
-if {$bare + $partial > 0} {
-  puts "FAIL  $bare drivers without parasitics and $partial with part of their loads"
+
+# A driver whose net reaches nothing, such as an unread input port or an
+# unused adder output, has no parasitics to annotate.
+proc load_count {name} {
+  set objects [get_pins -quiet $name]
+  if {[llength $objects] == 0} {
+    set objects [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $objects]
+  if {[llength $net] == 0} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $loads] + [llength $outputs]}]
+}
+set bare {}
+set loadless 0
+foreach name $names {
+  if {[load_count $name] > 0} {
+    lappend bare $name
+  } else {
+    incr loadless
+  }
+}
+puts "parasitics: $listed drivers unannotated, $loadless of them without loads, $partial partially annotated"
+if {[llength $bare] + $partial > 0} {
+  puts "FAIL  [llength $bare] drivers without parasitics and $partial with part of their loads: [lrange $bare 0 9]"
   exit 1
 }
 

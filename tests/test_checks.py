@@ -127,11 +127,11 @@ def test_ir_sum_missing_report_fails(tmp_path):
 
 # flat timing
 
-def flat_timing(sdc, block_spef="block_parasitics"):
+def flat_timing(sdc, block_spef="block_parasitics", top_spef="top_parasitics"):
     folder = CASES / "flat_timing"
     env = dict(os.environ, FLAT_TOP="mini_top", FLAT_BLOCK="mini_block", FLAT_CORNER="slow",
                FLAT_TOP_NETLIST=str(folder / "top.v"), FLAT_BLOCK_NETLIST=str(folder / "block.v"),
-               FLAT_TOP_SPEF=str(folder / "top_parasitics"), FLAT_BLOCK_SPEF=str(folder / block_spef),
+               FLAT_TOP_SPEF=str(folder / top_spef), FLAT_BLOCK_SPEF=str(folder / block_spef),
                FLAT_SDC=str(folder / sdc))
     return run("sta", "-no_splash", "-exit", ROOT / "scripts" / "flat_timing.tcl", env=env)
 
@@ -139,7 +139,7 @@ def flat_timing(sdc, block_spef="block_parasitics"):
 def test_flat_timing_pass():
     result = flat_timing("top.sdc")
     assert result.returncode == 0, result.stdout[-2000:]
-    assert "Found 0 unannotated drivers" in result.stdout
+    assert "parasitics: 0 drivers unannotated" in result.stdout
     assert "Startpoint: u_eng0/last_reg" in result.stdout
     assert "flat timing passes in mode func at the slow corner" in result.stdout
 
@@ -148,6 +148,12 @@ def test_flat_timing_setup_miss_fails():
     result = flat_timing("top_tight.sdc")
     assert result.returncode == 1
     assert "FAIL  func slow setup" in result.stdout
+
+
+def test_flat_timing_net_part_without_parasitics_fails():
+    result = flat_timing("top.sdc", top_spef="top_parasitics_gap")
+    assert result.returncode == 1
+    assert "with part of their loads" in result.stdout
 
 
 def test_flat_timing_missing_parasitics_fails():
