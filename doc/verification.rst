@@ -420,8 +420,8 @@ low, where every chain stays unknown. Without a reset (``+reset_cycles=0``)
 both four-state benches fail on the netlists, with every ready, valid and
 MBIST output unknown.
 
-The figures below come from the current routed netlists of both levels, with
-four simulation threads on a shared machine. In the top, 30 s of the flush is
+The figures below come from the routed engine and the routed top of layout
+run 19, with two simulation threads on a shared machine. In the top, 30 s of the flush is
 the static trace. Every measured length equals the static trace, and a chain
 inverts exactly when it holds an odd number of flops. The spread comes from
 the top segments, since every engine chain holds 1,419 or 1,420 flops.
@@ -436,8 +436,8 @@ the top segments, since every engine chain holds 1,419 or 1,420 flops.
      - 4 chains, 1,419 to 1,420 flops, spread 0.1%, 3,647 cycles
      - 10 s
    * - scan flush, top
-     - 32 chains, 1,515 to 1,609 flops, spread 5.8%, 4,119 cycles
-     - 37 to 41 s
+     - 32 chains, 1,513 to 1,609 flops, spread 6.0%, 4,119 cycles
+     - 35 s
    * - four-state, engine
      - every control output known from cycle 4 to 66
      - 1 s
@@ -453,25 +453,25 @@ the top segments, since every engine chain holds 1,419 or 1,420 flops.
      - flops
    * - 0 to 3
      - ``u_eng0``
-     - 1,561, 1,562, 1,562, 1,563
+     - 1,562, 1,564, 1,563, 1,564
    * - 4 to 7
      - ``u_eng1``
-     - 1,516, 1,518, 1,517, 1,518
+     - 1,513, 1,515, 1,515, 1,515
    * - 8 to 11
      - ``u_eng2``
-     - 1,515, 1,516, 1,516, 1,517
+     - 1,515, 1,517, 1,516, 1,517
    * - 12 to 15
      - ``u_eng3``
-     - 1,528, 1,530, 1,530, 1,530
+     - 1,529, 1,531, 1,531, 1,531
    * - 16 to 19
      - ``u_eng4``
-     - 1,540, 1,542, 1,542, 1,542
+     - 1,541, 1,542, 1,542, 1,542
    * - 20 to 23
      - ``u_eng5``
-     - 1,526, 1,527, 1,527, 1,528
+     - 1,526, 1,527, 1,527, 1,527
    * - 24 to 27
      - ``u_eng6``
-     - 1,529, 1,530, 1,530, 1,530
+     - 1,529, 1,530, 1,530, 1,531
    * - 28 to 31
      - ``u_eng7``
      - 1,607, 1,608, 1,608, 1,609

@@ -1,0 +1,161 @@
+Top sign-off, first whole pass
+==============================
+
+The routed top of layout run 19 (``runs/top_clock_rows.rst``) went through
+the whole sign-off with the engine's final views. Three runs read the same
+``build/ibc_top/final.def`` and ``final.gds``:
+
+* run A, ``signoff run signoff/ibc_top.toml -j 6 --record``, every check, at
+  commit ``91720de``;
+* the MBIST run, ``signoff run signoff/ibc_top.toml -D power=mbist --only
+  power,ir``, at the same commit;
+* run B, every check but DRC, after the RTL and list fixes below (commit
+  ``88fbe74``), with the engine signed off again on that RTL.
+
+Faults found and fixed
+----------------------
+
+Run A found three faults that were fixed before run B.
+
+* ``gatesim`` failed all 24 runs at time 0. The netlist simulation starts
+  every register at random values, the engines' reset arrives through the
+  top's pipeline, and the two RTL assertions of the engine fired before any
+  reset::
+
+     %Error: ibc_engine_seq.sv:138: Assertion failed in
+     ibc_top_tb.dut.u_u_eng1.u_seq.a_apply_idle
+
+  Each assertion now waits for a reset seen by a flag that drives nothing
+  else. The engine's netlist is unchanged, and the engine again gives SIGNOFF
+  PASS on that RTL. Run B: 24 of 24 netlist runs pass.
+* ``structure`` listed the 64 lockup latches, response bit 0 (always 0, since
+  the slave answers OKAY or SLVERR only) and 31 unread AXI inputs (address
+  bits 1 and 0, data bits 31 to 8 and three byte strobes). They are listed
+  with their reasons in the top's configuration.
+* ``crossings`` refused a shift-mode entry that matched nothing, since shift
+  mode is not searched. It was removed.
+
+Run B ended::
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  slack        43 of 54 items passed
+   OPEN  clocks       18 of 24 items passed
+   OPEN  electrical   10 of 19 items passed
+   OPEN  ir           0 of 2 items passed
+   OPEN  equiv        5 of 6 items passed
+   OPEN  rtl          4 of 6 items passed
+   SIGNOFF PARTIAL ibc_top (not signed off): 21 passed; open: equiv, rtl, ir,
+   slack, clocks, electrical; not run: mutants, drc
+
+Mutants (26 of 30 caught, 18 of 20 in control logic) come from run A, on the
+RTL before the assertion fix, which changed no synthesized logic.
+
+What stays open
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack
+     - setup -61.4 ps SS, 324 ends; hold -34.5 ps FF, 60 ends
+     - west ports of rows 1 and 7, where hold repair put four buffers behind
+       the port, and the MBIST status pipeline into the AXI read data
+   * - clocks
+     - port registers up to 108 ps from the mean (726 of 2,722 over 47 ps)
+     - each engine's group is balanced to its own latest, and the groups
+       lie between 589 and 698 ps
+   * - electrical
+     - one pin at 345 ps against 320 ps
+     - a repair buffer's input
+   * - ir
+     - 7.39% VDD, 6.71% VSS against 2%
+     - the worst node is each engine's supply terminal, where the check
+       draws the engine's 72 mW; the drop on the straps up to the engine's
+       pins was not measured apart
+   * - equiv, rtl
+     - 32 engine scan inputs differ; 30 MBIST registers undecided
+     - the stitch feeds the engines' scan inputs through top segments and
+       lockup latches, and the configuration can list added ports of the top
+       only
+
+Power
+-----
+
+With each engine at its own run's 71.9 mW, the top draws 585.9 mW under the
+MBIST workload (the first March of the bench's ``mbist`` run, 55.1 to 2,489.5
+ns), of which 10.6 mW is the top's own logic. The engine alone draws 67.5 mW
+under its March and 71.9 mW under its functional workload, so the top's MBIST
+figure counts the engines at their functional power, which is the higher.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` read both levels' final netlists and sign-off's
+parasitics (each engine's under its instance) in laypnr, one mode and corner
+a session, with the top's constraints of each mode. Of 255 drivers without
+parasitics, all reach no load (unread AXI inputs and unused adder outputs in
+the engines).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - func
+     - -109.1 ps
+     - -11.4 ps
+     - +157.8 ps
+     - -34.6 ps
+   * - mbist
+     - -109.1 ps
+     - -11.4 ps
+     - +157.8 ps
+     - -34.6 ps
+   * - shift
+     - +331.2 ps
+     - -11.4 ps
+     - +569.2 ps
+     - -34.6 ps
+
+The per-level top gives -61.4 ps of setup at SS. Flat, the mean clock
+arrival takes in the engines' own registers, so the reference of the port
+delays moves to an engine collar register 53 ps later, and the worst path
+becomes ``w1_data[91] -> u_west1.engine_data[91]`` at -109.1 ps. The worst
+hold path is the same flat and per level, the top's shift path
+``u_reset.u_axi_sync.q -> u_status.error[2]``. Paths inside the engines were
+not listed apart.
+
+Own checks
+----------
+
+On the routed netlists and DEFs of layout run 19 and the signed-off engine:
+
+* engine outline 220.32 x 110.16 um (2:1), 53.3% utilization, 4 chains of
+  1,419 to 1,420 flops: pass (``scripts/check_floorplan.py``);
+* top gaps 10.80 um, ports beside their engines: pass; one row crosses a
+  macro keep-out and 281 filler cells stand inside keep-outs: fail;
+* SLVT 7.5% of 287,052 cells: pass (``scripts/check_slvt.py``);
+* collars of all 10 macros: pass (``scripts/check_collars.py``);
+* 32 chains of 1,513 to 1,609 flops, 6.0% apart, traced and flushed in
+  simulation: pass (``make scan-flush``);
+* no control output unknown after reset, on both final netlists: pass
+  (``make xprop-netlist``);
+* engine plus top IR drop 8.1% VDD and 7.4% VSS against 3%: fail
+  (``scripts/check_ir_sum.py``).
+
+Rebuild
+-------
+
+``make signoff`` ran from a clean clone at commit ``7c829af`` with an empty
+HOME. It rebuilt both levels to GDS, and its DEFs of the engine and of the top
+are byte for byte those of the working build. The engine's whole sign-off gave
+SIGNOFF PASS there. The run was stopped once the top's sign-off had started,
+for time, so the top's figures above come from runs A and B on that same
+layout.
