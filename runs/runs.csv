@@ -34,6 +34,6 @@ layout 17,ibc_top,GDS,-118.2 (sign-off),-29360 (sign-off),-44.0 FF (sign-off),,0
 layout 18,ibc_top,GDS,-440.6 (sign-off),-8855 (sign-off),-41.0 FF (sign-off),,0,,runs/top_clock_rows.rst
 layout 19,ibc_top,GDS,-61.4 (sign-off),-4343 (sign-off),-34.5 FF (sign-off),3561 tracks (all with free tracks),0,198399,runs/top_clock_rows.rst
 signoff 5 (final RTL),ibc_engine,GDS (SIGNOFF PASS),+30.0,0.0,+8.3,0,0,24270,runs/top_signoff.rst
-signoff A,ibc_top,GDS (whole sign-off: gatesim and list faults),-61.4,-4343,-34.5 FF,0,see runs/top_signoff.rst,236714,runs/top_signoff.rst
+signoff A,ibc_top,GDS (whole sign-off: gatesim and list faults),-61.4,-4343,-34.5 FF,0,48640 (54 M4.S.2 and 48586 V6.S.1-2-3 in 490 of 2450 windows),236714,runs/top_signoff.rst
 signoff B,ibc_top,GDS (whole sign-off but DRC: open),-61.4,-4343,-34.5 FF,0,,236714,runs/top_signoff.rst
 flat 1,ibc_top with ibc_engine,GDS (flat timing func SS / FF),-109.1,-50458,-34.6 FF,,,,runs/top_signoff.rst

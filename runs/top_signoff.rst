@@ -35,7 +35,7 @@ Run A found three faults that were fixed before run B.
 * ``crossings`` refused a shift-mode entry that matched nothing, since shift
   mode is not searched. It was removed.
 
-Run B ended::
+Run A took 7,268 s, most of it in DRC. Run B ended::
 
    PASS  gatesim      24 of 24 items passed
    PASS  levels       1 of 1 items passed
@@ -76,6 +76,14 @@ What stays open
      - the worst node is each engine's supply terminal, where the check
        draws the engine's 72 mW; the drop on the straps up to the engine's
        pins was not measured apart
+   * - drc (run A)
+     - 54 M4.S.2 markers at (201.3, 269.3); 48,586 V6.S.1-2-3 markers
+     - the M4 markers lie inside the outline of ``u_eng2`` (engine
+       coordinates near (190.5, 16.6)), in a part of the engine that its own
+       sampled DRC did not cover; the V6 markers are the grid's stacked vias
+       from M2 to M7 in the channels (first at (48.2, 5.7)), whose
+       ``add_pdn_connect`` has no ``-cut_pitch``. The deck ran on 490 of the
+       die's 2,450 windows.
    * - equiv, rtl
      - 32 engine scan inputs differ; 30 MBIST registers undecided
      - the stitch feeds the engines' scan inputs through top segments and
@@ -137,14 +145,16 @@ Own checks
 
 On the routed netlists and DEFs of layout run 19 and the signed-off engine:
 
-* engine outline 220.32 x 110.16 um (2:1), 53.3% utilization, 4 chains of
+* engine outline 220.32 x 110.16 um (2:1), 53.5% of the core in the routed DEF, 4 chains of
   1,419 to 1,420 flops: pass (``scripts/check_floorplan.py``);
 * top gaps 10.80 um, ports beside their engines: pass; one row crosses a
   macro keep-out and 281 filler cells stand inside keep-outs: fail;
 * SLVT 7.5% of 287,052 cells: pass (``scripts/check_slvt.py``);
 * collars of all 10 macros: pass (``scripts/check_collars.py``);
 * 32 chains of 1,513 to 1,609 flops, 6.0% apart, traced and flushed in
-  simulation: pass (``make scan-flush``);
+  simulation: pass (``make scan-flush``). The static trace first failed on
+  5,795 flops, because repair had put 33 buffers between the ``scan_en`` port
+  and the farthest flop and the trace stopped after 32; its bound is now 256;
 * no control output unknown after reset, on both final netlists: pass
   (``make xprop-netlist``);
 * engine plus top IR drop 8.1% VDD and 7.4% VSS against 3%: fail

@@ -8,8 +8,10 @@ import gate_netlist as netlist
 
 SPREAD_LIMIT = 0.10
 
-# repair may put buffer trees on the chain and on scan_en
-PASS_DEPTH = 32
+# Repair may put buffer trees on the chain and on scan_en: the routed top has
+# 33 buffers between the scan_en port and its farthest flop. The bound only
+# stops a loop of buffers.
+PASS_DEPTH = 256
 
 
 def pass_cells(instance):
