@@ -357,9 +357,11 @@ given here instead.
 Coverage
 --------
 
-Line and branch coverage were measured with ``signoff run
-signoff/ibc_engine.toml --only coverage -j 4`` and the same for ``ibc_top``,
-over all twelve runs of each bench. The bar is 90% of lines and of branches.
+Line and branch coverage are measured in CI (``make ci``, which runs
+``signoff run --only lock,design,bench,coverage,mutants`` on each level) over
+all twelve runs of each bench. The bar is 90% of lines and of branches. The
+figures below come from the CI run on a clean clone at commit ``f02cacd``, on
+the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -368,11 +370,11 @@ over all twelve runs of each bench. The bar is 90% of lines and of branches.
      - lines
      - branches
    * - engine
-     - 99.7% (749 of 751)
-     - 99.6% (227 of 228)
+     - 99.7% (757 of 759)
+     - 99.6% (231 of 232)
    * - top
-     - 99.8% (1,087 of 1,089)
-     - 99.4% (347 of 349)
+     - 99.8% (1,097 of 1,099)
+     - 99.4% (352 of 354)
 
 Two points are left. The ``default`` arm of the search phase decoder in
 ``ibc_engine_seq`` cannot be reached, because every code of the phase register

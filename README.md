@@ -78,7 +78,8 @@ It runs the unit tests of the model and of the own checks, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, synthesis of both levels,
 the engine's flow through detailed placement with its message checks,
 equivalence of the placed engine netlist and of the top netlist with the RTL,
-`signoff run --early` on both levels and the floorplan check.
+`signoff run --early` on both levels and the floorplan check. It passed on a
+clean clone with an empty HOME at commit `f02cacd` (11 steps, 24 minutes).
 
 `make signoff` rebuilds every level from the checkout to GDS, runs the whole
 sign-off on both levels, power and IR again under a whole MBIST run, and then
