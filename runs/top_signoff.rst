@@ -103,7 +103,7 @@ Flat timing
 -----------
 
 ``scripts/flat_timing.tcl`` read both levels' final netlists and sign-off's
-parasitics (each engine's under its instance) in laypnr, one mode and corner
+parasitics (each engine's under its instance) in the layout program's timer, one mode and corner
 a session, with the top's constraints of each mode. Of 255 drivers without
 parasitics, all reach no load (unread AXI inputs and unused adder outputs in
 the engines).
