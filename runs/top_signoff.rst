@@ -78,9 +78,10 @@ What stays open
        pins was not measured apart
    * - drc (run A)
      - 54 M4.S.2 markers at (201.3, 269.3); 48,586 V6.S.1-2-3 markers
-     - the M4 markers lie inside the outline of ``u_eng2`` (engine
-       coordinates near (190.5, 16.6)), in a part of the engine that its own
-       sampled DRC did not cover; the V6 markers are the grid's stacked vias
+     - the M4 markers lie inside ``u_eng2``, where routed M4 wires meet the
+       west-edge pins of its bank ``u_mem.g_full[3]`` (engine coordinates
+       near (190.5, 16.6)); the engine's own DRC, run with two seeds on 112
+       of its 276 windows, did not cover that spot; the V6 markers are the grid's stacked vias
        from M2 to M7 in the channels (first at (48.2, 5.7)), whose
        ``add_pdn_connect`` has no ``-cut_pitch``. The deck ran on 490 of the
        die's 2,450 windows.

@@ -30,8 +30,9 @@ These classes stay open, each in `signoff/pending` with its figure:
   into the AXI read data), and hold, -34 ps at FF on 60 ends;
 - port registers up to 108 ps from the mean clock arrival, against 47 ps;
 - one pin over the 320 ps slew limit;
-- DRC: 54 M4 spacing markers inside one engine's outline and 48,586 V6
-  spacing markers in the top grid's stacked vias in the channels;
+- DRC: 54 M4 spacing markers where routed wires meet a bank's pins inside
+  one engine, a spot that the engine's own sampled DRC did not cover, and
+  48,586 V6 spacing markers in the top grid's stacked vias in the channels;
 - static IR drop of the top, 7.4% VDD and 6.7% VSS against its 2% share, at
   the node where the check draws each engine's supply;
 - 30 MBIST registers that the equivalence of the final netlist with the RTL
