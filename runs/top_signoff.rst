@@ -74,8 +74,10 @@ What stays open
    * - ir
      - 7.39% VDD, 6.71% VSS against 2%
      - the worst node is each engine's supply terminal, where the check
-       draws the engine's 72 mW; the drop on the straps up to the engine's
-       pins was not measured apart
+       draws the engine's 72 mW; standard cells in the channels beside the
+       engine centres read up to 4.8% (``load_slew2703`` at (123.4, 856.7)),
+       so the top's M8 and M9 straps, 1.6 um at a 20 um pitch, carry too
+       little for the engines' 575 mW
    * - drc (run A)
      - 54 M4.S.2 markers at (201.3, 269.3); 48,586 V6.S.1-2-3 markers
      - the M4 markers lie inside ``u_eng2``, where routed M4 wires meet the
