@@ -34,7 +34,9 @@ These classes stay open, each in `signoff/pending` with its figure:
   one engine, a spot that the engine's own sampled DRC did not cover, and
   48,586 V6 spacing markers in the top grid's stacked vias in the channels;
 - static IR drop of the top, 7.4% VDD and 6.7% VSS against its 2% share, at
-  the node where the check draws each engine's supply;
+  the node where the check draws each engine's supply, with channel cells
+  beside the engines at up to 4.8%, so the top's M8 and M9 straps are too
+  narrow for the engines' 575 mW;
 - 30 MBIST registers that the equivalence of the final netlist with the RTL
   leaves undecided, and 32 engine scan inputs that the layout's stitch rewires,
   which the sign-off configuration cannot list (a tool row; the scan flush
