@@ -760,6 +760,12 @@ The west stations alone hold 2,112 registers (8 x 2 x 132). The design has
 about 8 x 3,500 + 3,700 = 31,700 scan registers, which gives 875 engine
 registers and about 116 top registers in each of the 32 chains.
 
+The cell counts above are estimates, about 25,000 an engine and about 14,000
+for the top. The size check of sign-off holds each level under a ceiling of
+twice its estimate, 50,000 cells for the engine and 28,000 for the top,
+because synthesis settings alone can move a count by half. The ceiling is not
+a planned size.
+
 Engine port budgets
 ~~~~~~~~~~~~~~~~~~~
 

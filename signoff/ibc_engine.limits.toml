@@ -30,3 +30,14 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_block_cycles"
 max = 2048
+
+# outline at RTL freeze: 220.32 x 110.16 um, 2:1 west to east, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24271
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01

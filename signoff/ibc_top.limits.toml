@@ -68,3 +68,8 @@ max = 2112
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 3000
+
+# die at RTL freeze: 241.92 x 978.48 um, eight engines in one column with gaps of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 236714
