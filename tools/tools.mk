@@ -40,3 +40,6 @@ check_place_messages = tools/place_messages.sh
 scan_flush = tools/scan_flush.sh
 four_state = tools/xprop.sh
 four_state_engine = env XPROP_BENCH=ibc_engine_xprop_tb tools/xprop.sh
+
+# commands of further targets
+include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
