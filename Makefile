@@ -361,3 +361,6 @@ signoff:
 	done
 	$(SUBMAKE) project-checks || status=1
 	exit $$status
+
+# further targets, one file for each group
+include $(sort $(wildcard mk/*.mk))
