@@ -2,12 +2,14 @@ include = ["signoff/ibc_engine.limits.toml", "signoff/ibc_engine.$power.power.to
 design = "designs/ibc_engine.json"
 
 [files]
-synth = "build/ibc_engine/synth.v"
-def = "build/ibc_engine/final.def"
-gds = "build/ibc_engine/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # workload of the power and IR checks: func, or mbist for one whole March (-D power=mbist)
 [vars]
+# build folder of the layout under judgement (-D layout=...)
+layout = "build/ibc_engine"
 power = "func"
 
 [[mode]]

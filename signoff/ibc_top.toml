@@ -8,13 +8,15 @@ related_clocks = [["clk", "axi_clk"]]
 
 # workload of the power and IR checks: func, or mbist for one whole March (-D power=mbist)
 [vars]
+# build folder of the layout under judgement (-D layout=...)
+layout = "build/ibc_top"
 engine_views = "build/ibc_engine/views"
 power = "func"
 
 [files]
-synth = "build/ibc_top/synth.v"
-def = "build/ibc_top/final.def"
-gds = "build/ibc_top/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
