@@ -73,7 +73,7 @@ help:
 	echo "make test     unit tests and the testbench checks of both levels"
 	echo "make ci       every step of the continuous integration"
 	echo "make signoff  both levels to GDS and the whole sign-off"
-	echo "make scan-flush|xprop-netlist  simulations of the final netlists of both levels"
+	echo "make scan-flush|xprop-netlist|mbist-netlist  simulations of the final netlists of both levels"
 
 .PHONY: require-level
 require-level:
@@ -332,6 +332,7 @@ project-checks:
 	  --mbist $(SIGNOFF_OUT)/ibc_engine_mbist/report.json $(SIGNOFF_OUT)/ibc_top_mbist/report.json || status=1
 	$(SUBMAKE) scan-flush || status=1
 	$(SUBMAKE) xprop-netlist || status=1
+	$(SUBMAKE) mbist-netlist || status=1
 	mkdir -p $(SIGNOFF_OUT)/flat
 	for mode in $(FLAT_MODES); do
 	  for corner in $(FLAT_CORNERS); do
