@@ -604,10 +604,12 @@ module ibc_top (
     .bist_fail     (bist_fail)
   );
 
-  // the log crosses the column once more on its way to the AXI block
+  // The log crosses the column once more on its way to the AXI block. The first stage stands
+  // halfway up the column and the second beside the AXI block, so the read multiplexer starts
+  // from a local register.
   ibc_top_pipe #(
     .WIDTH  (MBIST_STATUS_W),
-    .STAGES (1)
+    .STAGES (2)
   ) u_mbist_status_pipe (
     .clk   (clk),
     .rst_n (column_rst_n),
