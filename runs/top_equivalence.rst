@@ -1,0 +1,199 @@
+Equivalence of the routed top
+=============================
+
+The routed top of layout run 19 (``build/ibc_top/final.v``, SHA-256
+``b080a7cb...``, from ``build/ibc_top/synth.v``, ``e0d8eace...``) was compared
+with the RTL by sign-off 1.6d and by the project's own equivalence target.
+The RTL is that of commit ``97d15a9``, which is unchanged since run B of the
+top's sign-off (``runs/top_signoff.rst``). Run B had left three rows open:
+``equiv:macros`` and ``rtl:macros`` on the 32 engine scan inputs, and
+``rtl:registers`` on 30 registers of the MBIST controller.
+
+In functional mode (``scan_en`` and ``scan_mode`` at 0) the routed netlist
+equals the RTL. The 30 registers are undecided because their proof is hard,
+not because they differ, and the scan stitch is not at fault. It was left
+unchanged.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - build folder
+     - result
+   * - sign-off, ``equiv,rtl``, ``u_eng*/scan_in*`` added to ``[[inserted]]`` ports
+     - ``build/s3_equiv``
+     - refused, both checks error at 35 s
+   * - the same with the single pin ``u_eng0/scan_in[0]``
+     - ``build/s3_equiv_pin``
+     - refused
+   * - sign-off, ``equiv,rtl``, configuration as committed, clean clone at ``97d15a9``
+     - ``build/s3_equiv_head``
+     - as run B (equiv 100 s, rtl 122 s)
+   * - equivalence target, routed netlist as written
+     - ``build/s3_equiv_make/equivalence_final``
+     - differs at ``u_eng0.scan_in[3]``
+   * - equivalence target, engine scan inputs on their ports
+     - ``build/s3_equiv_make/equivalence_functional``
+     - equivalent, 6 s
+   * - the same with one cell of the count logic changed
+     - ``build/s3_equiv_make/equivalence_planted``
+     - differs at ``s_axi_rdata[3]``
+   * - engine scan inputs on their ports, registers paired one to one
+     - ``build/s3_equiv_make/equivalence_paired``
+     - no answer, lockup latches without partner
+   * - random functional simulation, 64 seeds of 20,000 cycles
+     - ``build/s3_equiv_diag/seeds``
+     - no difference
+   * - the same bench with one cell of the count logic changed
+     - ``build/s3_equiv_diag/sim_planted.log``
+     - 15,456 differences, exit 1
+
+A first sign-off run in the shared checkout (``build/s3_equiv_base``) read an
+uncommitted second stage of ``u_mbist_status_pipe`` in
+``rtl/top/ibc_top.sv``. Its rtl check reported 32 registers of
+``u_regs.s_axi_rdata`` different and 118 stage registers without partner.
+That run does not describe layout run 19, so it was repeated in a clean
+clone of the commit, with ``build`` linked to the same build folder.
+
+Engine scan inputs
+------------------
+
+The stitch takes each engine scan input off its top port and feeds it from
+the last flop of a top segment through a lockup latch
+(``scan_lockup_in_<k>``). Both sign-off checks therefore see 32 macro inputs
+that differ from the RTL. Sign-off 1.6d still takes only top ports under
+``[[inserted]]``. The configuration line
+
+::
+
+   ports = ["scan_in*", "scan_out*", "u_eng*/scan_in*"]
+
+passed ``signoff validate`` and was refused by the run::
+
+   ERROR rtl          0 of 1 items passed, 35 s
+           error run: [[inserted]] ports: u_eng*/scan_in* matches no port of the final netlist
+   ERROR equiv        0 of 1 items passed, 35 s
+           error run: [[inserted]] ports: u_eng*/scan_in* matches no port of the final netlist
+
+The committed configuration keeps its two ports, and both macros rows stay
+as tool rows. The scan flush and ``scripts/check_scan_chains.py`` still stand
+in for the scan path.
+
+The undecided MBIST registers
+-----------------------------
+
+The undecided registers are ``u_mbist.cycle_ones[6:1]`` and bits 2 to 0 of
+each engine's fail count, which are ``u_mbist.engine_ones[4k+2:4k]`` in the
+netlist's flat names. Bit 3 of every engine count and ``cycle_ones[0]`` were
+decided. Run ``build/s3_equiv_head`` gave the same list as run B::
+
+   error registers: 30 of 3892 registers' next states are undecided, with differences elsewhere: u_mbist.cycle_ones[1], u_mbist.cycle_ones[2], u_mbist.cycle_ones[3], u_mbist.cycle_ones[4], u_mbist.cycle_ones[5] and 25 more
+   note: 64 registers of the final netlist have no partner: scan_lockup_in_0, scan_lockup_in_1, scan_lockup_in_10, scan_lockup_in_11, scan_lockup_in_12 and 59 more
+   note: every difference comes through those registers: rebuild if the RTL changed; if synthesis moved or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
+
+The differences that the note traces to the lockup latches are the 32
+engine scan inputs. They do not reach these registers. A trace of the
+routed netlist from the D pin of each of the 39 count registers back to
+registers and ports meets only ``u_mbist`` registers (``u_return.trunk``,
+``in_flight`` and the engine counts) and ``u_reset.column_rst_n``. It meets
+no lockup latch, scan port or engine pin. The equiv check of the same run
+proves all 3,892 registers of the routed netlist equal to ``synth.v``, so
+the stitch changed no register's next state.
+
+What makes the registers hard is the arithmetic. Each engine count is the
+number of ones among ten fail flags, and ``cycle_ones`` adds the eight
+counts. The RTL writes these as chains of additions, and synthesis builds
+them as trees of full-adder cells, 25 of which lie in the cone of
+``cycle_ones``. The two forms share few inner signals, so a proof that
+sweeps for equal inner points has little to work with. The rtl check's
+solver log in the run folder shows a limit of 100 conflicts per call
+(``&fraig -x -C 100; &sat -a -z -C 100``), where the equiv check has 1,000.
+The project's equivalence run with registers paired one to one stopped at
+the same place, with bits 3 to 6 of ``cycle_ones`` not decided (557 to 688
+gates over 34 inputs, ``tools/logs/top_equivalence.txt``).
+
+Functional mode
+---------------
+
+For the project's equivalence target, a copy of the routed netlist had the
+32 engine scan inputs wired back to ``scan_in[4n+3:4n]`` of their engine,
+as in the RTL. Nothing else was changed. With ``scan_en`` and ``scan_mode``
+held at 0 and registers not paired one to one, every output and all 1,224
+engine inputs were proved equal to the RTL. With one ``OA211x2`` in the cone
+of ``cycle_ones[2]`` made an ``AO211x2``, the same run failed at
+``s_axi_rdata[3]``.
+Without the rewiring, the target stops at the first engine scan input and
+decides nothing else.
+
+A random simulation ran the RTL and the routed netlist side by side, with
+each engine replaced by a stub that drives all its outputs from one random
+word per cycle, the same in both copies. The density of ones in that word
+changed every cycle (none, one in eight, half, seven in eight, all). Inputs
+were random, with ``scan_en`` and ``scan_mode`` at 0 and ``mbist_start``
+toggled about every 400 cycles. Each cycle compared the 571 outputs (the
+scan outputs aside) and the 39 count registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - runs
+     - 64 seeds of 20,000 cycles
+   * - bits compared in a run
+     - 12,200,000, none unknown in the RTL
+   * - cycles with the MBIST busy
+     - 1,036,259 of 1,280,000
+   * - cycles with ``cycle_ones`` not zero
+     - 856,625
+   * - count registers seen at 0 and at 1
+     - 39 of 39 in every run
+   * - differences
+     - 0
+
+The planted cell above gave::
+
+   equiv_random: cycle 0 u_mbist.cycle_ones[2][0] rtl 0 netlist 1
+   equiv_random: cycle 1 u_mbist.cycle_ones[2][0] rtl 0 netlist 1
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - run B
+     - now
+   * - ``equiv:macros``, ``rtl:macros``
+     - tool row, 32 engine scan inputs
+     - tool row, the instance pins refused again by 1.6d
+   * - ``rtl:registers``
+     - 30 undecided, cause not known
+     - 30 undecided, equal in functional mode, proof too hard for the check
+
+Not checked
+-----------
+
+The random bench and the rewired netlist are in ``build/s3_equiv_diag`` and
+``build/s3_equiv_make`` only, and are not part of the repository. The
+engines were stubs in the simulation, so their own function was not
+exercised, and the scan modes were not simulated here. Whether the rtl
+check would pass these registers on its random runs once the engine scan
+inputs are accepted could not be tried, since the configuration is
+refused. The paired proof remains inconclusive.
+
+The top's equivalence target could not read the engine's Liberty while the
+engine's views exist, because the path is relative to the project root and
+the checker runs in its own folder. The runs above gave
+``BOX_LIBS=/var/cache/niteroi/build/ibc_engine/views/ibc_engine_slow.lib``
+on the make command line.
+
+Commit ``7d3e531`` adds the second stage of ``u_mbist_status_pipe``. From
+that commit on, the rtl check of layout run 19 fails on
+``u_regs.s_axi_rdata``, as in ``build/s3_equiv_base``, until the top is laid
+out again from that RTL. The findings above must then be confirmed on the
+new layout.
