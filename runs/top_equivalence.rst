@@ -111,9 +111,9 @@ them as trees of full-adder cells, 25 of which lie in the cone of
 sweeps for equal inner points has little to work with. The rtl check's
 solver log in the run folder shows a limit of 100 conflicts per call
 (``&fraig -x -C 100; &sat -a -z -C 100``), where the equiv check has 1,000.
-The project's equivalence run with registers paired one to one stopped at
-the same place, with bits 3 to 6 of ``cycle_ones`` not decided (557 to 688
-gates over 34 inputs, ``tools/logs/top_equivalence.txt``).
+The project's equivalence run with registers paired one to one also left
+bits 3 to 6 of ``cycle_ones`` undecided (the reference's ``_2035_``, 557 to
+688 gates over 34 inputs, ``tools/logs/top_equivalence.txt``).
 
 Functional mode
 ---------------
@@ -124,9 +124,8 @@ as in the RTL. Nothing else was changed. With ``scan_en`` and ``scan_mode``
 held at 0 and registers not paired one to one, every output and all 1,224
 engine inputs were proved equal to the RTL. With one ``OA211x2`` in the cone
 of ``cycle_ones[2]`` made an ``AO211x2``, the same run failed at
-``s_axi_rdata[3]``.
-Without the rewiring, the target stops at the first engine scan input and
-decides nothing else.
+``s_axi_rdata[3]``. Without the rewiring, the target stops at the first
+engine scan input and decides nothing else.
 
 A random simulation ran the RTL and the routed netlist side by side, with
 each engine replaced by a stub that drives all its outputs from one random
