@@ -54,7 +54,7 @@ CELL_LIBS = $(foreach vt,$(VT_FLAVOURS),\
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
-BOX_LIBS_ibc_top = $(wildcard build/ibc_engine/views/ibc_engine_slow.lib)
+BOX_LIBS_ibc_top = $(abspath $(wildcard build/ibc_engine/views/ibc_engine_slow.lib))
 BOX_LIBS ?= $(BOX_LIBS_$(LEVEL))
 SYNTH_LIBS = $(CELL_LIBS) $(MACRO_LIBS) $(BOX_LIBS)
 
