@@ -1,0 +1,7 @@
+create_clock -name core -period 1000.0000 [get_ports {clk}]
+set_input_delay 0.0000 -clock [get_clocks {core}] -min -add_delay [get_ports {d[0]}]
+set_input_delay 300.0000 -clock [get_clocks {core}] -max -add_delay [get_ports {d[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core}] -min -add_delay [get_ports {d[1]}]
+set_input_delay 300.0000 -clock [get_clocks {core}] -max -add_delay [get_ports {d[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core}] -min -add_delay [get_ports {q}]
+set_output_delay 300.0000 -clock [get_clocks {core}] -max -add_delay [get_ports {q}]
