@@ -775,17 +775,21 @@ at the scan ports), because they end at registers of the top. Each engine port
 connects to a register of the top, and each boundary path is therefore a
 register-to-register path of one ``clk`` period with wire on both sides. Most
 of these registers stand in the channel next to the engine. ``cfg_enable``
-comes from ``ENABLE`` on ``axi_clk`` in the north channel and runs the height
-of the column. It is also timed against ``clk`` with one period, as described
-in `Clocking`_, and the top keeps a larger share of that period.
+comes from ``ENABLE`` on ``axi_clk`` through a register beside each engine,
+which stays on ``axi_clk``. It is timed against ``clk`` with one period, as
+described in `Clocking`_, and gets the same share as the other ports.
 
-The engine's budgets are derived from the placed top with the engine's
-abstract. For an engine input, the input delay is the time from the clock edge
-at the engine's ``clk`` pin to the latest arrival at the input pin, with a
-margin. For an engine output, the output delay is the time that the top needs
-from the output pin to its capturing register, setup and clock skew included.
-The engine must close its side in the rest of the period. These figures
-are not yet available, and the table below is a placeholder.
+The engine's budgets are set in its constraints against the mean clock
+arrival at its own registers. For an engine input, the input delay is the time
+that the top's register and the channel take from that arrival to the input
+pin. For an engine output, the output delay is the time that the top needs from
+the output pin to its capturing register, setup included. The engine closes its
+side in the rest of the period, less the 30 ps setup uncertainty. A channel
+register with up to 12 um of wire to the pin is given 280 ps, which leaves
+631 ps to the engine. ``in_ready`` steers the station's skid buffer across its
+132 bits, so the top keeps 470 ps of that path. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF, and the minimum delay
+of every port is 0.
 
 .. list-table::
    :header-rows: 1
@@ -797,49 +801,55 @@ are not yet available, and the table below is a placeholder.
      - output delay
    * - ``in_valid``, ``in_data``, ``in_type``
      - west station
-     - ``func``, ``mbist``
-     - placeholder
+     - ``func``, ``mbist``, ``shift``
+     - 280 ps
      - 
    * - ``in_ready``
      - west station
-     - ``func``, ``mbist``
+     - ``func``, ``mbist``, ``shift``
      - 
-     - placeholder
+     - 470 ps
    * - ``res_valid``, ``res_data``
      - east station
-     - ``func``, ``mbist``
+     - ``func``, ``mbist``, ``shift``
      - 
-     - placeholder
+     - 280 ps
    * - ``cfg_enable``
-     - ``ENABLE`` on ``axi_clk``, north channel
-     - ``func``, ``mbist``
-     - placeholder
+     - ``ENABLE`` stage on ``axi_clk`` beside the engine
+     - ``func``, ``mbist``, ``shift``
+     - 280 ps
      - 
    * - ``stat_error``
      - ``ERROR`` and block counters
-     - ``func``, ``mbist``
+     - ``func``, ``mbist``, ``shift``
      - 
-     - placeholder
+     - 280 ps
    * - ``bist_active``, ``bist_op_*``, ``bist_addr``, ``bist_bg``
      - MBIST bus stage
-     - ``mbist``
-     - placeholder
+     - ``func``, ``mbist``, ``shift``
+     - 280 ps (``bist_active`` held at 1 in ``mbist``)
      - 
    * - ``bist_fail``
      - fail flag return stage
-     - ``mbist``
+     - ``func``, ``mbist``, ``shift``
      - 
-     - placeholder
+     - 280 ps
    * - ``rst_n``
      - core reset stage
-     - ``func``, ``mbist``
-     - placeholder
+     - ``func``, ``mbist``, ``shift``
+     - 280 ps
      - 
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+   * - ``scan_in``, ``scan_out``
      - lockup latch, scan port
-     - ``shift``
-     - placeholder
-     - placeholder
+     - ``func``, ``mbist``, ``shift``
+     - 280 ps, 4,000 ps in ``shift``
+     - 280 ps, 4,000 ps in ``shift``
+   * - ``scan_en``, ``scan_mode``
+     - scan port
+     - ``func``, ``mbist``, ``shift``
+     - held at 0, at 1 in ``shift``
+     - 
 
-The placeholders are replaced by the figures of the constraints once the top
-has been placed with the engine abstract.
+The Niteroi-IBC integration notes, section Engine port budgets, give what the
+budgets require at the engine's pins from its timing views, the clock figures
+of both levels, and what a top must provide for the engine to stay signed off.
