@@ -7,16 +7,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+
+# The offset puts a VDD and VSS pair astride x = 120.96, the middle of the engines' M6 pin straps,
+# because the drop analysis draws each engine's whole current there.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 0.536 -starts_with POWER
+
+# 2 um is the widest M8 and M9 strap, and 1 um the spacing that wide straps need
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.88
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.88
+
+# The default cut arrays break the V6 spacing rule in the stacks from M2 to M7 and the GDS wire
+# check between M8 and M9.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
-# the default cut array between M8 and M9 breaks the GDS wire check
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# engines: their M6 pin straps meet the M7 straps that cross them
-# the default vias between M6 and M7 stand closer than the V6 spacing rule
+# engines: their M6 pin straps meet every M7 strap that crosses them
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells ibc_engine
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
