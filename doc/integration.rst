@@ -46,7 +46,8 @@ kept in the repository.
    * - netlist
      - both
      - ``LEVEL.v``
-     - ``make views``, the final netlist with scan stitched
+     - ``make views``, the final netlist with scan stitched, which also
+       holds the taps, fillers and decaps
    * - SPEF
      - both
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
@@ -97,7 +98,8 @@ Each mode's SDC is written by the router after it has read the mode's
 constraints on the routed layout, with the parasitics at SS and FF. Each port
 budget then names the register pin that the constraints choose for the mean
 clock arrival, and the file needs no helper script. The constraints under
-``constraints/`` remain the source.
+``constraints/`` remain the source. The engine's three files were read by
+OpenSTA on the engine's hand-off netlist without a warning.
 
 Read-back check
 ~~~~~~~~~~~~~~~
