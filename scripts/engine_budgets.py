@@ -164,6 +164,11 @@ def liberty_values(library_group, cell, clock_slew, data_slew, load):
     return figures, tree
 
 
+def worst(figures, members, key, choose):
+    values = [figures[name][key] for name in members if key in figures.get(name, {})]
+    return number(choose(values)) if values else ""
+
+
 def read_view(path, cell_name, clock_slew, data_slew, load):
     root = parse_liberty(Path(path).read_text())
     library = root.children("library")[0]
@@ -235,15 +240,9 @@ def main():
                                               for name in members for key in modes[mode].get(name, {}))]
         budget_rows.append((label, register, ", ".join(f"``{mode}``" for mode in used), inputs, outputs,
                             case_text(modes, members)))
-        if not inputs and not outputs:
-            continue
-
-        def worst(figures, key, choose):
-            values = [figures[name][key] for name in members if key in figures.get(name, {})]
-            return number(choose(values)) if values else ""
-
-        pin_rows.append((label, worst(slow, "setup", max), worst(fast, "hold", max),
-                         worst(slow, "output_max", max), worst(fast, "output_min", min)))
+        if inputs or outputs:
+            pin_rows.append((label, worst(slow, members, "setup", max), worst(fast, members, "hold", max),
+                             worst(slow, members, "output_max", max), worst(fast, members, "output_min", min)))
 
     print("Engine port budgets, in ps against the mean clock arrival at the engine's registers\n")
     print(list_table(("ports", "top register", "modes", "input delay", "output delay", "case analysis"), budget_rows))
