@@ -237,6 +237,12 @@ abstract: layout
 	# a driver would add its own delay to every arc of the view: drop them.
 	sed -i '/^set_driving_cell/d' $(LAYOUT_RESULTS)/6_final.sdc
 
+	# The flow's own extraction gives every via a thousandth of its resistance,
+	# which shortens the clock paths of the views: extract again for them.
+	VIEW_THREADS=$(LAYOUT_THREADS) LAYOUT_DB=$(LAYOUT_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_CORNER=slow VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	  $(call route_script,scripts/extract_spef.tcl) > $(OUT)/abstract_spef.log 2>&1 || { tail -5 $(OUT)/abstract_spef.log; exit 1; }
+
 	for corner in $(ABSTRACT_CORNERS); do
 	  $(call flow_make,$(LAYOUT_WORK)) CORNERS=$$corner do-generate_abstract >> $(OUT)/abstract.log 2>&1 \
 	    || { tail -5 $(OUT)/abstract.log; exit 1; }
