@@ -338,7 +338,12 @@ register occupies answers ``SLVERR`` (``2'b10``) with read data 0; the others
 answer ``OKAY``. When a read and a write of the same register are accepted in
 the same cycle, the read returns the value from before the write.
 
-Register map (byte offsets; bits not listed read 0):
+Registers are 32 bits wide at word-aligned byte offsets, and address bits 1:0
+are ignored. Writes take effect on bits 7:0 only, and only when ``WSTRB`` bit 0
+is set. Bits that no field occupies read 0. A write to a read-only (RO)
+register answers ``OKAY`` and changes nothing, and a write-only (WO) field
+reads 0. Writing 1 to a bit of a RW1C field clears it, and writing 0 leaves it
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -347,74 +352,159 @@ Register map (byte offsets; bits not listed read 0):
      - name
      - domain
      - access
-     - bits
+     - reset value
    * - 0x000
      - ``ID``
      - AXI
      - RO
-     - 31:0 ``0x49424331``
+     - ``0x4942_4331``
    * - 0x004
      - ``CONFIG``
      - AXI
      - RO
-     - 7:0 engine count (8), 15:8 ``COARSE_W``
+     - ``0x0000_1008``
    * - 0x008
      - ``ENABLE``
      - AXI
      - RW
-     - 7:0 engine enable, reset ``0xFF``
+     - ``0x0000_00FF``
    * - 0x00C
      - ``STATUS``
      - AXI
      - RO
-     - 0 ``core_reset``: the core reset has not yet ended at the last engine
-       stage
+     - ``0x0000_0001`` until the core reset has ended, then 0
    * - 0x010
      - ``MBIST_CTRL``
      - core
      - WO
-     - 0 ``start``: writing 1 starts an MBIST run; reads 0
+     - 0
    * - 0x014
      - ``MBIST_STATUS``
      - core
      - RO
-     - 0 ``busy``, 1 ``done``, 2 ``fail``
+     - 0
    * - 0x018
      - ``MBIST_FIRST_FAIL``
      - core
      - RO
-     - 7:0 address, 11:8 macro, 14:12 engine, 18:16 March element,
-       31 valid
+     - 0
    * - 0x01C
      - ``MBIST_FAIL_COUNT``
      - core
      - RO
-     - 15:0 failing macro reads, saturating at ``0xFFFF``
-   * - 0x020
-     - ``MBIST_FAIL_MAP0``
+     - 0
+   * - 0x020, 0x024, 0x028
+     - ``MBIST_FAIL_MAP0`` to ``MBIST_FAIL_MAP2``
      - core
      - RO
-     - 31:0 fail map bits 31:0
-   * - 0x024
-     - ``MBIST_FAIL_MAP1``
-     - core
-     - RO
-     - 31:0 fail map bits 63:32
-   * - 0x028
-     - ``MBIST_FAIL_MAP2``
-     - core
-     - RO
-     - 15:0 fail map bits 79:64
+     - 0
    * - 0x030
      - ``ERROR``
      - core
      - RW1C
-     - 7:0 sticky protocol error of stream k; writing 1 clears a bit
+     - 0
    * - 0x040 + 4k
      - ``BLOCK_COUNT0`` to ``BLOCK_COUNT7``
      - core
      - RO
-     - 31:0 results delivered on east port k, wrapping
+     - 0
+
+AXI-domain registers take their reset values at the AXI reset and
+core-domain registers at the core reset. Every other address answers
+``SLVERR``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 18 50
+
+   * - register
+     - bits
+     - field
+     - effect
+   * - ``ID``
+     - 31:0
+     - ``id``
+     - ``0x4942_4331``, "IBC1" in ASCII
+   * - ``CONFIG``
+     - 7:0
+     - ``engines``
+     - number of engines, 8
+   * - ``CONFIG``
+     - 15:8
+     - ``coarse_w``
+     - ``COARSE_W``, 16
+   * - ``ENABLE``
+     - 7:0
+     - ``enable``
+     - bit k clear stops stream k between blocks (see Engine enable under
+       Search)
+   * - ``STATUS``
+     - 0
+     - ``core_reset``
+     - the core reset has not yet ended at the last engine stage, and
+       core-domain registers accept no transfer
+   * - ``MBIST_CTRL``
+     - 0
+     - ``start``
+     - writing 1 starts an MBIST run unless one is in progress; writing 0
+       does nothing
+   * - ``MBIST_STATUS``
+     - 0
+     - ``busy``
+     - a run is in progress
+   * - ``MBIST_STATUS``
+     - 1
+     - ``done``
+     - the last run has ended, as ``mbist_done``
+   * - ``MBIST_STATUS``
+     - 2
+     - ``fail``
+     - the last run found at least one failing read, as ``mbist_fail``
+   * - ``MBIST_FIRST_FAIL``
+     - 7:0
+     - ``address``
+     - word address of the first failing read
+   * - ``MBIST_FIRST_FAIL``
+     - 11:8
+     - ``macro``
+     - macro of the first failing read, 0 to 9
+   * - ``MBIST_FIRST_FAIL``
+     - 14:12
+     - ``engine``
+     - engine of the first failing read, k of ``u_engk``
+   * - ``MBIST_FIRST_FAIL``
+     - 18:16
+     - ``element``
+     - March element of the first failing read, 1 to 5
+   * - ``MBIST_FIRST_FAIL``
+     - 31
+     - ``valid``
+     - a failing read has been logged since the start
+   * - ``MBIST_FAIL_COUNT``
+     - 15:0
+     - ``count``
+     - failing macro reads since the start, saturating at ``0xFFFF``
+   * - ``MBIST_FAIL_MAP0``
+     - 31:0
+     - ``map``
+     - fail map bits 31:0
+   * - ``MBIST_FAIL_MAP1``
+     - 31:0
+     - ``map``
+     - fail map bits 63:32
+   * - ``MBIST_FAIL_MAP2``
+     - 15:0
+     - ``map``
+     - fail map bits 79:64
+   * - ``ERROR``
+     - 7:0
+     - ``error``
+     - bit k is set by a protocol error of stream k and stays set until it
+       is cleared
+   * - ``BLOCK_COUNTk``
+     - 31:0
+     - ``count``
+     - results delivered on east port k, wrapping
 
 Core-domain registers count core events in every ``clk`` cycle, and AXI
 reads their held values, so no event is lost at either ``axi_clk`` phase. A
@@ -432,17 +522,46 @@ with fewer words ignores the higher addresses. The run ends, with
 ``mbist_done`` high, within 3,000 cycles of its start.
 
 A run starts on a rising edge of ``mbist_start`` (after two cycles of
-synchronization) or on a write of 1 to ``MBIST_CTRL.start``. A start while a
-run is busy is ignored. At the start every engine drops the blocks it holds
-and its pending results, the west stations drop any beat they hold, and all
-west ports hold ``wk_ready`` low until the run ends. No result leaves during
-the run. Afterwards every valid map is clear, so the encoder must restart each
-stream with a ``first_row`` header.
+synchronization) or on a write of 1 to ``MBIST_CTRL.start``. At the start
+every engine drops the blocks it holds and its pending results, the west
+stations drop any beat they hold, and all west ports hold ``wk_ready`` low
+until the run ends. No result leaves during the run. Afterwards every valid
+map is clear, so the encoder must restart each stream with a ``first_row``
+header. The block counts keep their values.
 
 ``mbist_done`` and ``MBIST_STATUS.done`` fall at a start and rise when the
-run ends; ``mbist_fail`` and ``MBIST_STATUS.fail`` give the run's verdict and
+run ends. ``mbist_fail`` and ``MBIST_STATUS.fail`` give the run's verdict and
 hold it until the next start. The fail map, first fail and fail count are
-cleared at a start.
+cleared at a start and hold their values after the run. ``busy`` is high from
+the start to the end of the run, and ``busy`` and ``done`` are never high
+together.
+
+A start while a run is busy is ignored, at the pin and at ``MBIST_CTRL``
+alike. The run ends in the same cycle as without it, its log is not cleared,
+and the write answers ``OKAY``. During the core reset a write to
+``MBIST_CTRL`` waits like every core-domain transfer, and the run starts when
+the write is accepted after the reset. A rising edge of ``mbist_start``
+before the core reset has ended at the last engine stage starts no run, also
+when the pin stays high after the reset. The pin must then fall and rise
+again.
+
+Software runs the test as follows:
+
+#. Stop the streams. Blocks in progress are dropped by the run.
+#. Write 1 to ``MBIST_CTRL``.
+#. Read ``MBIST_STATUS`` until ``done`` is 1. A read issued after the write
+   response of step 2 returns ``busy``, or ``done`` of the new run, and never
+   the state of an earlier run.
+#. If ``fail`` is 1, read ``MBIST_FIRST_FAIL``, ``MBIST_FAIL_COUNT`` and
+   ``MBIST_FAIL_MAP0`` to ``MBIST_FAIL_MAP2``.
+#. Restart every stream with a ``first_row`` header.
+
+The MBIST registers read the controller through two register stages on
+``clk``. A read accepted at rising edge n of ``clk`` returns the state that
+the controller had at edge n - 3, so ``MBIST_STATUS.done`` reads 1 from the
+read accepted at the third edge after the edge at which ``mbist_done`` rises.
+Every MBIST register passes the same stages, so once ``MBIST_STATUS`` has
+returned ``done``, every later read of the log returns the run's final values.
 
 Macro numbers within an engine:
 
@@ -464,8 +583,13 @@ Macro numbers within an engine:
 
 The fail map bit of macro m of engine e is 10 e + m. Each read whose data
 differs from the background in any bit counts once in ``MBIST_FAIL_COUNT``.
-The first failing read is logged with its engine, macro, address and element;
-among reads of the same cycle the lowest engine, then the lowest macro, wins.
+The first failing read is logged in ``MBIST_FIRST_FAIL`` with its engine,
+macro, word address and element. Among reads of the same cycle the lowest
+engine, then the lowest macro, wins. Element 0 only writes, so ``element``
+reads 1 to 5. The address is that of the word read, also in the descending
+elements 3 and 4. A macro with fewer words than 256 is read only at its own
+addresses, so its fails log addresses below its depth. While ``valid`` is 0
+the other fields read 0.
 
 Engine ports
 ------------

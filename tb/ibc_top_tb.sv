@@ -579,12 +579,20 @@ module ibc_top_tb;
   longint done_high = 0;
   logic   done_before = 1'b0;
   logic   fail_before = 1'b0;
+  logic   done_history [64];
+  logic   fail_history [64];
+  bit     ran_history [64];
+  bit     ran_once = 1'b0;
 
   always @(posedge clk) begin
     longint now;
     longint fall;
     longint from;
     now = cycle;
+    if (mbist_done === 1'b1) ran_once = 1'b1;
+    done_history[now % 64] = mbist_done;
+    fail_history[now % 64] = mbist_fail;
+    ran_history[now % 64] = ran_once;
     fall = (mbist_done === 1'b0 && done_before === 1'b1) ? now : done_fall;
     from = mbist_started + 8;
     if (fall >= mbist_started) from = fall + 8;
@@ -637,6 +645,21 @@ module ibc_top_tb;
 
   function automatic bit core_domain(logic [11:0] address);
     return address >= MBIST_CTRL && address < 12'h060;
+  endfunction
+
+  // MBIST_STATUS accepted at edge n reads the pins as sampled at edge n - 2
+  bit status_watch = 1'b0;
+  int status_reads = 0;
+
+  function automatic void check_status_read(longint accepted, logic [31:0] data);
+    int slot;
+    slot = int'((accepted - 2) % 64);
+    status_reads++;
+    if (data[31:3] !== '0 || data[1] !== done_history[slot] || data[2] !== fail_history[slot]
+        || (ran_history[slot] && data[0] !== !done_history[slot])) begin
+      fail($sformatf("MBIST_STATUS accepted at cycle %0d reads %h, the pins gave done %b fail %b two cycles before",
+                     accepted, data, done_history[slot], fail_history[slot]));
+    end
   endfunction
 
   always @(posedge s_axi_aclk) begin
@@ -710,6 +733,7 @@ module ibc_top_tb;
       if (axi_monitor_on && data_due && !s_axi_rvalid) fail("RVALID not in the cycle after a read was accepted");
       if (s_axi_rvalid && s_axi_rready) begin
         if (read_answered >= read_sent) fail("read data without a read");
+        if (status_watch && read_address[read_answered % 16] == MBIST_STATUS) check_status_read(read_accepted[read_answered % 16], s_axi_rdata);
         read_answer[read_answered % 16] <= s_axi_rresp;
         read_value[read_answered % 16] <= s_axi_rdata;
         read_answered <= read_answered + 1;
@@ -949,7 +973,8 @@ module ibc_top_tb;
   endtask
 
   task automatic mbist_run(input bit by_pin, output longint cycles);
-    longint started;
+    longint      started;
+    logic [31:0] data;
     if (by_pin) begin
       started = cycle;
       mbist_started = started;
@@ -962,8 +987,24 @@ module ibc_top_tb;
       mbist_expected = 1'b1;
       write_register(MBIST_CTRL, 32'd1);
       started = write_accept;
+      read_register(MBIST_STATUS, data);
+      if (data !== 32'd1) fail($sformatf("MBIST_STATUS reads %h after the response of the starting write", data));
     end
     wait_mbist(started, 1'b1, cycles);
+  endtask
+
+  bit status_poll_on = 1'b0;
+
+  task automatic poll_status();
+    logic [31:0] data;
+    status_watch = 1'b1;
+    status_poll_on = 1'b1;
+    while (status_poll_on) read_register(MBIST_STATUS, data);
+  endtask
+
+  task automatic stop_status_poll();
+    status_poll_on = 1'b0;
+    if (status_reads < 100) fail($sformatf("only %0d reads of MBIST_STATUS checked against the pins", status_reads));
   endtask
 
   task automatic check_mbist(input logic fail_bit, input logic [31:0] first, input logic [31:0] count, input logic [79:0] map);
@@ -989,7 +1030,23 @@ module ibc_top_tb;
     axi_monitor_on = 1'b1;
     wait_cycles(2);
     result_hold_off = 1'b0;
+    check_reset_values();
+  endtask
+
+  task automatic check_reset_values();
+    expect_register(ID, 32'h4942_4331);
+    expect_register(CONFIG, {16'd0, 8'(COARSE_W), 8'd8});
+    expect_register(ENABLE, 32'hFF);
     expect_register(STATUS, 32'd0);
+    expect_register(MBIST_CTRL, 32'd0);
+    expect_register(MBIST_STATUS, 32'd0);
+    expect_register(MBIST_FIRST_FAIL, 32'd0);
+    expect_register(MBIST_FAIL_COUNT, 32'd0);
+    expect_register(MBIST_FAIL_MAP0, 32'd0);
+    expect_register(MBIST_FAIL_MAP1, 32'd0);
+    expect_register(MBIST_FAIL_MAP2, 32'd0);
+    expect_register(ERROR, 32'd0);
+    for (int k = 0; k < STREAMS; k++) expect_register(BLOCK_COUNT0 + 12'(4 * k), 32'd0);
   endtask
 
   // tests
@@ -1125,6 +1182,10 @@ module ibc_top_tb;
     end
     write_register(ID, 32'h0);
     expect_register(ID, 32'h4942_4331);
+    write_register(CONFIG, 32'h0);
+    expect_register(CONFIG, {16'd0, 8'(COARSE_W), 8'd8});
+    write_register(STATUS, 32'hFFFF_FFFF);
+    expect_register(STATUS, 32'd0);
 
     // strobe and writable bits
     wait_write(ask_write(ENABLE, 32'h00, 4'hE), response, accepted);
@@ -1193,6 +1254,10 @@ module ibc_top_tb;
     wait_idle(60000);
     wait_cycles(8);
     check_counts(1'b1);
+
+    // block counts ignore writes
+    for (int k = 0; k < STREAMS; k++) write_register(BLOCK_COUNT0 + 12'(4 * k), (k % 2 == 0) ? 32'd0 : 32'hFFFF_FFFF);
+    check_counts(1'b1);
   endtask
 
   // a header taken four cycles or more after the write response must be held, and none may come between
@@ -1213,12 +1278,25 @@ module ibc_top_tb;
     longint      quiet_run;
     longint      busy_run;
     logic [31:0] data;
+    logic [1:0]  response;
+    longint      accepted;
 
     expect_register(MBIST_STATUS, 32'd0);
+    fork
+      poll_status();
+    join_none
     march_start = $realtime;
     mbist_run(1'b1, cycles);
     $display("FIGURE mbist_cycles %0d", cycles);
     $display("MBIST window %.1f ns to %.1f ns", march_start / 1ns, $realtime / 1ns);
+    check_mbist(1'b0, 32'd0, 32'd0, 80'd0);
+
+    // writes that start nothing: zero, no strobe, bit 0 clear
+    write_register(MBIST_CTRL, 32'd0);
+    wait_write(ask_write(MBIST_CTRL, 32'd1, 4'hE), response, accepted);
+    if (response !== OKAY) fail($sformatf("write to MBIST_CTRL without strobe answered %b", response));
+    write_register(MBIST_CTRL, 32'hFFFF_FFFE);
+    wait_cycles(16);
     check_mbist(1'b0, 32'd0, 32'd0, 80'd0);
 
     // a start while busy is ignored
@@ -1237,6 +1315,15 @@ module ibc_top_tb;
     join
     if (busy_run != quiet_run) fail($sformatf("a start during a run moved its end: %0d cycles against %0d", busy_run, quiet_run));
     check_mbist(1'b0, 32'd0, 32'd0, 80'd0);
+
+    // faults that appear only after the first elements, so that the later element numbers and a
+    // descending address are logged
+    late_fault_run(3, 7, 5, 60, 1'b1, 1400, 3, 2);
+    late_fault_run(6, 9, 33, 12, 1'b0, 1400, 4, 1);
+    late_fault_run(7, 1, 200, 100, 1'b1, 1900, 5, 1);
+    mbist_run(1'b0, cycles);
+    check_mbist(1'b0, 32'd0, 32'd0, 80'd0);
+    stop_status_poll();
 
     program_all("workload", 2, 1'b1);
     start_streams();
@@ -1257,6 +1344,10 @@ module ibc_top_tb;
     if (macro < 8) return $sformatf("u_mem.g_avg[%0d].", macro - 4);
     return $sformatf("u_cur.g_macro[%0d].", macro - 8);
   endfunction
+
+  logic [31:0] last_first;
+  logic [31:0] last_count;
+  logic [79:0] last_map;
 
   // one stuck bit in every macro whose path holds the given part, for the engines and macros in the masks
   task automatic fault_run(input string part, input logic [7:0] engines, input logic [9:0] macros, input int address,
@@ -1285,11 +1376,52 @@ module ibc_top_tb;
       end
     end
     check_mbist(1'b1, first, 32'(count), map);
+    last_first = first;
+    last_count = 32'(count);
+    last_map = map;
+  endtask
+
+  // stuck bit switched on while a run is in progress, after the earlier elements have passed its word
+  task automatic late_fault_run(input int engine, input int macro, input int address, input int bit_index, input bit stuck,
+                                input int delay, input int element, input int reads);
+    longint      cycles;
+    logic [79:0] map;
+    ibc_fault_pkg::enable = 1'b0;
+    ibc_fault_pkg::path = $sformatf("u_eng%0d.%s", engine, macro_path(macro));
+    ibc_fault_pkg::address = address;
+    ibc_fault_pkg::bit_index = bit_index;
+    ibc_fault_pkg::stuck_value = stuck;
+    fork
+      mbist_run(1'b0, cycles);
+      begin
+        wait_cycles(delay);
+        ibc_fault_pkg::enable = 1'b1;
+      end
+    join
+    ibc_fault_pkg::enable = 1'b0;
+    map = '0;
+    map[10 * engine + macro] = 1'b1;
+    check_mbist(1'b1, {1'b1, 12'd0, 3'(element), 1'b0, 3'(engine), 4'(macro), 8'(address)}, 32'(reads), map);
+  endtask
+
+  // registers of the log ignore writes
+  task automatic write_log_registers();
+    logic [11:0] log_registers [6];
+    log_registers = '{MBIST_STATUS, MBIST_FIRST_FAIL, MBIST_FAIL_COUNT, MBIST_FAIL_MAP0, MBIST_FAIL_MAP1, MBIST_FAIL_MAP2};
+    foreach (log_registers[i]) begin
+      write_register(log_registers[i], 32'd0);
+      write_register(log_registers[i], 32'hFFFF_FFFF);
+    end
+    check_mbist(1'b1, last_first, last_count, last_map);
   endtask
 
   task automatic test_mbist_fault();
     longint cycles;
+    fork
+      poll_status();
+    join_none
     fault_run($sformatf("u_eng5.%s", macro_path(2)), 8'h20, 10'h004, 8'hC3, 77, 1'b1, 1'b1);
+    write_log_registers();
     fault_run($sformatf("u_eng0.%s", macro_path(9)), 8'h01, 10'h200, 8'h21, 5, 1'b0, 1'b0);
     fault_run("u_eng6.u_mem.", 8'h40, 10'h0FF, 8'h00, 0, 1'b1, 1'b0);
 
@@ -1310,10 +1442,14 @@ module ibc_top_tb;
 
     mbist_run(1'b0, cycles);
     check_mbist(1'b0, 32'd0, 32'd0, 80'd0);
+    stop_status_poll();
   endtask
 
   task automatic test_mbist_traffic();
     longint cycles;
+    fork
+      poll_status();
+    join_none
     use_gaps(15);
     program_all("workload", -1, 1'b0);
     start_streams();
@@ -1329,6 +1465,7 @@ module ibc_top_tb;
       end
     join
     check_mbist(1'b0, 32'd0, 32'd0, 80'd0);
+    stop_status_poll();
     wait_idle(20000);
     wait_cycles(8);
     check_counts(1'b0);
@@ -1426,6 +1563,27 @@ module ibc_top_tb;
     mbist_started = write_accept;
     wait_mbist(write_accept, 1'b0, cycles);
     check_mbist(1'b0, 32'd0, 32'd0, 80'd0);
+
+    // a rising edge at mbist_start during the core reset is lost, also when the pin stays high after it
+    mbist_started = 64'h7FFF_FFFF_FFFF_FFF0;
+    mbist_expected = 1'b1;
+    rst_n = 1'b0;
+    result_hold_off = 1'b1;
+    core_held = 1'b1;
+    wait_cycles(6);
+    mbist_start = 1'b1;
+    wait_cycles(12);
+    rst_n = 1'b1;
+    wait_cycles(30);
+    core_held = 1'b0;
+    result_hold_off = 1'b0;
+    mbist_expected = 1'b0;
+    expect_register(MBIST_STATUS, 32'd0);
+    wait_cycles(40);
+    mbist_start = 1'b0;
+    wait_cycles(8);
+    expect_register(MBIST_STATUS, 32'd0);
+    if (mbist_done !== 1'b0) fail("mbist_done high after a core reset with a start at the pin");
   endtask
 
   task automatic test_axi_reset();
