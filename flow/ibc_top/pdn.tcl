@@ -8,9 +8,11 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
-# The offset puts a VDD and VSS pair astride x = 120.96, the middle of the engines' M6 pin straps,
-# because the drop analysis draws each engine's whole current there.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 0.536 -starts_with POWER
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+
+# One more pair stands astride x = 120.96, the middle of the engines' M6 pin straps, because the
+# drop analysis draws each engine's whole current there.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 119.336 -starts_with POWER -number_of_straps 1
 
 # 2 um is the widest M8 and M9 strap, and 1 um the spacing that wide straps need
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.88
