@@ -61,6 +61,8 @@ Checks made in every run
   response waits, raises ``BVALID`` or ``RVALID`` in the next cycle, never
   accepts while a response waits, and keeps ``AWREADY`` and ``WREADY`` equal.
 * A watchdog ends a run that stops making progress.
+* At the top, every register reads its reset value once both resets have
+  ended, before the run's own stimulus starts.
 
 At the engine, ``in_ready`` and ``res_valid`` must be low from the cycle after
 ``rst_n`` low or ``bist_active`` high is sampled, because both are register
@@ -97,30 +99,41 @@ rising edge of ``clk``, and ``+axi_phase`` selects which of the two.
        ``coarse_rank`` on every port
    * - ``+test=enable +seed=5``
      - ``ID``, ``CONFIG``, reads and writes of unmapped addresses (``SLVERR``
-       with data 0), ``WSTRB``, a read and a write of ``ENABLE`` accepted
+       with data 0), writes to ``ID``, ``CONFIG`` and ``STATUS``, which
+       change nothing, ``WSTRB``, a read and a write of ``ENABLE`` accepted
        together, a second write held while a response waits, then ``ENABLE``
        cleared for stream 2 inside a block and for stream 5 in its REC beats
        of the ``workload`` case, and set again 2,500 cycles after both
-       blocks in progress have delivered
+       blocks in progress have delivered. Last, writes of zeros and ones to
+       every ``BLOCK_COUNTk``, which change nothing.
    * - ``+test=mbist``
      - a run started at ``mbist_start``, which prints ``mbist_cycles``, then
-       two runs started from ``MBIST_CTRL``, one with further starts while it
-       is busy, which must end in the same cycle as the one without. Then a
-       probe and two blocks on every stream.
+       writes to ``MBIST_CTRL`` that start nothing (0, no strobe, bit 0
+       clear), and two runs started from ``MBIST_CTRL``, one with further
+       starts while it is busy, which must end in the same cycle as the one
+       without. Three runs follow in which a stuck bit is switched on only
+       after the earlier elements have passed its word, so that the first
+       fail is logged in element 3 (engine 3 macro 7, address 5), element 4
+       (engine 6 macro 9, address 33) and element 5 (engine 7 macro 1,
+       address 200), then a clean run, a probe and two blocks on every
+       stream.
    * - ``+test=mbist_fault +axi_phase=1``
      - MBIST runs with a stuck bit planted in one macro (engine 5 macro 2,
        engine 0 macro 9), in the eight search banks of engine 6, in one
        averaged bank or current-block macro of each engine alone (eight
        runs), in all 80 macros at once, and in every word of all 80 macros,
-       stuck at 0 and at 1, then a clean run
+       stuck at 0 and at 1, then a clean run. After the first run every
+       register of the log is written with zeros and ones, which must change
+       nothing.
    * - ``+test=mbist_traffic +seed=6``
      - an MBIST run started in mid-traffic, with every port offering a header
        during the run, then a probe and two blocks on every stream
    * - ``+test=core_reset +axi_phase=1 +seed=7``
      - the core reset alone in mid-traffic with every port holding a header
        across its end, then 16 short resets, each with a read and a write of
-       core-domain registers waiting, and a last one with an ``MBIST_CTRL``
-       start waiting
+       core-domain registers waiting, one with an ``MBIST_CTRL`` start
+       waiting, and a last one in which ``mbist_start`` rises and stays high
+       for 40 cycles after the reset, which must start no run
    * - ``+test=axi_reset +seed=8``
      - the AXI reset alone in mid-traffic while a write response waits and
        stream 7 is disabled, then a read asked in the first cycle after the
@@ -128,7 +141,13 @@ rising edge of ``clk``, and ``+axi_phase`` selects which of the two.
 
 In the MBIST runs, ``mbist_done`` must fall within eight cycles of the start,
 and from eight cycles after the start to the end of the run every
-``wk_ready`` and ``ek_valid`` must be low. Each fault run checks
+``wk_ready`` and ``ek_valid`` must be low. The ``mbist``, ``mbist_fault`` and
+``mbist_traffic`` runs read ``MBIST_STATUS`` back to back throughout. Each
+read accepted at edge n must return the ``mbist_done`` and ``mbist_fail``
+that the bench sampled at edge n - 2 (the state at edge n - 3), and, once
+``mbist_done`` has been high, ``busy`` as the inverse of ``done``. After every
+start from ``MBIST_CTRL`` the first read of ``MBIST_STATUS`` after the write
+response must return ``busy``. Each fault run checks
 ``MBIST_STATUS``, ``MBIST_FIRST_FAIL`` (engine, macro, address and March
 element), ``MBIST_FAIL_COUNT`` (three reads of each faulty word for a bit
 stuck at 1, two for one stuck at 0), the fail map bits 10 e + m, and the
@@ -233,13 +252,16 @@ because the figure is defined for 33 consecutive beats.
 Results
 -------
 
-The runs were made by ``signoff run signoff/ibc_engine.toml --only
-design,bench`` and the same for ``ibc_top``, with the RTL and the cases of the
-current tree. All twelve runs took 7.1 s (engine) and 68 s (top) of
-simulation together on a busy machine, where the unchanged ``workload`` run
-took 4.9 s against 1.2 s on an idle one. At that load the top is over its
-40 s budget. Its longest runs are ``mbist_fault`` (14 s) and ``cases``
-(13 s).
+The top's figures come from ``signoff run signoff/ibc_top.toml -j 3 --only
+design,bench,coverage`` in ``build/s3_bench_top``, on the RTL with two MBIST
+status stages (commit ``7d3e531``) and the bench of commit ``6052fb3``. The
+engine's RTL and bench are unchanged since the run that gave its figures, and
+its twelve runs passed again as the reference of the mutant run in
+``build/s3_mut_engine``. All twelve top runs took 74 s of simulation
+together on a busy machine (load about 12 on 15 cores), against 68 s before
+the new checks. The top is over its 40 s budget at that load. Its longest runs
+are ``cases`` (14 s), ``mbist_fault`` (12 s) and ``mbist`` (11 s), which now
+holds four more MBIST runs.
 
 .. list-table::
    :header-rows: 1
@@ -257,16 +279,26 @@ took 4.9 s against 1.2 s on an idle one. At that load the top is over its
      -
      - 2,584
 
+The second status stage leaves ``mbist_cycles`` at 2,584, because the figure
+ends at the pin.
+
 Every run of both benches passes. The ``enable`` checks were seen to fail on a
 copy of the engine that passes a header while disabled: with ``+seed=5`` the
-port took a third beat after the held header at cycle 4,060.
+port took a third beat after the held header at cycle 4,060. The check of
+``MBIST_STATUS`` against the pins was seen to fail on the RTL with one status
+stage, where the ``mbist`` run failed six times, first with::
+
+   MBIST_STATUS accepted at cycle 5596 reads 00000002, the pins gave done 0 fail 0 two cycles before
 
 Mutants
 -------
 
-The figures below were made with ``signoff run signoff/ibc_engine.toml --only
-mutants -j 4`` and the same for ``ibc_top``. A mutant counts as caught when
-a run fails or hangs. Mutants proved equivalent are replaced and not counted.
+The figures below were made with ``signoff run signoff/ibc_top.toml -j 3
+--only mutants`` in ``build/s3_mut_top`` and ``signoff run
+signoff/ibc_engine.toml -j 3 --only coverage,mutants`` in
+``build/s3_mut_engine``, both at commit ``6052fb3``. A mutant counts as
+caught when a run fails or hangs. Mutants proved equivalent are replaced and
+not counted.
 
 .. list-table::
    :header-rows: 1
@@ -277,27 +309,31 @@ a run fails or hangs. Mutants proved equivalent are replaced and not counted.
      - control logic, before
      - control logic, now
    * - engine
-     - 24 of 30
+     - 28 of 30
      - 28 of 30
      - 18 of 20
      - 18 of 20
    * - top
-     - 23 of 30
+     - 26 of 30
      - 26 of 30
      - 18 of 20
      - 18 of 20
 
-The bars are 26 of 30 and 14 of 20. The earlier top figures left out the
-``enable`` run, which failed then. The top's present figures come from the run
-on the station RTL that loads its data registers on the handshake state alone
-(``make function LEVEL=ibc_top FUNCTION_CHECKS=lock,design,bench,coverage,mutants``),
-which drew one new control survivor, listed last below. The ``coarse_rank`` case caught the
-coarse-sum mutants (a stuck bit of an averaged write, a distance compare) and a
-first-CTU clear that wiped a grid block of another slot. ``bist_active`` raised
-while ``in_ready`` is high caught an admit gate that ignored MBIST. At the top,
-the fault runs on one short macro of each engine alone and on every word of
-every macro catch an averaged-bank enable that aliased its addresses and the
-upper bits of ``MBIST_FAIL_COUNT``.
+The bars are 26 of 30 and 14 of 20. Both draws are those of the previous
+runs except one top mutant in ``u_mbist_status_pipe``, which now inverts the
+index that feeds the new stage and is caught by the ``core_reset`` run. The
+same six top mutants and four engine mutants survive. The register checks and the
+late faults added to the top bench catch none of them, which agrees with the
+reasons below, since each survivor shows at no port and at no register. The
+``block_row`` survivor, which the run on the station RTL that loads its data
+registers on the handshake state alone drew, is now explained. Earlier runs
+showed that the ``coarse_rank`` case caught the coarse-sum mutants (a stuck
+bit of an averaged write, a distance compare) and a first-CTU clear that wiped
+a grid block of another slot. ``bist_active`` raised while ``in_ready`` is
+high caught an admit gate that ignored MBIST. At the top, the fault runs on
+one short macro of each engine alone and on every word of every macro catch an
+averaged-bank enable that aliased its addresses and the upper bits of
+``MBIST_FAIL_COUNT``.
 
 Every mutant that still survives changes no output under the interface, as
 follows. Where the proof of the sign-off command did not finish, the argument is
@@ -348,11 +384,18 @@ given here instead.
        and the fine array only through stages whose valid bits are reset.
    * - top: bit 1 of the value that ``block_row`` takes under reset or hold
        inverted (engine 6, control)
-     - Not explained. A start at 2 would shorten the first position row of the
-       coarse pass, which the workload run should see in the results of
-       engine 6. The mutated multiplexer input may not be the reset branch.
-       This survivor stays open until a run that catches it, or an argument,
-       is found.
+     - The mutated input is the reset branch, so the counter starts the
+       first coarse pass after a reset or an MBIST run at 2. That pass reads
+       only six rows for the first position row of strip 0 (py 0, px 0 to
+       15) and ends two cycles early. Every pass leaves the counter at 0,
+       so later passes are exact. A reset and an MBIST run clear the valid
+       map, so the first search after them sees at most the grid block of
+       its own REC beats. Only the aligned position of that grid block is
+       then valid, and it is kept as the single coarse candidate whatever
+       its sum. The result leaves at its due count, which does not depend on
+       the length of the pass, and the earlier end of the search reads moves
+       only the cycle in which the next REC beats are taken, which the
+       interface leaves open.
 
 Coverage
 --------
@@ -360,8 +403,9 @@ Coverage
 Line and branch coverage are measured in CI (``make ci``, which runs
 ``signoff run --only lock,design,bench,coverage,mutants`` on each level) over
 all twelve runs of each bench. The bar is 90% of lines and of branches. The
-figures below come from the CI run on a clean clone at commit ``f02cacd``, on
-the frozen RTL.
+figures below come from the runs in ``build/s3_bench_top`` and
+``build/s3_mut_engine`` at commit ``6052fb3``. Before them, the CI run at
+commit ``f02cacd`` gave the same shares (top 1,097 of 1,099 lines).
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +417,7 @@ the frozen RTL.
      - 99.7% (757 of 759)
      - 99.6% (231 of 232)
    * - top
-     - 99.8% (1,097 of 1,099)
+     - 99.8% (1,098 of 1,100)
      - 99.4% (352 of 354)
 
 Two points are left. The ``default`` arm of the search phase decoder in
@@ -494,6 +538,12 @@ What is not checked
 * Scan shift and the four-state check of outputs after reset, which have
   their own simulations.
 * The saturation of ``MBIST_FAIL_COUNT``, which no single stuck bit reaches.
+* A read of ``MBIST_STATUS`` issued in the first cycle after the write
+  response of a start. The bench's master issues its next read later, so
+  that case rests on the read latency, which is checked, and on the start
+  reaching the controller three cycles after the write is accepted, which is
+  not.
+* A core reset during an MBIST run.
 
 Gate-level runs find the SRAM models by the RTL's instance paths. A netlist
 that renames ``g_full``, ``g_avg`` or ``g_macro`` will make the fault runs
