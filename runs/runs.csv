@@ -37,3 +37,8 @@ signoff 5 (final RTL),ibc_engine,GDS (SIGNOFF PASS),+30.0,0.0,+8.3,0,0,24270,run
 signoff A,ibc_top,GDS (whole sign-off: gatesim and list faults),-61.4,-4343,-34.5 FF,0,48640 (54 M4.S.2 and 48586 V6.S.1-2-3 in 490 of 2450 windows),236714,runs/top_signoff.rst
 signoff B,ibc_top,GDS (whole sign-off but DRC: open),-61.4,-4343,-34.5 FF,0,,236714,runs/top_signoff.rst
 flat 1,ibc_top with ibc_engine,GDS (flat timing func SS / FF),-109.1,-50458,-34.6 FF,,,,runs/top_signoff.rst
+grid 1,ibc_top,floorplan (drop with the engines only: 1.52% VDD 1.68% VSS),,,,,,,runs/top_power_grid.rst
+grid layout 1,ibc_top,clock tree (stopped in cts_post.tcl on the current netlist),,,,,,,runs/top_power_grid.rst
+grid layout 2,ibc_top,global route (stopped: overflow; old grid fails on that placement too),,,,3380 tracks,,,runs/top_power_grid.rst
+grid route,ibc_top,GDS (run 19's clock tree with the new grid),,,,3449 tracks (all with free tracks),0,,runs/top_power_grid.rst
+signoff grid,ibc_top,GDS (power and IR: 1.62% VDD 1.68% VSS in both workloads),,,,,,,runs/top_power_grid.rst
