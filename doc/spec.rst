@@ -673,39 +673,132 @@ bumps over the engines at a pitch of 40 um or less for each rail.
 Power and IR drop
 -----------------
 
+Sign-off's power check gives 585.9 mW for the whole top under the MBIST
+workload and 585.2 mW under the functional one. The eight engines draw
+71.9 mW each (575.3 mW together) and the top's own cells 10.6 mW. The drop is
+judged at the typical corner and its supply of 0.7 V, so each rail carries
+0.84 A, of which 103 mA flows into each engine.
+
+The limit of 3% static drop per rail is divided between the levels, because
+their drops add. The engine is given 1% and the top 2%, which is 14 mV on
+each rail. Within an engine the grid has M1 and M2 rails and straps on M5 and
+M6, and the macros' M4 supply pins are reached from M5. The engine's supply
+pins are its M6 straps, twenty for each rail, 0.288 um wide at a pitch of
+5.4 um and 218 um long.
+
+Top grid
+~~~~~~~~
+
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - estimate
-   * - macros of one engine (4 x 4.0 + 4 x 1.5 + 2 x 1.0 mW)
-     - 24 mW
-   * - macros of eight engines
-     - 192 mW
-   * - logic, whole design
-     - 250 mW
-   * - one engine, with its share of the logic
-     - about 53 mW
-   * - density over the die
-     - about 2.1 W/mm2
-   * - density over an engine
-     - about 2.6 W/mm2
+   * - layer
+     - direction
+     - strap width
+     - pitch for each rail
+     - share of the layer for each rail
+     - sheet resistance of the rail's straps
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - rails along the cell rows
+     -
+     -
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um, and one more pair
+     - 5%
+     - 7.96 ohm/sq
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 6.0 um
+     - 33%
+     - 1.20 ohm/sq
+   * - M9
+     - vertical
+     - 2.0 um
+     - 6.0 um
+     - 33%
+     - 1.20 ohm/sq
 
-The logic power is divided by cell count, which puts about 29 mW in each
-engine. The limit of 3% static drop per rail is divided between the levels,
-because their drops add. The engine is given 1% and the top 2%. Within an
-engine the grid has M1 and M2 rails and straps on M5 and M6, and the macros' M4
-supply pins are reached from M5. The top has M8 and M9 straps, which connect
-through M7 to the engines' M6 straps.
+The M1 and M2 rails of the channels are joined to every M7 strap that crosses
+them by stacked vias, whose cuts stand at a pitch of 78 nm to meet the V6
+spacing rule. M7 joins every M8 strap and M8 every M9 strap. Over each engine
+every M7 strap of a rail is joined to each of the engine's M6 straps of that
+rail, which gives 420 via arrays for each rail and engine.
 
-The top's share sets the bump pitch. Scaled from a measured grid of this kit
-(1.3% at 1.6 W/mm2, with each rail's bumps 50 um apart and sources across 16
-um pads), the top's drop at 2.6 W/mm2 and a 50 um pitch is 2.1%, over its
-share. Drop grows with the square of the pitch, and 40 um gives about 1.35%.
-With one source point for each bump instead of sources across the pad, the
-drop at 50 um would reach about 4.4%. Bumps are therefore at 40 um or less
-over the engines, and each is modelled as source points across its pad on the
-M9 straps. All figures of this section are estimates.
+The kit's technology LEF gives no resistance. The drop check takes each
+layer's wire resistance from the platform as a sheet resistance (M6
+0.38 ohm/sq, M7 0.401 ohm/sq, 8.2 ohm for each V6 and V7 cut, 6.3 ohm for each
+V8 cut) and 0.401 ohm/sq for M8 and M9 as well. The extraction rules' 8.4e-3
+and 8.9e-3 for M8 and M9 are kilohms for each um of a 40 nm wire, which is
+0.34 and 0.36 ohm/sq. The check's value is the higher, and it is used here.
+
+Bumps
+~~~~~
+
+Each rail has a bump every 40 um in x and y, and the VSS bumps are offset
+from the VDD bumps by 20 um in both directions, so that the rails form a
+checkerboard. The columns stand 10 um to either side of the die's middle line,
+VDD at x = 30.96 + 40i um and VSS at x = 10.96 + 40i um, six columns each. The
+rows start at y = 20 um for VDD and y = 40 um for VSS, 24 rows each, so each
+rail has 144 pads of 16 um. Two or three M9 straps of a rail lie wholly under
+each of its pads, and the drop analysis feeds each of them at three points
+spread over the pad's height. The sign-off configuration's bump file is
+written from the routed DEF by the bump script.
+
+Derivation
+~~~~~~~~~~
+
+A bump serves the current drawn within its 40 x 40 um cell, 6.8 mA over an
+engine. For straps whose sheet resistance is Rx across the column and Ry
+along it, the worst drop in the cell is K I sqrt(Rx Ry), with K = 0.22 for a
+pad fed along 16 um of a strap and K = 0.69 for a single point (a numerical
+solution of the periodic cell). With Rx = 1.2 ohm/sq from M8, and M9 and M7
+together giving Ry = 1.04 ohm/sq, current drawn evenly over the engines drops
+0.22 x 6.8 mA x 1.12 ohm = 1.7 mV, or 0.24% of the supply.
+
+The drop analysis does not spread an engine's current. It draws each
+engine's 103 mA at one node, which it joins to the middle of each of the
+engine's M6 straps, a line at x = 120.96 um over the engine's height. The top
+grid must therefore carry every engine's whole current sideways to that line,
+which only M8 can do (with the engine's own M6 straps), and the drop at the
+line follows Rx. The first grid had M8 and M9 straps of 1.6 um at a pitch of
+20 um (Rx = 5.0 ohm/sq). It read 4.8% at the channel cells beside the line and
+7.39% at the engine node, where a further 14 mV fell along the M6 straps from
+their middle to the nearest M7 strap of the rail, 2.7 um away (5.1 mA in each
+strap, 1.32 ohm for each um). A drop within the share needs Rx of about
+1.2 ohm/sq, a third of M8 for each rail. That is the widest strap that the
+kit allows, 2 um, at the 1 um spacing that wide straps need. M9 takes the
+same straps. M7 keeps its straps of 0.544 um at a pitch of 10.8 um, which
+leave the rest of the layer to the signal buses over the engines, and one
+more pair stands astride the middle line, so that no engine's current runs
+along its M6 straps to reach the top's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - analysis
+     - VDD
+     - VSS
+   * - M8 and M9 1.6 um at 20 um
+     - sign-off, layout run 19
+     - 7.39%
+     - 6.71%
+   * - M8 and M9 2.0 um at 6 um, M7 pair on the middle line
+     - floorplan, engines only
+     - 1.52%
+     - 1.68%
+   * - M8 and M9 2.0 um at 6 um, M7 pair on the middle line
+     - sign-off, routed top
+     - 1.62%
+     - 1.68%
+
+The last two rows come from the runs of the record Top power grid, and both
+workloads give the same figures.
 
 Budgets
 -------
