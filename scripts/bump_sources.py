@@ -91,7 +91,8 @@ def main(argv=None):
         sites = pad_sites(net, width, height)
         points, missed = feed_points(straps[net], sites)
         if missed:
-            print(f"{len(missed)} {net} pads have no strap of their rail under them, first at {missed[0]}")
+            print(f"{len(missed)} {net} pads have no strap of their rail under them, first at "
+                  f"({missed[0][0]:.3f}, {missed[0][1]:.3f})")
             return 1
         body = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"{net} = [{body}]")
