@@ -543,7 +543,8 @@ and the write answers ``OKAY``. During the core reset a write to
 the write is accepted after the reset. A rising edge of ``mbist_start``
 before the core reset has ended at the last engine stage starts no run, also
 when the pin stays high after the reset. The pin must then fall and rise
-again.
+again. A core reset ends a run in progress without ``done``, and every MBIST
+register reads 0 after it.
 
 Software runs the test as follows:
 

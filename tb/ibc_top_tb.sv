@@ -1317,10 +1317,10 @@ module ibc_top_tb;
     check_mbist(1'b0, 32'd0, 32'd0, 80'd0);
 
     // faults that appear only after the first elements, so that the later element numbers and a
-    // descending address are logged
-    late_fault_run(3, 7, 5, 60, 1'b1, 1400, 3, 2);
-    late_fault_run(6, 9, 33, 12, 1'b0, 1400, 4, 1);
-    late_fault_run(7, 1, 200, 100, 1'b1, 1900, 5, 1);
+    // descending address are logged; the first run is started again after its first fail
+    late_fault_run(3, 7, 5, 60, 1'b1, 1400, 3, 2, 1'b1);
+    late_fault_run(6, 9, 33, 12, 1'b0, 1400, 4, 1, 1'b0);
+    late_fault_run(7, 1, 200, 100, 1'b1, 1900, 5, 1, 1'b0);
     mbist_run(1'b0, cycles);
     check_mbist(1'b0, 32'd0, 32'd0, 80'd0);
     stop_status_poll();
@@ -1383,7 +1383,7 @@ module ibc_top_tb;
 
   // stuck bit switched on while a run is in progress, after the earlier elements have passed its word
   task automatic late_fault_run(input int engine, input int macro, input int address, input int bit_index, input bit stuck,
-                                input int delay, input int element, input int reads);
+                                input int delay, input int element, input int reads, input bit restart);
     longint      cycles;
     logic [79:0] map;
     ibc_fault_pkg::enable = 1'b0;
@@ -1396,6 +1396,13 @@ module ibc_top_tb;
       begin
         wait_cycles(delay);
         ibc_fault_pkg::enable = 1'b1;
+      end
+      if (restart) begin
+        wait_cycles(2300);
+        write_register(MBIST_CTRL, 32'd1);
+        mbist_start = 1'b1;
+        wait_cycles(4);
+        mbist_start = 1'b0;
       end
     join
     ibc_fault_pkg::enable = 1'b0;
@@ -1584,6 +1591,19 @@ module ibc_top_tb;
     wait_cycles(8);
     expect_register(MBIST_STATUS, 32'd0);
     if (mbist_done !== 1'b0) fail("mbist_done high after a core reset with a start at the pin");
+
+    // a core reset ends a run in progress, and mbist_done stays low where the run would have ended
+    mbist_started = 64'h7FFF_FFFF_FFFF_FFF0;
+    mbist_expected = 1'b1;
+    write_register(MBIST_CTRL, 32'd1);
+
+    // the core takes the request one edge after the write is accepted, as it samples a pin start
+    mbist_started = write_accept + 1;
+    wait_cycles(1000);
+    mbist_expected = 1'b0;
+    core_reset(MBIST_STATUS, ERROR, 32'hFF, 1'b0);
+    wait_cycles(2000);
+    expect_register(MBIST_STATUS, 32'd0);
   endtask
 
   task automatic test_axi_reset();
