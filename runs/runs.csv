@@ -40,5 +40,5 @@ flat 1,ibc_top with ibc_engine,GDS (flat timing func SS / FF),-109.1,-50458,-34.
 grid 1,ibc_top,floorplan (drop with the engines only: 1.52% VDD 1.68% VSS),,,,,,,runs/top_power_grid.rst
 grid layout 1,ibc_top,clock tree (stopped in cts_post.tcl on the current netlist),,,,,,,runs/top_power_grid.rst
 grid layout 2,ibc_top,global route (stopped: overflow; old grid fails on that placement too),,,,3380 tracks,,,runs/top_power_grid.rst
-grid route,ibc_top,GDS (run 19's clock tree with the new grid),,,,3449 tracks (all with free tracks),0,,runs/top_power_grid.rst
+grid route,ibc_top,GDS (run 19's clock tree with the new grid),-56.0 (sign-off),-4002 (sign-off),-24.4 FF (sign-off),3449 tracks (all with free tracks),0,,runs/top_power_grid.rst
 signoff grid,ibc_top,GDS (power and IR: 1.62% VDD 1.68% VSS in both workloads),,,,,,,runs/top_power_grid.rst

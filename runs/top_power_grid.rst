@@ -97,7 +97,8 @@ Results
 
 Sign-off ran ``--only power,ir`` on ``build/s3_power`` in both workloads
 (``build/s3_power_ir`` and ``build/s3_power_ir_mbist``), from the same clone,
-whose configuration was pointed at that folder. Both drop items pass. The
+whose configuration was pointed at that folder, and ``--only slack`` once
+(``build/s3_power_slack``). Both drop items pass. The
 verdict is FAIL only because the clone's pending list still holds rows for
 power and ir, under which nothing fails now::
 
@@ -134,6 +135,12 @@ power and ir, under which nothing fails now::
    * - router violations
      - 0
      - 0
+   * - sign-off setup at SS, ``--only slack``
+     - -61.4 ps on 324 ends, -4,343 ps in all
+     - -56.0 ps on 262 ends, -4,002 ps in all
+   * - sign-off hold at FF
+     - -34.5 ps on 60 ends
+     - -24.4 ps on 24 ends
 
 The picture ``doc/images/ibc_top_ir.png`` is drawn by ``scripts/ir_map.py``
 from the functional run's voltage files, VDD at the left and VSS at the right,
@@ -184,9 +191,11 @@ Not checked
 
 * The layout from the floorplan at the current commit, which stops in the
   clock tree step before the grid matters.
-* The rest of sign-off on ``build/s3_power``: timing, routing, LVS. The
-  placement and clock tree are run 19's, and only the supply wiring and the
-  signal routes changed.
+* The rest of sign-off on ``build/s3_power`` beyond power, IR and slack
+  (clocks, electrical, routing, LVS). The placement and clock tree are run
+  19's, and only the supply wiring and the signal routes changed. The slack
+  misses are those of run 19, at the MBIST status path into the AXI read data
+  and the west ports.
 * Sign-off's DRC on ``build/s3_power`` (``--only drc``, in
   ``build/s3_power_signoff_drc``) was started once the layout was final and
   had not ended when this record was written.
