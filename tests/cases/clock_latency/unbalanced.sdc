@@ -1,0 +1,5 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay -clock clk -max 300 [get_ports din]
+set_input_delay -clock clk -min 0 [get_ports din]
+set_output_delay -clock clk -max 300 [get_ports dout]
+set_output_delay -clock clk -min 0 [get_ports dout]
