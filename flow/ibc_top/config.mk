@@ -35,6 +35,8 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/common/write_floorplan_def.tcl
 # routing layers, M1 to M7 at the top
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# clock nets above the register leaves stay off M4, which the west edge pins crowd
+export MIN_CLK_ROUTING_LAYER = M5
 
 # placement
 export PLACE_DENSITY = 0.60

@@ -10,28 +10,41 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] engine_insertion.tcl]
 
-# Each engine and its rows against the latest of them, adding delay only. One target for the whole
-# column (layout run 16) put up to twelve delay buffers ahead of a row, whose derate then set the
-# hold needs of every port path.
+# Clock buffers join no fence, so legalizing put the leaves of the station trees in the gaps between
+# the engines, up to 110 um from their registers. A leaf whose registers all lie in one fence joins
+# that fence, but for the west stations, whose fences the ports' wires already crowd: with their
+# leaves inside, global routing overflowed beside rows 1 and 2.
+set fenced 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [string match *_west_out [$inst getName]]} {
+    continue
+  }
+  set regions {}
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      lappend regions [[$term getInst] getRegion]
+    }
+  }
+  set regions [lsort -unique $regions]
+  if {[llength $regions] == 1 && $regions ne "NULL"} {
+    $regions addInst $inst
+    incr fenced
+  }
+}
+puts "clock tree leaves fenced with their registers: $fenced"
+detailed_placement
+estimate_parasitics -placement
+
+# Every group of registers meets its own engine's registers, so the target follows the engine's
+# view and no group waits for another row.
 source [file join [file dirname [info script]] clock_balance.tcl]
 clock_balance::run 16 {estimate_parasitics -placement}
-set top_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
 
 # axi_clk balanced against clk
-# The AXI tree is built from its own pin in the north and comes out shorter than the core tree.
-# Paths between the two clocks are timed, so buffers go in at its root until the mean arrivals of
-# the two clocks' registers lie within one buffer of each other.
-set axi_net [[[ord::get_db_block] findBTerm s_axi_aclk] getNet]
-set delay_cell [get_lib_cells */BUFx4f_ASAP7_75t_R]
-for {set added 0} {$added < 16} {incr added} {
-  set axi_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks axi_clk] slow]]
-  puts [format "mean register clock arrival: clk %.1f ps, axi_clk %.1f ps" $top_mean $axi_mean]
-  if {$top_mean - $axi_mean < 20.0} {
-    break
-  }
-  insert_buffer -buffer_cell $delay_cell -net [$axi_net getName] -buffer_name axi_clk_delay -net_name axi_clk_delay
-  estimate_parasitics -placement
-}
+# The AXI tree is built from its own pin in the north and comes out far shorter than the core
+# tree. Paths between the two clocks are timed, so it is delayed at its port to the mean arrival of
+# the core's registers.
+clock_balance::follow_axi 16 {estimate_parasitics -placement}
 
 # Scan shift paths and the west ports need several thousand hold buffers, more than the default
 # share of new cells allows, so the share is raised.

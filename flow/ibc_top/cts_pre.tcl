@@ -4,12 +4,15 @@ set units [$block getDbUnitsPerMicron]
 # the placement's model of the engines' clocks gives way to the tree
 unset_clock_latency -clock clk [get_pins u_eng*/clk]
 
-# Clock spine in the west channel, from the clk pin at the west middle to the eight engine clk
-# pins. It splits in two at every level, each branch at the middle of the engine pins that it
-# serves, so every engine is reached through the same cells and the same length of wire. Branches
-# get repeaters at least every 130 um, and mirror branches the same number.
-set ::spine_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-set ::spine_reach [expr {130 * $units}]
+# Trunk from the clk pin at the west middle to one tap for each engine row, in the west channel. It
+# halves at every level at the middle of the rows that it serves, and branches longer than 130 um
+# get evenly spaced repeaters, so every tap is reached through the same cells and the same length
+# of wire, and rows k and 7-k mirror each other. Every branch point falls in a gap between two
+# engines, the only free sites of the west channel beside the station fences, and each tap stands
+# beside its branch point, 60 um from its engine's clk pin.
+set ::trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+set ::trunk_reach [expr {130 * $units}]
+set ::trunk_nets {}
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 
@@ -25,12 +28,12 @@ foreach term [$clock_net getITerms] {
   }
 }
 set engines [lsort -integer -index 0 $engines]
-set ::spine_x [expr {([[$block getCoreArea] xMin] + [[[lindex $engines 0 1] getBBox] xMin]) / 2}]
+set ::trunk_x [expr {([[$block getCoreArea] xMin] + [[[lindex $engines 0 1] getBBox] xMin]) / 2}]
 
-proc spine_buffer {name y input} {
+proc trunk_buffer {name y input} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $::spine_master $name]
-  $buffer setLocation $::spine_x [expr {int($y)}]
+  set buffer [odb::dbInst_create $block $::trunk_master $name]
+  $buffer setLocation $::trunk_x [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
   set output [odb::dbNet_create $block "${name}_out"]
@@ -43,87 +46,122 @@ proc middle_of {engines} {
   return [expr {[tcl::mathop::+ {*}[lmap entry $engines {lindex $entry 0}]] / double([llength $engines])}]
 }
 
-# one level: repeaters at even steps, a buffer at the middle of the pins served, then each half on
-# its own branch
-proc spine_branch {name engines from_y input} {
+proc trunk_branch {name engines from_y input} {
+  lappend ::trunk_nets [$input getName]
   set y [middle_of $engines]
-  set steps [expr {int(ceil(abs($y - $from_y) / double($::spine_reach)))}]
+  set steps [expr {int(ceil(abs($y - $from_y) / double($::trunk_reach)))}]
   for {set step 1} {$step < $steps} {incr step} {
-    set input [spine_buffer "${name}_repeater_$step" [expr {$from_y + ($y - $from_y) * $step / $steps}] $input]
+    set input [trunk_buffer "${name}_repeater_$step" [expr {$from_y + ($y - $from_y) * $step / $steps}] $input]
+    lappend ::trunk_nets [$input getName]
   }
-  set output [spine_buffer $name $y $input]
   if {[llength $engines] == 1} {
-    dict set ::spine_leaves $output [lindex $engines 0 0]
+    set engine [lindex $engines 0 1]
+    regsub {^u_eng} [$engine getName] {} row
+    dict set ::taps $row [trunk_buffer clk_tap_$row $from_y $input]
+    dict set ::tap_y $row [expr {int($from_y)}]
     return
   }
+  set output [trunk_buffer $name $y $input]
   set half [expr {[llength $engines] / 2}]
-  spine_branch "${name}_0" [lrange $engines 0 [expr {$half - 1}]] $y $output
-  spine_branch "${name}_1" [lrange $engines $half end] $y $output
+  trunk_branch "${name}_0" [lrange $engines 0 [expr {$half - 1}]] $y $output
+  trunk_branch "${name}_1" [lrange $engines $half end] $y $output
 }
 
-# engine pins leave the port net for the spine
 foreach entry $engines {
-  set term [[lindex $entry 1] findITerm clk]
-  $term disconnect
+  [[lindex $entry 1] findITerm clk] disconnect
 }
-set ::spine_leaves [dict create]
-spine_branch clk_spine $engines [middle_of $engines] $clock_net
-foreach entry $engines {
-  lassign $entry y engine
-  dict for {net leaf_y} $::spine_leaves {
-    if {$leaf_y == $y} {
-      [$engine findITerm clk] connect $net
-    }
-  }
-}
+set ::taps [dict create]
+set ::tap_y [dict create]
+trunk_branch clk_trunk $engines [middle_of $engines] $clock_net
 
-# Each engine row's registers hang on a tree of their own, fed from the spine leaf of that row, so
-# that the stations, the channel stages and the engine that they serve share every cell above the
-# row's root. A register belongs to the row whose engine centre lies nearest in y, which puts the
-# MBIST controller on the south row. The AXI block in the north channel gets a tree of its own from
-# the north leaf, since it would stretch that row's tree over the whole channel.
+# Each tap drives its engine's clk pin and the roots of its row's register trees: the west
+# stations, the east stations and the channel stages, with the MBIST controller in the south row.
+# The north channel has a root of its own on the last tap, since a tree that also reached the last
+# channel's stages came out 190 ps later than the rest of its row. A register belongs to the row
+# whose engine centre lies nearest in y. The station roots stand beside the tap, and those of the
+# channel and north groups amid their registers, because trees that started at the tap and spread
+# along a whole channel came out later than the engine's registers. The roots are delayed after the
+# tree is built until their registers meet the engine's own insertion delay.
+set rows [lmap entry $engines {lindex $entry 0}]
+set west_edge [[[lindex $engines 0 1] getBBox] xMin]
+set east_edge [[[lindex $engines 0 1] getBBox] xMax]
 set north_edge [[[lindex $engines end 1] getBBox] yMax]
-set row_sinks [dict create]
+set groups [dict create]
 foreach term $sinks {
   lassign [$term getAvgXY] found x y
-  if {$y > $north_edge} {
-    dict lappend row_sinks north $term
-    continue
-  }
-  set index 0
   set best -1
-  foreach entry $engines {
-    set gap [expr {abs([lindex $entry 0] - $y)}]
+  set index 0
+  foreach centre $rows {
+    set gap [expr {abs($centre - $y)}]
     if {$best < 0 || $gap < $best} {
       set best $gap
       set row $index
     }
     incr index
   }
-  dict lappend row_sinks $row $term
+  set side [expr {$x < $west_edge ? "west" : ($x > $east_edge ? "east" : "channel")}]
+  if {$y > $north_edge} {
+    set side north
+  }
+  dict lappend groups "$row $side" $term
 }
 
-set row_nets {}
-dict for {row terms} $row_sinks {
-  set entry [lindex $engines [expr {$row eq "north" ? [llength $engines] - 1 : $row}]]
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set root_nets {}
+foreach entry $engines {
   lassign $entry y engine
-  set leaf [[$engine findITerm clk] getNet]
-  set root [odb::dbInst_create $block $::spine_master clk_row_$row]
-  $root setLocation $::spine_x [expr {int($y)}]
-  $root setPlacementStatus PLACED
-  [$root findITerm A] connect $leaf
-  set row_net [odb::dbNet_create $block clk_row_${row}_out]
-  $row_net setSigType CLOCK
-  [$root findITerm Y] connect $row_net
-  foreach term $terms {
-    $term disconnect
-    $term connect $row_net
+  regsub {^u_eng} [$engine getName] {} row
+  set tap [dict get $::taps $row]
+  [$engine findITerm clk] connect $tap
+  foreach side {west east channel north} {
+    if {![dict exists $groups "$row $side"]} {
+      continue
+    }
+    set terms [dict get $groups "$row $side"]
+    if {$side in {west east}} {
+      set location [list $::trunk_x [dict get $::tap_y $row]]
+    } else {
+      set xs [lmap term $terms {lindex [$term getAvgXY] 1}]
+      set ys [lmap term $terms {lindex [$term getAvgXY] 2}]
+      set location [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+    }
+    set root [odb::dbInst_create $block $root_master clk_row_${row}_$side]
+    $root setLocation {*}$location
+    $root setPlacementStatus PLACED
+    if {$side in {west east}} {
+      [$root findITerm A] connect $tap
+    } else {
+      # a feed beside the tap drives the long wire, so that every tap sees the same loads
+      set feed [odb::dbInst_create $block $root_master clk_row_${row}_${side}_feed]
+      $feed setLocation $::trunk_x [dict get $::tap_y $row]
+      $feed setPlacementStatus PLACED
+      [$feed findITerm A] connect $tap
+      set feed_net [odb::dbNet_create $block clk_row_${row}_${side}_feed]
+      $feed_net setSigType CLOCK
+      [$feed findITerm Y] connect $feed_net
+      [$root findITerm A] connect $feed_net
+    }
+    set net [odb::dbNet_create $block clk_row_${row}_${side}_out]
+    $net setSigType CLOCK
+    [$root findITerm Y] connect $net
+    foreach term $terms {
+      $term disconnect
+      $term connect $net
+    }
+    lappend root_nets [$net getName]
+    puts "row $row $side: [llength $terms] registers"
   }
-  lappend row_nets clk_row_${row}_out
-  puts "row $row: [llength $terms] registers"
 }
 global_connect
-puts "clock spine: [dict size $::spine_leaves] engine leaves, [llength $sinks] registers on [llength $row_nets] row trees"
+
+# trunk at double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach name $::trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+puts "clock trunk: [llength $::trunk_nets] nets to [dict size $::taps] taps, [llength $sinks] registers"
 
 set axi_net [[$block findBTerm s_axi_aclk] getNet]
-set ::env(CTS_ARGS) [list -clk_nets [concat $row_nets [list [$axi_net getName]]]]
+# The builder would delay the AXI tree to wait for the core's; the clock tree step balances the two
+# itself, on the means that the port budgets use.
+set ::env(CTS_ARGS) [list -no_tree_balance -clk_nets [concat $root_nets [list [$axi_net getName]]]]

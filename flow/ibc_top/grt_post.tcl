@@ -7,6 +7,22 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# register groups against their engines on the global routes
+source [file join [file dirname [info script]] engine_insertion.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+global_route -start_incremental
+set update {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+clock_balance::trim 6 $update
+clock_balance::follow_axi 8 $update
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # What the tree step left, with no margin: a margin here put hold buffers on port paths that then
 # missed setup (layout run 17).
 global_route -start_incremental
