@@ -435,15 +435,84 @@ each gate is forced on while the reset of its registers is asserted, so that
 the synchronous reset reaches the gated registers. ``scan_mode`` drives the
 test enable of all gates.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
 Inside an engine the tree starts at its ``clk`` pin. The top's clock enters at
-the middle of the west edge and is driven to the eight engine ``clk`` pins by
-a balanced spine. The registers of the top hang on one tree for each engine
-row, fed from that row's spine leaf, and the AXI block in the north channel
-has a tree of its own from the north leaf. Each row tree is balanced to the
-insertion delay of its engine, which the engine's timing views give, so a
-station and its engine share every clock cell above the row. ``axi_clk`` enters on
-the north edge beside the AXI block, and its tree is balanced with the tree
-of ``clk`` at the registers where the two domains meet.
+the middle of the west edge, level with the gap between ``u_eng3`` and
+``u_eng4``. A trunk of BUFx24 cells in the west channel halves three times, at
+the middle of the rows that each branch serves, and ends in one tap for each
+row. The two branches of 242 um have one repeater each, so every tap is reached
+through five cells and the same length of wire, and rows k and 7-k mirror each
+other. The trunk's branch points and taps stand in the gaps between engines,
+which are the only free sites of the west channel beside the station fences,
+and each tap drives a wire of 60 um to its engine's ``clk`` pin. The trunk
+nets are routed at double width and spacing, and every clock net above the
+register leaves is kept to M5 through M7.
+
+Each tap drives its engine's ``clk`` pin and the roots of the row's register
+groups: the west stations, the east stations, the stages in the channels
+beside the engine (with the MBIST controller in row 0) and, on the last tap,
+the north channel. Each group has a tree of its own, and its root is delayed
+until the mean clock arrival of its registers equals the arrival at the
+engine's ``clk`` pin plus the engine's insertion delay. The insertion delay is
+the mean of the shortest and longest clock path in the engine's slow timing
+view, so the groups follow the engine whenever its views are rebuilt. A station and the engine registers that it exchanges data with are
+therefore clocked together, and the rows meet one another because their
+engines do. Where a station tree is slower than its engine, the engine pins
+are delayed instead, all to the latest station group. The leaves of the east stations' and channel trees stand inside
+the fences of their registers.
+
+``axi_clk`` enters on the north edge beside the AXI block. Its tree is delayed
+at the port until the mean arrival at its registers equals the mean arrival of
+``clk``.
+
+Latency at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the register of each clock that lies nearest the
+mean clock arrival, so a port path is a register path whose launch or capture
+clock is that reference register. Timing credits only the clock path that the
+reference and the port register share. For a station in the other half of the
+column this is the root buffer of the trunk, for one in the same half the
+first branch as well, and for one in the same row the whole trunk. The
+figures below are those of layout run clock 4, from the router's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the clock path
+     - SS
+     - FF
+   * - port to the root's output, shared by every port path
+     - 53 ps
+     - 26 ps
+   * - port to an engine ``clk`` pin (five trunk cells, 423 um)
+     - 319 to 342 ps
+     - 200 to 219 ps
+   * - engine insertion delay, from the views of that run
+     - 264 ps
+     - 143 ps
+   * - mean arrival at the port registers
+     - 601 ps
+     - 356 ps
+   * - unshared part, other half of the column
+     - 548 ps
+     - 330 ps
+
+The derates of 5% apply to the unshared part on both sides of a path, late on
+one and early on the other. Against a reference in the other half this costs
+0.05 x (548 + 548) = 55 ps of setup at SS and 0.05 x (330 + 330) = 33 ps of
+hold at FF. The port registers may stand up to 47 ps (5% of the period) from
+the mean, so the clock part of a port path can take 55 + 47 = 102 ps of
+setup at SS and 33 + 47 = 80 ps of hold at FF before the data path counts.
+The hold check adds the 8 ps hold uncertainty and about 8 ps of register
+hold time, so a port path needs about 49 ps at FF plus the skew between the
+two registers. A west port's data path, the port buffer and the station's
+input mux, gives 45 to 60 ps at FF, so a port register that is clocked later
+than the reference still needs delay on its path, and the derate alone
+accounts for most of it. Less latency below the root, which the engine's
+insertion delay and the trunk set, is what reduces both figures.
 
 Resets
 ------
