@@ -42,3 +42,29 @@ grid layout 1,ibc_top,clock tree (stopped in cts_post.tcl on the current netlist
 grid layout 2,ibc_top,global route (stopped: overflow; old grid fails on that placement too),,,,3380 tracks,,,runs/top_power_grid.rst
 grid route,ibc_top,GDS (run 19's clock tree with the new grid),-56.0 (sign-off),-4002 (sign-off),-24.4 FF (sign-off),3449 tracks (all with free tracks),0,,runs/top_power_grid.rst
 signoff grid,ibc_top,GDS (power and IR: 1.62% VDD 1.68% VSS in both workloads),,,,,,,runs/top_power_grid.rst
+clock try 1,ibc_top,clock tree (engine pin and row registers on one net; run 19 placement),,,,,,,runs/top_clock_tree.rst
+clock try 2,ibc_top,clock tree (a root for each register group; bus names unmatched),-331.5,,+1.3,,,,runs/top_clock_tree.rst
+clock try 3,ibc_top,clock tree (bus names matched),-226.3,,+10.2,,,,runs/top_clock_tree.rst
+clock try 4,ibc_top,clock tree (north channel apart),-182.5,,+10.0,,,,runs/top_clock_tree.rst
+clock try 5,ibc_top,clock tree (AXI tree balanced by the flow),-217.8,,+10.1,,,,runs/top_clock_tree.rst
+clock 1,ibc_top,global route (stopped: overflow; top grid of 24c942b),-266.6 (clock tree),,,1360 edges short,,,runs/top_clock_tree.rst
+clock try 6,ibc_top,global route (shared delay; clock nets on M5 to M7; clock 1 placement: stopped),-64.6 (clock tree),,+10.1 (clock tree),723 edges short,,,runs/top_clock_tree.rst
+clock try 7,ibc_top,global route (run 19 tree on the same placement and grid: stopped),-95.7 (clock tree),,,259 edges short,,,runs/top_clock_tree.rst
+clock try 8,ibc_top,global route (run 19 grid),-199.4,,+9.2,308 edges short,,,runs/top_clock_tree.rst
+clock try 9,ibc_top,global route (channel roots amid their registers),-38.3,,-4.7,,,,runs/top_clock_tree.rst
+clock try 10,ibc_top,global route (taps equalized at the tree step: stopped),-47.8 (clock tree),,,889 edges short,,,runs/top_clock_tree.rst
+clock try 11,ibc_top,global route (groups trimmed on global routes),-75.7,,+4.3,356 edges short,,,runs/top_clock_tree.rst
+clock try 12,ibc_top,global route (slew repair: 20684 buffers; stopped),-124.1 (clock tree),,,,,,runs/top_clock_tree.rst
+clock 2,ibc_top,GDS (run 19 grid; port registers 102 ps off at SS),-165.0 (sign-off),-3478 (sign-off),-76.8 FF (sign-off),390 edges short,0,,runs/top_clock_tree.rst
+clock 3,ibc_top,GDS (branch points off the gaps; 66 ps off at SS),-108.3 (global route),,+8.0 (global route),553 edges short,0,,runs/top_clock_tree.rst
+clock try 13,ibc_top,global route (taps in the gaps; all leaves fenced: stopped),-32.3 (clock tree),,,379 edges short,,,runs/top_clock_tree.rst
+clock try 14,ibc_top,global route (roots in the station fences: stopped),-30.3 (clock tree),,,365 edges short,,,runs/top_clock_tree.rst
+clock 4,ibc_top,GDS (port registers 62 ps off at SS in sign-off, 150 over 47 ps; 6 pins over the slew limit),-78.2 (sign-off),-1289 (sign-off),-41.2 FF (sign-off),368 edges short,0,,runs/top_clock_tree.rst
+clock try 15,ibc_top,global route (AXI tree in two groups: stopped),-32.1 (clock tree),,,584 edges short,,,runs/top_clock_tree.rst
+clock 5,ibc_top,global route (engine views of 01:54; stopped: overflow),-235.7 (clock tree),,,1622 edges short,,,runs/top_clock_tree.rst
+clock try 16,ibc_top,clock tree (engine pins delayed to the latest station group; clock 5 placement),-249.8,,+3.4,,,,runs/top_clock_tree.rst
+clock 6,ibc_top,global route (current grid and engine views; stopped: overflow),-228.6 (clock tree),,,1395 edges short,,,runs/top_clock_tree.rst
+signoff clock 4,ibc_top,GDS (slack clocks electrical; engine views of 01:54),-78.2,-1289,-41.2 FF,,,,runs/top_clock_tree.rst
+signoff clock 4 old views,ibc_top,GDS (slack electrical on the engine views before 01:54),-78.7,-1250,-41.3 FF,,,,runs/top_clock_tree.rst
+signoff clock 2,ibc_top,GDS (slack electrical),-165.0,-3478,-76.8 FF,,,,runs/top_clock_tree.rst
+signoff clock 4 first,ibc_top,GDS (slack clocks electrical: stopped by hand when the engine views were rebuilt),,,,,,,runs/top_clock_tree.rst

@@ -1,0 +1,333 @@
+Top clock tree: trunk, row taps and register groups
+===================================================
+
+These runs replaced the clock structure of layout run 19
+(``runs/top_clock_rows.rst``), where the port registers lay between 589 and
+698 ps of latency and 726 of 2,722 stood more than 47 ps from the mean. Each
+idea was judged at the clock tree and global route steps of the layout
+program, on the saved placement, before a layout was routed. Routed layouts
+were built with ``make layout LEVEL=ibc_top OUT=build/s3_clock`` on eight
+threads, measured with ``make clock-latency LEVEL=ibc_top OUT=build/s3_clock``
+at the slow, typical and fast corners, and judged with ``signoff run
+signoff/ibc_top.toml -j 4 --only slack,clocks,electrical -D
+layout=build/s3_clock``. The lines of the layout program's logs behind this
+record are kept in ``tools/logs/top_clock_tree.txt``.
+
+Causes
+------
+
+Four faults of run 19's tree came to light on its database.
+
+* The balance step matched the registers below a root by the database's
+  names, in which bus brackets are escaped (``u_west1.skid_data\[3\]``),
+  against the timer's names, in which they are not. A group's mean therefore
+  came from its few registers without a bus index, and the groups were
+  balanced on the wrong figures.
+* Clock buffers join no fence. Legalizing put the leaves of the station trees
+  into the gaps between the engines, up to 110 um from their registers, so
+  the leaf nets ran the height of a row, and their estimate missed the routed
+  delay by tens of picoseconds.
+* Each engine and its rows were delayed to their own latest member, so the
+  rows kept the spread of their trees (589 to 698 ps). On a netlist where a
+  row's registers all carried bus names, the step divided by zero, which
+  stopped the clock tree step of the top grid's layout.
+* A port register shares with the reference register of the port budgets
+  only the clock path above their split, so the 5% derates act on nearly the
+  whole latency on both sides of a port path. Hold repair answered with
+  chains of four buffers behind the west ports of rows 1 and 7, which then
+  missed setup.
+
+Structure
+---------
+
+``flow/ibc_top/cts_pre.tcl`` builds a trunk of BUFx24 cells from the ``clk``
+pin to one tap for each row, halving at the middle of the rows that each
+branch serves, with one repeater on the two branches of 242 um. Every branch
+point lies in a gap between engines, the only free sites of the west channel
+beside the station fences, and each tap stands beside its branch point, 60 um
+from its engine's ``clk`` pin. The trunk nets carry a rule of double width
+and spacing, and clock nets above the leaves are routed on M5 to M7. Each tap
+drives its engine's ``clk`` pin and the roots of four register groups of its
+row (west stations, east stations, channel stages, and the north channel on
+the last tap). The channel and north roots stand amid their registers, fed
+from a buffer beside the tap, so that every tap carries the same loads.
+
+``flow/ibc_top/cts_post.tcl`` puts each leaf of the east station and channel
+trees into the fence of its registers and then balances
+(``flow/ibc_top/clock_balance.tcl``). The target of a group is the arrival at
+its engine's ``clk`` pin plus the insertion delay of the engine's slow view. A
+delay that all groups of a row need goes once between the tap and the roots,
+and the rest in a chain before each root. Where a station group comes out
+later than its engine, the engine pins are delayed to the latest station
+group instead. ``flow/ibc_top/grt_post.tcl`` trims
+the chains both ways on the global routes, since groups that the placement's
+estimate had balanced came out up to 60 ps off there, and then repairs hold.
+``axi_clk`` is delayed at its port to the mean arrival of ``clk`` at both
+steps.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - clock try 1 (tree step)
+     - engine pin and registers of a row on one net, the builder balancing them
+       to the engine's insertion
+     - registers 580 to 720 ps, port registers 101 ps from the mean
+   * - clock tries 2 to 5 (tree step)
+     - a root for each group at the tap, chains before the roots, bus names
+       matched, the north channel apart
+     - groups within 20 ps of their engines; setup -182 to -331 ps after
+       repair, with 2,500 to 6,300 hold buffers
+   * - clock 1
+     - first routed try, on the top grid of commit ``24c942b``
+     - global routing stopped on congestion, 1,360 edges short of tracks
+   * - clock tries 6 to 8
+     - one delay for all groups of a row, clock nets on M5 to M7; run 19's tree
+       and grid on the same placement as controls
+     - run 19's tree stopped there too (259 edges short), and the new tree
+       routed on run 19's grid, which later runs take (``PDN_TCL`` on the make
+       line)
+   * - clock tries 9 to 11
+     - channel roots amid their registers, taps equalized, chains trimmed both
+       ways on the global routes
+     - groups that the placement's estimate balanced were up to 60 ps off on
+       the global routes; trimmed, they met their engines within 10 ps
+   * - clock try 12
+     - repair of slew on the global routes
+     - 20,684 buffers for long wires and crosstalk, and global routing stopped
+       on congestion
+   * - clock 2
+     - chains trimmed on the global routes, run 19's grid
+     - routed; port registers 102 ps off at SS, the north half 80 ps late,
+       because its trunk branches left M7 for M3 over 30 um
+   * - clock 3
+     - trunk branch points moved 20 um off the gaps
+     - routed; 66 ps off at SS; legalizing had moved every tap and branch
+       point into a gap anyway, up to 55 um from its place
+   * - clock tries 13 and 14
+     - taps in the gaps beside their branch points, all leaves, then the
+       roots too, in their fences
+     - with the west station trees inside their fences, global routing
+       overflowed beside rows 1 and 2 (379 and 365 edges short)
+   * - clock 4
+     - taps in the gaps, east and channel leaves fenced, west leaves free
+     - routed; port registers within 47 ps at every corner by the router's
+       extraction, up to 62 ps off at SS by sign-off's
+   * - clock try 15
+     - ``axi_clk`` in two groups, north and column
+     - global routing stopped on congestion (584 edges short)
+   * - clock 5
+     - rebuild on the engine views of 01:54 (insertion 160 ps at SS instead of
+       264), run 19's grid
+     - global routing stopped on congestion, 1,622 edges short, in channel 4
+       and the west channel beside rows 1 and 2
+   * - clock try 16 (tree step)
+     - on clock 5's placement, engine pins delayed to the latest station group
+     - engines within 5 ps of each other, groups within 15 ps of them but one
+       channel group 42 ps late
+   * - clock 6
+     - the flow as committed, on the project's grid and the engine views of
+       01:54
+     - engine pins delayed by three buffers to the latest station group
+       (541 ps at the tree step); global routing stopped on congestion, 1,395
+       edges short, at the same places as in clock 5
+
+Run clock 4 is kept. Its clock table from ``make clock-latency`` (the router's
+extraction) gives for the port registers::
+
+   pass  slow clk: mean 600.6 ps, port registers 2722, worst 40.2 ps off (u_east0.east_result[13]$_DFFE_PP_), 0 over 47.1 ps
+   pass  typical clk: mean 447.7 ps, port registers 2722, worst 33.7 ps off (u_east4.east_result[33]$_DFFE_PP_), 0 over 47.1 ps
+   pass  fast clk: mean 356.1 ps, port registers 2722, worst 33.4 ps off (u_east4.east_result[33]$_DFFE_PP_), 0 over 47.1 ps
+
+and sign-off's lines of clocks, slack and electrical::
+
+   fail port_skew/func/SS/clk: 0.061755 ns (at most 0.04705), u_mbist.done$_DFFE_PP_/CLK at 0.5627, mean 0.6245; 150 of 2722 port registers over
+   fail port_skew/func/TT/clk: 0.057796 ns (at most 0.04705), u_west6.skid_data[55]$_DFFE_PP_/CLK at 0.5291, mean 0.4713; 122 of 2722 port registers over
+   fail port_skew/func/FF/clk: 0.054923 ns (at most 0.04705), u_west6.engine_data[68]$_DFFE_PP_/CLK at 0.4328, mean 0.3778; 53 of 2722 port registers over
+
+   fail setup/func/SS: -0.078214 ns, u_mbist_status_pipe.stage[1][21] to u_regs.s_axi_rdata[21]; 52 of 9284 endpoints miss
+   fail hold/func/SS: -0.029488 ns, w4_data[73] to u_west4.skid_data[73]; 48 of 9281 endpoints miss
+   fail hold/func/FF: -0.041205 ns, u_enable_pipe.stage[0][6] to u_status.g_engine[5].u_pipe.stage_events[1][1]/SI; 179 of 9281 endpoints miss
+   fail slew/func/SS: 6 pins over; worst _21392_/B 0.5853 ns (at most 0.32)
+
+Clock latency check
+-------------------
+
+``make clock-latency LEVEL=ibc_top OUT=DIR`` runs ``scripts/clock_latency.tcl``
+in the layout program's timer, one session a corner, on ``DIR/final.odb``,
+with the routed wires extracted and read back through a SPEF file. It lists
+each register group (``u_west3``, ``u_east3``, ``u_mbist`` and the others)
+and each engine's ``clk`` pin plus the insertion delay of its view, and fails
+where a register on a port path stands further from its clock's mean than 5%
+of the period (``CLOCK_SKEW_LIMIT`` sets another bound). It failed on run 19's
+database at every corner (112, 108 and 101 ps), on run clock 2 at every
+corner and on clock 3 at SS, and passed on clock 4.
+``tests/test_clock_latency.py`` keeps a placed block of two registers whose
+clocks differ by five buffers, which fails the bound (57 ps off against 50)
+and passes a bound of 60 ps.
+
+Results
+-------
+
+The first four rows are the router's extraction through ``make
+clock-latency``, the next five sign-off's, and the cell counts come from the
+routed DEF. Sign-off's extraction reads the mean later (679 against 641 ps at
+SS in run 19, 625 against 601 in clock 4) and the spread of clock 4 wider, so
+the project's check passes a layout that sign-off still fails by up to
+15 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 19
+     - clock 4
+   * - port registers, mean clock arrival SS / TT / FF
+     - 641 / 477 / 379 ps
+     - 601 / 448 / 356 ps
+   * - port registers, worst off the mean SS / TT / FF
+     - 112 / 108 / 101 ps
+     - 40 / 34 / 33 ps
+   * - port registers over 47 ps, SS / TT / FF
+     - 672 / 289 / 249
+     - 0 / 0 / 0
+   * - engine clk pins plus insertion, SS
+     - 585 to 721 ps
+     - 583 to 606 ps
+   * - port registers, worst off the mean SS / TT / FF, sign-off
+     - 108 / 105 / 99 ps
+     - 62 / 58 / 55 ps
+   * - port registers over 47 ps SS / TT / FF, sign-off
+     - 726 / 336 / 202
+     - 150 / 122 / 53
+   * - setup at SS, sign-off
+     - -61.4 ps, 324 ends
+     - -78.2 ps, 52 ends
+   * - hold at SS / FF, sign-off
+     - -11.2 ps, 2 ends / -34.5 ps, 60 ends
+     - -29.5 ps, 48 ends / -41.2 ps, 179 ends
+   * - pins over the slew limit
+     - 1 (345 ps)
+     - 6 (585 ps)
+   * - hold buffers
+     - 9,104
+     - 5,112
+   * - clock tree cells
+     - 425
+     - 572
+   * - port buffers
+     - 1,281
+     - 1,390
+   * - repair buffers and rewritten logic
+     - 7,068
+     - 6,848
+   * - region buffers, lockup latches, ties
+     - 116, 64, 1
+     - 113, 64, 1
+   * - synthesized cells kept by name
+     - 11,505
+     - 11,923
+
+The routed top holds 29,564 cells in run 19 and 26,023 in clock 4 (engines,
+taps and fillers aside), against 12,464 and 12,697 synthesized (the second
+from the RTL with two MBIST status stages). The hold buffers fell by 44%, and
+those in the west station fences from 5,636 to 2,979, since a port register
+now stands at most 40 ps from the reference instead of 112.
+
+Clock arrival by group in run clock 4, mean over the group's registers, and
+each engine's ``clk`` pin plus its insertion delay (263.5 ps SS, 142.5 ps FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west SS / FF
+     - east SS / FF
+     - engine SS / FF
+   * - 0
+     - 599 / 348
+     - 572 / 356
+     - 583 / 343
+   * - 1
+     - 602 / 346
+     - 593 / 353
+     - 584 / 344
+   * - 2
+     - 595 / 349
+     - 581 / 352
+     - 590 / 349
+   * - 3
+     - 609 / 353
+     - 604 / 362
+     - 592 / 351
+   * - 4
+     - 622 / 365
+     - 621 / 377
+     - 606 / 362
+   * - 5
+     - 608 / 359
+     - 611 / 369
+     - 606 / 362
+   * - 6
+     - 593 / 355
+     - 596 / 363
+     - 603 / 359
+   * - 7
+     - 589 / 351
+     - 618 / 371
+     - 603 / 359
+
+MBIST controller 599 / 382 ps, status registers 588 / 382 ps, AXI registers
+515 / 316 ps.
+
+What stays open
+---------------
+
+* Sign-off's clocks check still fails in clock 4: 150 of 2,722 port
+  registers lie more than 47 ps from the mean at SS, the worst
+  ``u_mbist.done`` in row 0's channel group, 62 ps early, and at TT and FF
+  row 6's west stations, 58 and 55 ps late. The router's extraction reads
+  the same layout within 40 ps and its mean 24 ps earlier. The balance works
+  on the router's estimates, so it needs about 20 ps more margin than its
+  10 ps tolerance, or sign-off's parasitics, to close the window.
+* ``axi_clk`` came out 86 ps ahead of ``clk`` once routed (515 against 601 ps
+  at SS), although both estimates had it within 20 ps: its tree runs the
+  column to the enable stages. This is the 179 hold misses at FF on shift
+  paths from ``u_enable_pipe`` to ``u_status``, and most of the setup miss into
+  the AXI read data, whose launch register is clocked at 639 ps and whose
+  capture register at 493 ps.
+* Six pins over the slew limit, on four nets of about 70 um from scan and
+  MBIST stages in channel 4 to the foot of row 4's west station fence, each
+  driven by a BUFx2. Global routing read 95 ps on them, and detailed routing
+  took them 115 um north and back (300 um of wire) round the crowded gap at
+  the clock root. Run clock 2 had no pin over the limit.
+* The engine views were rebuilt while clock 4 was judged: the sign-off run of
+  slack, clocks and electrical above read the new views, and the layout was
+  balanced on the old ones. A run of slack and electrical on the old views,
+  just before the rebuild (``build/s3_clock_signoff_se4``), read -78.7 ps of
+  setup and -41.3 ps of hold at FF, so the figures hardly moved. On the new
+  views a station tree comes out later than its engine's registers, so the
+  balance now delays the engine pins to the latest station group. That was
+  judged at the clock tree step only (clock try 16 and run clock 6), since
+  no layout on the new views routed.
+* Hold chains behind the west ports remain where the station is clocked
+  later than the reference register: ``w0_data[5]`` reaches
+  ``u_west0.engine_data[5]`` through six hold buffers (75 ps at FF), its
+  capture clock 31 ps after the reference's. The derate on the unshared
+  latency, 33 ps of hold at FF (Niteroi-IBC specification, section
+  Clocking), takes most of a port path's own delay, so a port without a
+  chain needs less latency below the trunk's root. The engine's shorter tree
+  of the new views allows about 100 ps less at SS once the station trees are
+  as fast.
+* Global routing of the current netlist fails with every grid and tree tried
+  here, at the west channel beside rows 1 and 2 and in channel 4, as the
+  record of the top grid found for run 19's tree on the same netlist. Runs
+  clock 2 to 4 used run 19's grid, not the grid of the power and IR work, and
+  no layout of the current netlist and engine views has been routed.
+* Not run: the other sign-off groups, flat timing and the project's checks on
+  clock 4.
