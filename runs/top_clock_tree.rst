@@ -229,6 +229,9 @@ the project's check passes a layout that sign-off still fails by up to
    * - region buffers, lockup latches, ties
      - 116, 64, 1
      - 113, 64, 1
+   * - tap cells, outside the cell count below
+     - 15,345
+     - 15,345
    * - synthesized cells kept by name
      - 11,505
      - 11,923
