@@ -168,6 +168,11 @@ flops, because the scan enable tree that repair built contains a
 that cell counted as an inverter, the check found nothing, so the enable is
 right and the check needs to know the cell.
 
+Later layouts build the tree from SLVT buffers, with a latency of about
+210 ps at the slow corner, repair setup to a margin of 20 ps, and take out
+the grid's M4 vias at the pin edge of ``u_mem.g_full[3]``. Their figures are
+in the record "Engine DRC at the bank pins and the SLVT clock tree".
+
 Not checked here: sign-off's checks beyond slack, electrical and clocks
 (among them placement, routing, the power grid and IR drop, DRC and LVS of
 the GDS), and flat timing with the top.

@@ -100,3 +100,61 @@ of the SRAM macros, the power and the drop rest on the kit's typical-only
 SRAM views and the specification's macro powers, so they are estimates. The
 kit has no antenna rules and no LVS deck beyond the traced metal, as the
 report's notes say.
+
+Sign-off 8: the rebuilt engine
+------------------------------
+
+After the bank pin vias were taken out of the grid and the tree was rebuilt
+from SLVT buffers (record "Engine DRC at the bank pins and the SLVT clock
+tree"), ``make abstract LEVEL=ibc_engine`` rebuilt ``build/ibc_engine`` and its
+views, and the whole sign-off ran on it with ``--record`` on four jobs::
+
+   PASS  slack        54 of 54 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ibc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +42.4 ps at SS (``u_coarse.partial[335]`` to ``u_coarse.total[139]``),
+hold +9.7 ps at FF on a shift path (``u_coarse.span[17]`` to
+``u_coarse.shift_2[0]``), the static drop 0.69%, power 71.5 mW, clock slew 32.2 ps
+and port skew 11.8 ps. The figures now in ``runs/signoff.csv`` are this run's.
+
+Functional read paths of the banks (mode ``func``), from the SRAM read data
+pins to their capture flops, worst of the 1,792 such paths at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - check
+     - slack
+     - path
+   * - SS
+     - setup
+     - +668.0 ps
+     - ``u_mem.g_full[1].u_sram.u_ram/rd_out[123]`` to ``u_mem.full_capture[251]``
+   * - SS
+     - hold
+     - +39.9 ps
+     - ``u_mem.g_avg[3].u_sram.u_ram/rd_out[58]`` to ``u_mem.avg_capture[250]``
+   * - FF
+     - setup
+     - +676.1 ps
+     - ``u_mem.g_full[1].u_sram.u_ram/rd_out[89]`` to ``u_mem.full_capture[217]``
+   * - FF
+     - hold
+     - +85.5 ps
+     - ``u_cur.g_macro[0].u_regfile.u_ram/rdata_out[21]`` to ``u_cur.capture[21]``
+
+Before the rebuild (sign-off 5) the same paths gave +647.8 ps and +31.7 ps at
+SS and +668.9 ps and +100.2 ps at FF. The collar check on the routed netlist
+passed on every bank::
+
+   $ python3 scripts/check_collars.py build/ibc_engine/final.v
+   pass  u_mem.g_full[3].u_sram.u_ram (fakeram_256x128): 128 of 128 read data bits drive one flip-flop D pin alone, 138 of 138 input bits are a flip-flop or one collar cell away from one
+   collars of all 10 macros pass
+
+So the read data of every bank reaches its capture flop with no gate in
+series, and the functional read paths close with the collars in place. The
+paths rest on the kit's typical-only SRAM views with 10% derates, so they are
+estimates.

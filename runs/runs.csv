@@ -68,3 +68,26 @@ signoff clock 4,ibc_top,GDS (slack clocks electrical; engine views of 01:54),-78
 signoff clock 4 old views,ibc_top,GDS (slack electrical on the engine views before 01:54),-78.7,-1250,-41.3 FF,,,,runs/top_clock_tree.rst
 signoff clock 2,ibc_top,GDS (slack electrical),-165.0,-3478,-76.8 FF,,,,runs/top_clock_tree.rst
 signoff clock 4 first,ibc_top,GDS (slack clocks electrical: stopped by hand when the engine views were rebuilt),,,,,,,runs/top_clock_tree.rst
+drc diagnosis 1 (whole deck),ibc_engine,GDS of sign-off 5 (stopped after 50 min in the device rules),,,,,,,runs/engine_drc_pins.rst
+drc diagnosis 2 (routing rules M1 to V9),ibc_engine,GDS of sign-off 5 (not finished),,,,,,,runs/engine_drc_pins.rst
+drc diagnosis 3 (M4 rules),ibc_engine,GDS of the engine in the top's layout run 19,,,,,66 M4.S.2 at bank u_mem.g_full[3]; 1622 M4.S.3 to S.5,,runs/engine_drc_pins.rst
+clock tree try 5 (default buffers),ibc_engine,clock tree (placement of sign-off 5),+16.3,0.0,+10.1,,,,runs/engine_drc_pins.rst
+clock tree try 6 (LVT BUFx12f to x4f),ibc_engine,clock tree (placement of sign-off 5),+16.7,0.0,+10.0,,,,runs/engine_drc_pins.rst
+clock tree try 7 (SLVT BUFx12f to x4f),ibc_engine,clock tree (placement of sign-off 5),+16.8,0.0,+10.0,,,,runs/engine_drc_pins.rst
+clock tree try 8 (SLVT; M5 clock wire RC),ibc_engine,clock tree (placement of sign-off 5),+16.8,0.0,+10.0,,,,runs/engine_drc_pins.rst
+clock tree try 9 (SLVT BUFx16f to x8; BUFx24 root),ibc_engine,clock tree (placement of sign-off 5),+16.7,0.0,+7.1,,,,runs/engine_drc_pins.rst
+clock tree try 10 (LVT BUFx16f to x8; BUFx24 root),ibc_engine,clock tree (placement of sign-off 5),+15.8,0.0,+10.0,,,,runs/engine_drc_pins.rst
+clock tree try 11 (SLVT; load ratio 0.8),ibc_engine,clock tree (placement of sign-off 5),+20.3,0.0,+10.0,,,,runs/engine_drc_pins.rst
+clock tree try 12 (SLVT; clusters of 32),ibc_engine,clock tree (placement of sign-off 5),+16.6,0.0,+0.8,,,,runs/engine_drc_pins.rst
+layout 9,ibc_engine,clock tree,+16.8,0.0,+10.0,,,12381,runs/engine_drc_pins.rst
+layout 9,ibc_engine,global route,+13.3,0.0,,21,,12500,runs/engine_drc_pins.rst
+layout 9,ibc_engine,GDS,+17.7,0.0,+9.2,21,0,12500,runs/engine_drc_pins.rst
+signoff 6,ibc_engine,GDS of layout 9 (whole sign-off: all but record passed),+21.7,0.0,+9.3,0,0,24270,runs/engine_drc_pins.rst
+drc diagnosis 4 (M4 rules),ibc_engine,GDS of layout 9,,,,,0 M4.S.2; 1814 M4.S.3 to S.5,,runs/engine_drc_pins.rst
+layout 10 (setup margin 20 ps),ibc_engine,clock tree,+34.8,0.0,+10.0,,,12381,runs/engine_drc_pins.rst
+layout 10 (setup margin 20 ps),ibc_engine,global route,+32.5,0.0,,18,,12501,runs/engine_drc_pins.rst
+layout 10 (setup margin 20 ps),ibc_engine,GDS,+36.0,0.0,+9.9,18,0,12501,runs/engine_drc_pins.rst
+signoff 7,ibc_engine,GDS of layout 10 (whole sign-off: all but record passed),+42.4,0.0,+9.7,0,0,24270,runs/engine_drc_pins.rst
+layout 11 (canonical rebuild),ibc_engine,GDS (same DEF as layout 10),+36.0,0.0,+9.9,18,0,12501,runs/engine_drc_pins.rst
+signoff 8 (recorded),ibc_engine,GDS (SIGNOFF PASS),+42.4,0.0,+9.7,0,0,24270,runs/engine_signoff.rst
+drc diagnosis 5 (M4 V4 and M5 rules),ibc_engine,GDS of layout 11,,,,,0 M4.S.2; 1874 M4.S.3 to S.5; 58 V4; 440 M5.S.5,,runs/engine_drc_pins.rst
