@@ -1,8 +1,11 @@
 # clock latency and port register skew of a routed level, one session a corner
 CLOCK_CORNERS ?= slow typical fast
 CLOCK_OUT = $(OUT)/clock_latency
-CLOCK_LAYOUT ?= $(OUT)/final.odb
+CLOCK_LAYOUT ?= $(OUT)/final.def
 
+# The router's own timer read layout run clock 4 with sign-off's parasitics
+# 17 ps earlier at the mean and 18 ps narrower than sign-off, so the check
+# runs in OpenROAD on the routed DEF, as sign-off does.
 .PHONY: clock-latency
 clock-latency: require-level
 	[ -f $(CLOCK_LAYOUT) ] || { echo "$(LEVEL): missing $(CLOCK_LAYOUT), run make layout"; exit 1; }
@@ -11,7 +14,7 @@ clock-latency: require-level
 	for corner in $(CLOCK_CORNERS); do
 	  CLOCK_TOP=$(LEVEL) CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SDC=$(SDC) \
 	  CLOCK_PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_REPORT=$(CLOCK_OUT)/$$corner.txt \
-	    $(call route_script,scripts/clock_latency.tcl) > $(CLOCK_OUT)/$$corner.log 2>&1 || status=1
+	    openroad -exit -no_splash scripts/clock_latency.tcl > $(CLOCK_OUT)/$$corner.log 2>&1 || status=1
 	  grep -E '^(pass|FAIL)  ' $(CLOCK_OUT)/$$corner.log || true
 	  grep -qE '^clock latency (passes|fails)' $(CLOCK_OUT)/$$corner.log \
 	    || { echo "FAIL  clock latency at the $$corner corner gave no verdict"; tail -5 $(CLOCK_OUT)/$$corner.log; status=1; }
