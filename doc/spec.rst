@@ -476,7 +476,8 @@ clock is that reference register. Timing credits only the clock path that the
 reference and the port register share. For a station in the other half of the
 column this is the root buffer of the trunk, for one in the same half the
 first branch as well, and for one in the same row the whole trunk. The
-figures below are those of layout run clock 4, from the router's extraction.
+figures below are those of layout run clock 4, timed on sign-off's
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -485,29 +486,29 @@ figures below are those of layout run clock 4, from the router's extraction.
      - SS
      - FF
    * - port to the root's output, shared by every port path
-     - 53 ps
-     - 26 ps
+     - 49 ps
+     - 25 ps
    * - port to an engine ``clk`` pin (five trunk cells, 423 um)
-     - 319 to 342 ps
-     - 200 to 219 ps
+     - 351 to 382 ps
+     - 228 to 254 ps
    * - engine insertion delay, from the views of that run
      - 264 ps
      - 143 ps
    * - mean arrival at the port registers
-     - 601 ps
-     - 356 ps
+     - 624 ps
+     - 378 ps
    * - unshared part, other half of the column
-     - 548 ps
-     - 330 ps
+     - 575 ps
+     - 353 ps
 
 The derates of 5% apply to the unshared part on both sides of a path, late on
 one and early on the other. Against a reference in the other half this costs
-0.05 x (548 + 548) = 55 ps of setup at SS and 0.05 x (330 + 330) = 33 ps of
+0.05 x (575 + 575) = 58 ps of setup at SS and 0.05 x (353 + 353) = 35 ps of
 hold at FF. The port registers may stand up to 47 ps (5% of the period) from
-the mean, so the clock part of a port path can take 55 + 47 = 102 ps of
-setup at SS and 33 + 47 = 80 ps of hold at FF before the data path counts.
+the mean, so the clock part of a port path can take 58 + 47 = 105 ps of
+setup at SS and 35 + 47 = 82 ps of hold at FF before the data path counts.
 The hold check adds the 8 ps hold uncertainty and about 8 ps of register
-hold time, so a port path needs about 49 ps at FF plus the skew between the
+hold time, so a port path needs about 51 ps at FF plus the skew between the
 two registers. A west port's data path, the port buffer and the station's
 input mux, gives 45 to 60 ps at FF, so a port register that is clocked later
 than the reference still needs delay on its path, and the derate alone

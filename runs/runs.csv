@@ -55,8 +55,8 @@ clock try 9,ibc_top,global route (channel roots amid their registers),-38.3,,-4.
 clock try 10,ibc_top,global route (taps equalized at the tree step: stopped),-47.8 (clock tree),,,889 edges short,,,runs/top_clock_tree.rst
 clock try 11,ibc_top,global route (groups trimmed on global routes),-75.7,,+4.3,356 edges short,,,runs/top_clock_tree.rst
 clock try 12,ibc_top,global route (slew repair: 20684 buffers; stopped),-124.1 (clock tree),,,,,,runs/top_clock_tree.rst
-clock 2,ibc_top,GDS (run 19 grid; port registers 102 ps off at SS),-165.0 (sign-off),-3478 (sign-off),-76.8 FF (sign-off),390 edges short,0,,runs/top_clock_tree.rst
-clock 3,ibc_top,GDS (branch points off the gaps; 66 ps off at SS),-108.3 (global route),,+8.0 (global route),553 edges short,0,,runs/top_clock_tree.rst
+clock 2,ibc_top,GDS (run 19 grid; port registers 102 ps off at SS by the router's timer),-165.0 (sign-off),-3478 (sign-off),-76.8 FF (sign-off),390 edges short,0,,runs/top_clock_tree.rst
+clock 3,ibc_top,GDS (branch points off the gaps; 66 ps off at SS by the router's timer),-108.3 (global route),,+8.0 (global route),553 edges short,0,,runs/top_clock_tree.rst
 clock try 13,ibc_top,global route (taps in the gaps; all leaves fenced: stopped),-32.3 (clock tree),,,379 edges short,,,runs/top_clock_tree.rst
 clock try 14,ibc_top,global route (roots in the station fences: stopped),-30.3 (clock tree),,,365 edges short,,,runs/top_clock_tree.rst
 clock 4,ibc_top,GDS (port registers 62 ps off at SS in sign-off, 150 over 47 ps; 6 pins over the slew limit),-78.2 (sign-off),-1289 (sign-off),-41.2 FF (sign-off),368 edges short,0,,runs/top_clock_tree.rst

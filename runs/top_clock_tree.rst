@@ -103,12 +103,14 @@ Runs
        on congestion
    * - clock 2
      - chains trimmed on the global routes, run 19's grid
-     - routed; port registers 102 ps off at SS, the north half 80 ps late,
-       because its trunk branches left M7 for M3 over 30 um
+     - routed; port registers 102 ps off at SS by the router's timer, the
+       north half 80 ps late, because its trunk branches left M7 for M3 over
+       30 um
    * - clock 3
      - trunk branch points moved 20 um off the gaps
-     - routed; 66 ps off at SS; legalizing had moved every tap and branch
-       point into a gap anyway, up to 55 um from its place
+     - routed; 66 ps off at SS by the router's timer; legalizing had moved
+       every tap and branch point into a gap anyway, up to 55 um from its
+       place
    * - clock tries 13 and 14
      - taps in the gaps beside their branch points, all leaves, then the
        roots too, in their fences
@@ -117,7 +119,7 @@ Runs
    * - clock 4
      - taps in the gaps, east and channel leaves fenced, west leaves free
      - routed; port registers within 47 ps at every corner by the router's
-       extraction, up to 62 ps off at SS by sign-off's
+       timer, up to 62 ps off at SS by sign-off's
    * - clock try 15
      - ``axi_clk`` in two groups, north and column
      - global routing stopped on congestion (584 edges short)
@@ -137,14 +139,7 @@ Runs
        (541 ps at the tree step); global routing stopped on congestion, 1,395
        edges short, at the same places as in clock 5
 
-Run clock 4 is kept. Its clock table from ``make clock-latency`` (the router's
-extraction) gives for the port registers::
-
-   pass  slow clk: mean 600.6 ps, port registers 2722, worst 40.2 ps off (u_east0.east_result[13]$_DFFE_PP_), 0 over 47.1 ps
-   pass  typical clk: mean 447.7 ps, port registers 2722, worst 33.7 ps off (u_east4.east_result[33]$_DFFE_PP_), 0 over 47.1 ps
-   pass  fast clk: mean 356.1 ps, port registers 2722, worst 33.4 ps off (u_east4.east_result[33]$_DFFE_PP_), 0 over 47.1 ps
-
-and sign-off's lines of clocks, slack and electrical::
+Run clock 4 is kept. Sign-off's lines of clocks, slack and electrical::
 
    fail port_skew/func/SS/clk: 0.061755 ns (at most 0.04705), u_mbist.done$_DFFE_PP_/CLK at 0.5627, mean 0.6245; 150 of 2722 port registers over
    fail port_skew/func/TT/clk: 0.057796 ns (at most 0.04705), u_west6.skid_data[55]$_DFFE_PP_/CLK at 0.5291, mean 0.4713; 122 of 2722 port registers over
@@ -159,14 +154,18 @@ Clock latency check
 -------------------
 
 ``make clock-latency LEVEL=ibc_top OUT=DIR`` runs ``scripts/clock_latency.tcl``
-in the layout program's timer, one session a corner, on ``DIR/final.odb``,
-with the routed wires extracted and read back through a SPEF file. It lists
-each register group (``u_west3``, ``u_east3``, ``u_mbist`` and the others)
-and each engine's ``clk`` pin plus the insertion delay of its view, and fails
-where a register on a port path stands further from its clock's mean than 5%
-of the period (``CLOCK_SKEW_LIMIT`` sets another bound). It failed on run 19's
-database at every corner (112, 108 and 101 ps), on run clock 2 at every
-corner and on clock 3 at SS, and passed on clock 4.
+in OpenROAD on ``DIR/final.def``, one session a corner, with the routed wires
+extracted and read back through a SPEF file. It lists each register group
+(``u_west3``, ``u_east3``, ``u_mbist`` and the others) and each engine's
+``clk`` pin plus the insertion delay of its view, and fails where a register
+on a port path stands further from its clock's mean than 5% of the period
+(``CLOCK_SKEW_LIMIT`` sets another bound). On clock 4 it reads what sign-off
+reads (61.3, 58.0 and 55.0 ps; 150, 116 and 54 registers over). The script
+first ran in the layout program's timer on the database, which read the same
+layout 40, 34 and 33 ps and passed it, and with sign-off's parasitics still
+read the mean 17 ps earlier and the worst register 18 ps nearer than OpenROAD
+(43.6 against 61.3 ps at SS). The check therefore runs in OpenROAD, as
+sign-off does. It fails on run 19 at every corner (108, 105 and 99 ps).
 ``tests/test_clock_latency.py`` keeps a placed block of two registers whose
 clocks differ by five buffers, which fails the bound (57 ps off against 50)
 and passes a bound of 60 ps.
@@ -174,12 +173,8 @@ and passes a bound of 60 ps.
 Results
 -------
 
-The first four rows are the router's extraction through ``make
-clock-latency``, the next five sign-off's, and the cell counts come from the
-routed DEF. Sign-off's extraction reads the mean later (679 against 641 ps at
-SS in run 19, 625 against 601 in clock 4) and the spread of clock 4 wider, so
-the project's check passes a layout that sign-off still fails by up to
-15 ps.
+Clock figures are those of ``make clock-latency`` and sign-off, which agree,
+the cell counts those of the routed DEF.
 
 .. list-table::
    :header-rows: 1
@@ -188,23 +183,17 @@ the project's check passes a layout that sign-off still fails by up to
      - run 19
      - clock 4
    * - port registers, mean clock arrival SS / TT / FF
-     - 641 / 477 / 379 ps
-     - 601 / 448 / 356 ps
+     - 679 / 512 / 412 ps
+     - 624 / 471 / 378 ps
    * - port registers, worst off the mean SS / TT / FF
-     - 112 / 108 / 101 ps
-     - 40 / 34 / 33 ps
-   * - port registers over 47 ps, SS / TT / FF
-     - 672 / 289 / 249
-     - 0 / 0 / 0
-   * - engine clk pins plus insertion, SS
-     - 585 to 721 ps
-     - 583 to 606 ps
-   * - port registers, worst off the mean SS / TT / FF, sign-off
      - 108 / 105 / 99 ps
      - 62 / 58 / 55 ps
-   * - port registers over 47 ps SS / TT / FF, sign-off
+   * - port registers over 47 ps SS / TT / FF
      - 726 / 336 / 202
      - 150 / 122 / 53
+   * - engine clk pins plus the old view's insertion, SS
+     - 613 to 754 ps
+     - 614 to 646 ps
    * - setup at SS, sign-off
      - -61.4 ps, 324 ends
      - -78.2 ps, 52 ends
@@ -240,10 +229,11 @@ The routed top holds 29,564 cells in run 19 and 26,023 in clock 4 (engines,
 taps and fillers aside), against 12,464 and 12,697 synthesized (the second
 from the RTL with two MBIST status stages). The hold buffers fell by 44%, and
 those in the west station fences from 5,636 to 2,979, since a port register
-now stands at most 40 ps from the reference instead of 112.
+now stands at most 62 ps from the mean instead of 108.
 
-Clock arrival by group in run clock 4, mean over the group's registers, and
-each engine's ``clk`` pin plus its insertion delay (263.5 ps SS, 142.5 ps FF):
+Clock arrival by group in run clock 4 on sign-off's parasitics, mean over the
+group's registers, and each engine's ``clk`` pin plus the insertion delay of
+the views that the layout was balanced on (263.5 ps SS, 142.5 ps FF):
 
 .. list-table::
    :header-rows: 1
@@ -253,40 +243,43 @@ each engine's ``clk`` pin plus its insertion delay (263.5 ps SS, 142.5 ps FF):
      - east SS / FF
      - engine SS / FF
    * - 0
-     - 599 / 348
-     - 572 / 356
-     - 583 / 343
+     - 665 / 407
+     - 640 / 415
+     - 614 / 370
    * - 1
-     - 602 / 346
-     - 593 / 353
-     - 584 / 344
+     - 658 / 397
+     - 654 / 407
+     - 614 / 370
    * - 2
-     - 595 / 349
-     - 581 / 352
-     - 590 / 349
+     - 673 / 417
+     - 647 / 408
+     - 626 / 379
    * - 3
-     - 609 / 353
-     - 604 / 362
-     - 592 / 351
+     - 653 / 398
+     - 664 / 414
+     - 629 / 383
    * - 4
-     - 622 / 365
-     - 621 / 377
-     - 606 / 362
+     - 669 / 408
+     - 673 / 424
+     - 642 / 393
    * - 5
-     - 608 / 359
-     - 611 / 369
-     - 606 / 362
+     - 665 / 412
+     - 668 / 420
+     - 642 / 393
    * - 6
-     - 593 / 355
-     - 596 / 363
-     - 603 / 359
+     - 684 / 433
+     - 661 / 420
+     - 645 / 395
    * - 7
-     - 589 / 351
-     - 618 / 371
-     - 603 / 359
+     - 660 / 411
+     - 680 / 426
+     - 646 / 397
 
-MBIST controller 599 / 382 ps, status registers 588 / 382 ps, AXI registers
-515 / 316 ps.
+MBIST controller 652 / 400 ps, status registers 650 / 398 ps, AXI registers
+548 / 341 ps. The router's estimates had every group within 10 ps of its
+engine. Timed on sign-off's parasitics the stations stand 20 to 50 ps after
+their engines, and the north half of the trunk is 30 ps slower than the
+south.
 
 What stays open
 ---------------
@@ -294,11 +287,11 @@ What stays open
 * Sign-off's clocks check still fails in clock 4: 150 of 2,722 port
   registers lie more than 47 ps from the mean at SS, the worst
   ``u_mbist.done`` in row 0's channel group, 62 ps early, and at TT and FF
-  row 6's west stations, 58 and 55 ps late. The router's extraction reads
-  the same layout within 40 ps and its mean 24 ps earlier. The balance works
-  on the router's estimates, so it needs about 20 ps more margin than its
-  10 ps tolerance, or sign-off's parasitics, to close the window.
-* ``axi_clk`` came out 86 ps ahead of ``clk`` once routed (515 against 601 ps
+  row 6's west stations, 58 and 55 ps late. The balance works on the
+  router's estimates, which put the groups within 10 ps of their engines;
+  the rows now need it done again on extracted wires, or a margin of about
+  20 ps.
+* ``axi_clk`` came out 80 ps ahead of ``clk`` once routed (544 against 624 ps
   at SS), although both estimates had it within 20 ps: its tree runs the
   column to the enable stages. This is the 179 hold misses at FF on shift
   paths from ``u_enable_pipe`` to ``u_status``, and most of the setup miss into
