@@ -4,7 +4,7 @@ CLOCK_OUT = $(OUT)/clock_latency
 CLOCK_LAYOUT ?= $(OUT)/final.def
 
 # The router's own timer read layout run clock 4 with sign-off's parasitics
-# 17 ps earlier at the mean and 18 ps narrower than sign-off, so the check
+# 18 ps later at the mean and 18 ps narrower than sign-off, so the check
 # runs in OpenROAD on the routed DEF, as sign-off does.
 .PHONY: clock-latency
 clock-latency: require-level

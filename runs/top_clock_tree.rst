@@ -163,7 +163,7 @@ on a port path stands further from its clock's mean than 5% of the period
 reads (61.3, 58.0 and 55.0 ps; 150, 116 and 54 registers over). The script
 first ran in the layout program's timer on the database, which read the same
 layout 40, 34 and 33 ps and passed it, and with sign-off's parasitics still
-read the mean 17 ps earlier and the worst register 18 ps nearer than OpenROAD
+read the mean 18 ps later and the worst register 18 ps nearer than OpenROAD
 (43.6 against 61.3 ps at SS). The check therefore runs in OpenROAD, as
 sign-off does. It fails on run 19 at every corner (108, 105 and 99 ps).
 ``tests/test_clock_latency.py`` keeps a placed block of two registers whose
