@@ -115,8 +115,9 @@ rising edge of ``clk``, and ``+axi_phase`` selects which of the two.
        after the earlier elements have passed its word, so that the first
        fail is logged in element 3 (engine 3 macro 7, address 5), element 4
        (engine 6 macro 9, address 33) and element 5 (engine 7 macro 1,
-       address 200), then a clean run, a probe and two blocks on every
-       stream.
+       address 200). The first of them is started again at ``MBIST_CTRL``
+       and at the pin after its first fail, which must leave the log as it
+       is. Then a clean run, a probe and two blocks on every stream.
    * - ``+test=mbist_fault +axi_phase=1``
      - MBIST runs with a stuck bit planted in one macro (engine 5 macro 2,
        engine 0 macro 9), in the eight search banks of engine 6, in one
@@ -132,8 +133,11 @@ rising edge of ``clk``, and ``+axi_phase`` selects which of the two.
      - the core reset alone in mid-traffic with every port holding a header
        across its end, then 16 short resets, each with a read and a write of
        core-domain registers waiting, one with an ``MBIST_CTRL`` start
-       waiting, and a last one in which ``mbist_start`` rises and stays high
-       for 40 cycles after the reset, which must start no run
+       waiting, one in which ``mbist_start`` rises and stays high for 40
+       cycles after the reset, which must start no run, and a last one 1,000
+       cycles into an MBIST run, after which ``MBIST_STATUS`` reads 0 and
+       ``mbist_done`` stays low past the cycle in which the run would have
+       ended
    * - ``+test=axi_reset +seed=8``
      - the AXI reset alone in mid-traffic while a write response waits and
        stream 7 is disabled, then a read asked in the first cycle after the
@@ -254,14 +258,13 @@ Results
 
 The top's figures come from ``signoff run signoff/ibc_top.toml -j 3 --only
 design,bench,coverage`` in ``build/s3_bench_top``, on the RTL with two MBIST
-status stages (commit ``7d3e531``) and the bench of commit ``6052fb3``. The
+status stages (commit ``7d3e531``) and the bench of commit ``0cd1976``. The
 engine's RTL and bench are unchanged since the run that gave its figures, and
 its twelve runs passed again as the reference of the mutant run in
-``build/s3_mut_engine``. All twelve top runs took 74 s of simulation
+``build/s3_mut_engine``. All twelve top runs took 71 s of simulation
 together on a busy machine (load about 12 on 15 cores), against 68 s before
 the new checks. The top is over its 40 s budget at that load. Its longest runs
-are ``cases`` (14 s), ``mbist_fault`` (12 s) and ``mbist`` (11 s), which now
-holds four more MBIST runs.
+are ``cases`` (17 s) and ``mbist_fault`` (14 s).
 
 .. list-table::
    :header-rows: 1
@@ -294,11 +297,11 @@ Mutants
 -------
 
 The figures below were made with ``signoff run signoff/ibc_top.toml -j 3
---only mutants`` in ``build/s3_mut_top`` and ``signoff run
-signoff/ibc_engine.toml -j 3 --only coverage,mutants`` in
-``build/s3_mut_engine``, both at commit ``6052fb3``. A mutant counts as
-caught when a run fails or hangs. Mutants proved equivalent are replaced and
-not counted.
+--only mutants`` in ``build/s3_mut_top`` at commit ``0cd1976`` and ``signoff
+run signoff/ibc_engine.toml -j 3 --only coverage,mutants`` in
+``build/s3_mut_engine`` at commit ``6052fb3``, whose engine RTL and bench are
+those of ``0cd1976``. A mutant counts as caught when a run fails or hangs.
+Mutants proved equivalent are replaced and not counted.
 
 .. list-table::
    :header-rows: 1
@@ -319,11 +322,11 @@ not counted.
      - 18 of 20
      - 18 of 20
 
-The bars are 26 of 30 and 14 of 20. Both draws are those of the previous
-runs except one top mutant in ``u_mbist_status_pipe``, which now inverts the
-index that feeds the new stage and is caught by the ``core_reset`` run. The
-same six top mutants and four engine mutants survive. The register checks and the
-late faults added to the top bench catch none of them, which agrees with the
+The bars are 26 of 30 and 14 of 20. Both draws are those of the previous runs
+except one top mutant in ``u_mbist_status_pipe``, which now inverts the index
+that feeds the new stage and is caught by the ``core_reset`` run. The same six
+top mutants and four engine mutants survive. The register checks and the late
+faults added to the top bench catch none of them, which agrees with the
 reasons below, since each survivor shows at no port and at no register. The
 ``block_row`` survivor, which the run on the station RTL that loads its data
 registers on the handshake state alone drew, is now explained. Earlier runs
@@ -403,9 +406,10 @@ Coverage
 Line and branch coverage are measured in CI (``make ci``, which runs
 ``signoff run --only lock,design,bench,coverage,mutants`` on each level) over
 all twelve runs of each bench. The bar is 90% of lines and of branches. The
-figures below come from the runs in ``build/s3_bench_top`` and
-``build/s3_mut_engine`` at commit ``6052fb3``. Before them, the CI run at
-commit ``f02cacd`` gave the same shares (top 1,097 of 1,099 lines).
+figures below come from the runs in ``build/s3_bench_top`` at commit
+``0cd1976`` and ``build/s3_mut_engine`` at commit ``6052fb3``. Before them,
+the CI run at commit ``f02cacd`` gave the same shares (top 1,097 of 1,099
+lines).
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +547,6 @@ What is not checked
   that case rests on the read latency, which is checked, and on the start
   reaching the controller three cycles after the write is accepted, which is
   not.
-* A core reset during an MBIST run.
 
 Gate-level runs find the SRAM models by the RTL's instance paths. A netlist
 that renames ``g_full``, ``g_avg`` or ``g_macro`` will make the fault runs
