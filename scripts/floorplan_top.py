@@ -115,7 +115,6 @@ for {set k 0} {$k < %(engines)d} {incr k} {
 # AXI slave, block counters, error flags and the AXI reset synchronizer in the north channel
 fence north_channel {%(status_low).3f %(north).3f %(status_high).3f %(top).3f} {
   {^u_regs\\.} {^u_status\\.} {^u_enable_pipe\\.} {^u_reset\\.u_axi_sync\\.} {^u_reset\\.north_rst_n}
-  {^u_mbist_status_pipe\\.stage\\[1\\]}
 }
 
 # MBIST controller and the core reset in the south, below the engines' MBIST pins, where the bus
@@ -303,6 +302,10 @@ def pipeline_stages():
     stages[6]["column"] += [r"^u_mbist\.u_bus\.half\[1\]", r"^u_mbist\.u_return\.half\[[4-7]\d\]"]
     stages[4]["column"] += [r"^u_mbist\.u_bus\.trunk\[1\]", r"^u_mbist\.u_return\.trunk\[0\]",
                             r"^u_mbist_status_pipe\.stage\[0\]", r"^u_mbist\.request\[0\]", r"^u_reset\.north\[1\]"]
+    # The second status stage is reset from the south channel in the same cycle, which it could not
+    # reach from the north channel (-225 ps at the clock tree step), so it stands one channel above the
+    # first, from where the AXI read data still has the rest of the column.
+    stages[5]["column"].append(r"^u_mbist_status_pipe\.stage\[1\]")
     return stages
 
 

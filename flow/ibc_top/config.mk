@@ -44,6 +44,8 @@ export PLACE_DENSITY = 0.60
 # the loads beside a driver at the end of a chain. Placement goes by wire length and fences, and
 # timing is repaired after the clock tree.
 export GPL_TIMING_DRIVEN = 0
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/write_placed_def.tcl
 

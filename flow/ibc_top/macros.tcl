@@ -87,7 +87,7 @@ fence channel_3_reset [channel_box 3 {^rst_n$} 12] {{^u_reset\.engine_rst_n\[3\]
 fence channel_4_column [channel_box 4 {^(cfg_enable|stat_error)$} 30] {{^u_status\.g_engine\[0\]\.u_pipe\.stage_\w+\[1\]} {^u_status\.g_engine\[3\]\.u_pipe\.stage_\w+\[0\]} {^u_enable_pipe\.stage\[0\]\[3\]} {^u_mbist\.u_bus\.trunk\[1\]} {^u_mbist\.u_return\.trunk\[0\]} {^u_mbist_status_pipe\.stage\[0\]} {^u_mbist\.request\[0\]} {^u_reset\.north\[1\]}}
 fence channel_4_bist [channel_box 4 {^bist_} 12] {{^u_mbist\.u_bus\.leaf\[4\]} {^u_mbist\.u_return\.leaf\[4\d\]}}
 fence channel_4_reset [channel_box 4 {^rst_n$} 12] {{^u_reset\.engine_rst_n\[4\]}}
-fence channel_5_column [channel_box 5 {^(cfg_enable|stat_error)$} 30] {{^u_status\.g_engine\[1\]\.u_pipe\.stage_\w+\[1\]} {^u_status\.g_engine\[2\]\.u_pipe\.stage_\w+\[1\]} {^u_status\.g_engine\[4\]\.u_pipe\.stage_\w+\[0\]} {^u_enable_pipe\.stage\[0\]\[4\]}}
+fence channel_5_column [channel_box 5 {^(cfg_enable|stat_error)$} 30] {{^u_status\.g_engine\[1\]\.u_pipe\.stage_\w+\[1\]} {^u_status\.g_engine\[2\]\.u_pipe\.stage_\w+\[1\]} {^u_status\.g_engine\[4\]\.u_pipe\.stage_\w+\[0\]} {^u_enable_pipe\.stage\[0\]\[4\]} {^u_mbist_status_pipe\.stage\[1\]}}
 fence channel_5_bist [channel_box 5 {^bist_} 12] {{^u_mbist\.u_bus\.leaf\[5\]} {^u_mbist\.u_return\.leaf\[5\d\]}}
 fence channel_5_reset [channel_box 5 {^rst_n$} 12] {{^u_reset\.engine_rst_n\[5\]}}
 fence channel_6_column [channel_box 6 {^(cfg_enable|stat_error)$} 30] {{^u_status\.g_engine\[3\]\.u_pipe\.stage_\w+\[1\]} {^u_status\.g_engine\[4\]\.u_pipe\.stage_\w+\[1\]} {^u_status\.g_engine\[5\]\.u_pipe\.stage_\w+\[0\]} {^u_enable_pipe\.stage\[0\]\[5\]} {^u_mbist\.u_bus\.half\[1\]} {^u_mbist\.u_return\.half\[[4-7]\d\]}}
@@ -108,7 +108,6 @@ for {set k 0} {$k < 8} {incr k} {
 # AXI slave, block counters, error flags and the AXI reset synchronizer in the north channel
 fence north_channel {54.864 967.680 187.056 977.400} {
   {^u_regs\.} {^u_status\.} {^u_enable_pipe\.} {^u_reset\.u_axi_sync\.} {^u_reset\.north_rst_n}
-  {^u_mbist_status_pipe\.stage\[1\]}
 }
 
 # MBIST controller and the core reset in the south, below the engines' MBIST pins, where the bus
