@@ -114,6 +114,14 @@ The full-GDS diagnosis of the fixed layout, with the same rules:
      - 334
      -
      - 440
+   * - V5 rules (V5.M6.AUX.2)
+     - 4
+     -
+     - 3
+   * - M2, V3, M6 and V6 rules
+     - 0
+     -
+     - 0
 
 After the fix no M4 marker of any rule lies at the pin edge of
 ``u_mem.g_full[3]``. The M4.S.3 to S.5 and M5.S.5 markers that remain are
@@ -123,11 +131,12 @@ engine. Beside the pins of the other banks there were 36 of them before and
 stock blocks break too and does not judge them, and the top's run did not
 report them. The V4 markers are the same 58 before and after.
 
-The run over the routing rules (M1 to V9) of the engine before the fix had
-not finished when this record was written, and the one on the fixed engine
-was stopped to make room for the single-section runs. Classes in M1 to M3,
-V1 to V3 and from V5 up were therefore not counted over the whole GDS.
-Sign-off's windows cover them.
+The run over the routing rules (M1 to V9) of the engine before the fix was
+stopped after 75 minutes in the M3 rules, and the one on the fixed engine was
+stopped to make room for the single-section runs. Of the sections, M1, M3,
+V1 and V2 were not counted over the whole GDS, since their rules also check
+the kit's cells and ran for longer than this work allowed. The engine draws
+nothing above M6. Sign-off's windows cover the sections left out.
 
 Clock tree
 ----------
@@ -147,7 +156,7 @@ clock-tree step alone, the bank clocks as before, and timing repair:
      - hold buffers
      - setup / hold after repair
    * - 5
-     - the platform's default
+     - chosen by the tree builder
      - 306
      - 298.8 to 310.3 ps
      - 931

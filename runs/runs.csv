@@ -69,7 +69,7 @@ signoff clock 4 old views,ibc_top,GDS (slack electrical on the engine views befo
 signoff clock 2,ibc_top,GDS (slack electrical),-165.0,-3478,-76.8 FF,,,,runs/top_clock_tree.rst
 signoff clock 4 first,ibc_top,GDS (slack clocks electrical: stopped by hand when the engine views were rebuilt),,,,,,,runs/top_clock_tree.rst
 drc diagnosis 1 (whole deck),ibc_engine,GDS of sign-off 5 (stopped after 50 min in the device rules),,,,,,,runs/engine_drc_pins.rst
-drc diagnosis 2 (routing rules M1 to V9),ibc_engine,GDS of sign-off 5 (not finished),,,,,,,runs/engine_drc_pins.rst
+drc diagnosis 2 (routing rules M1 to V9),ibc_engine,GDS of sign-off 5 (stopped after 75 min in the M3 rules),,,,,,,runs/engine_drc_pins.rst
 drc diagnosis 3 (M4 rules),ibc_engine,GDS of the engine in the top's layout run 19,,,,,66 M4.S.2 at bank u_mem.g_full[3]; 1622 M4.S.3 to S.5,,runs/engine_drc_pins.rst
 clock tree try 5 (default buffers),ibc_engine,clock tree (placement of sign-off 5),+16.3,0.0,+10.1,,,,runs/engine_drc_pins.rst
 clock tree try 6 (LVT BUFx12f to x4f),ibc_engine,clock tree (placement of sign-off 5),+16.7,0.0,+10.0,,,,runs/engine_drc_pins.rst
@@ -91,3 +91,4 @@ signoff 7,ibc_engine,GDS of layout 10 (whole sign-off: all but record passed),+4
 layout 11 (canonical rebuild),ibc_engine,GDS (same DEF as layout 10),+36.0,0.0,+9.9,18,0,12501,runs/engine_drc_pins.rst
 signoff 8 (recorded),ibc_engine,GDS (SIGNOFF PASS),+42.4,0.0,+9.7,0,0,24270,runs/engine_signoff.rst
 drc diagnosis 5 (M4 V4 and M5 rules),ibc_engine,GDS of layout 11,,,,,0 M4.S.2; 1874 M4.S.3 to S.5; 58 V4; 440 M5.S.5,,runs/engine_drc_pins.rst
+drc diagnosis 6 (M2 V3 V5 M6 V6 rules),ibc_engine,GDS of the engine in the top's layout run 19 and of layout 11,,,,,4 and 3 V5.M6.AUX.2; none in the other sections,,runs/engine_drc_pins.rst
