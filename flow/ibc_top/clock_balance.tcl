@@ -69,11 +69,14 @@ proc clock_balance::times {} {
 }
 
 # the delay buffer that drives a root, if its own chain has one left
-proc clock_balance::last_delay {name} {
+proc clock_balance::last_delay {name {pattern ""}} {
+  if {$pattern eq ""} {
+    set pattern ${name}_delay*
+  }
   set driver [[[[ord::get_db_block] findInst $name] findITerm A] getNet]
   foreach term [$driver getITerms] {
     set inst [$term getInst]
-    if {[$term getIoType] eq "OUTPUT" && [string match ${name}_delay* [$inst getName]]} {
+    if {[$term getIoType] eq "OUTPUT" && [string match $pattern [$inst getName]]} {
       return $inst
     }
   }
@@ -81,8 +84,8 @@ proc clock_balance::last_delay {name} {
 }
 
 # takes the buffer out and hands its loads to its input net
-proc clock_balance::undelay {name} {
-  set inst [last_delay $name]
+proc clock_balance::undelay {name {pattern ""}} {
+  set inst [last_delay $name $pattern]
   if {$inst eq ""} {
     return 0
   }
@@ -218,37 +221,23 @@ proc clock_balance::run {rounds update} {
 }
 
 # axi_clk follows the mean arrival of clk at its registers, within one delay buffer, by buffers
-# taken in or out at its port
+# taken in or out before the root of its north tree. The enable stages on the column chain keep
+# their place after the chain.
 proc clock_balance::follow_axi {rounds update} {
   variable delay_cell
-  set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
     set core [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
     set axi [::clock_arrival::mean [dict get [::clock_arrival::sinks axi_clk] slow]]
     puts [format "mean register clock arrival: clk %.1f ps, axi_clk %.1f ps" $core $axi]
-    set port_net [[$block findBTerm s_axi_aclk] getNet]
     if {$core - $axi > 20.0} {
-      insert_buffer -buffer_cell [get_lib_cells */$delay_cell] -net [$port_net getName] \
-        -buffer_name axi_clk_delay -net_name axi_clk_delay
-    } elseif {$axi - $core > 20.0} {
-      set first ""
-      foreach term [$port_net getITerms] {
-        if {[string match axi_clk_delay* [[$term getInst] getName]]} {
-          set first [$term getInst]
-        }
+      for {set step 0} {$step < max(1, int(($core - $axi) / 30.0))} {incr step} {
+        insert_buffer -buffer_cell [get_lib_cells */$delay_cell] -load_pins [get_pins axi_root_north/A] \
+          -buffer_name axi_clk_delay -net_name axi_clk_delay
       }
-      if {$first eq ""} {
+    } elseif {$axi - $core > 20.0} {
+      if {![undelay axi_root_north axi_clk_delay*]} {
         break
       }
-      set output [[$first findITerm Y] getNet]
-      foreach term [$output getITerms] {
-        if {[$term getInst] ne $first} {
-          $term disconnect
-          $term connect $port_net
-        }
-      }
-      odb::dbInst_destroy $first
-      odb::dbNet_destroy $output
     } else {
       break
     }

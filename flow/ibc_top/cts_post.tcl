@@ -48,6 +48,9 @@ clock_balance::follow_axi 16 {estimate_parasitics -placement}
 
 # Scan shift paths and the west ports need several thousand hold buffers, more than the default
 # share of new cells allows, so the share is raised.
+# The platform bars the HB delay cells along with its other xp cells. Freed, they took hold repair on
+# the same placement from 7,105 buffers to 3,195 cells, most of them on the west port paths.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 60
 
 # Repair removes buffers that it finds of no use, port buffers among them, and sign-off wants a
@@ -62,7 +65,7 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
   set bare 0
   foreach term [$net getITerms] {
-    if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
       set bare 1
     }
   }
@@ -74,6 +77,8 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 puts "port buffers added again: $added"
+source [file join [file dirname [info script]] repair_fences.tcl]
+join_repair_fences
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

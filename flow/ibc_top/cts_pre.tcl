@@ -161,7 +161,63 @@ foreach name $::trunk_nets {
 }
 puts "clock trunk: [llength $::trunk_nets] nets to [dict size $::taps] taps, [llength $sinks] registers"
 
+# axi_clk in two groups
+# The AXI registers in the north channel get a tree of their own. Built as one tree with the enable
+# stages down the column, the builder split the column's whole height at its top levels, so that the
+# north registers were clocked through the middle of the column and back, 75 ps after the core's
+# mean. The enable stages, one in each channel, hang on a chain of repeaters from the port down the
+# column instead, which the builder had made a tree of ten levels and 450 ps.
 set axi_net [[$block findBTerm s_axi_aclk] getNet]
+set north_terms {}
+set column_terms {}
+foreach term [$axi_net getITerms] {
+  if {[$term getIoType] eq "INPUT"} {
+    lassign [$term getAvgXY] found x y
+    if {$y > $north_edge} {
+      lappend north_terms $term
+    } else {
+      lappend column_terms [list $y $term]
+    }
+  }
+}
+set north_y [expr {($north_edge + [[$block getCoreArea] yMax]) / 2}]
+
+proc axi_buffer {name master x y input terms} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach term $terms {
+    $term disconnect
+    $term connect $output
+  }
+  return $output
+}
+
+set xs [lmap term $north_terms {lindex [$term getAvgXY] 1}]
+set axi_north [axi_buffer axi_root_north BUFx16f_ASAP7_75t_R [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $north_y $axi_net $north_terms]
+set port_box [[lindex [[$block findBTerm s_axi_aclk] getBPins] 0] getBBox]
+set chain [axi_buffer axi_column_root BUFx24_ASAP7_75t_R [$port_box xMin] $north_y $axi_net {}]
+set chain_nets [list [$chain getName]]
+set step 0
+foreach entry [lsort -real -decreasing -index 0 $column_terms] {
+  lassign $entry y term
+  lassign [$term getAvgXY] found x
+  set chain [axi_buffer axi_column_[incr step] BUFx24_ASAP7_75t_R $x $y $chain [list $term]]
+  lappend chain_nets [$chain getName]
+}
+puts "axi_clk: [llength $north_terms] registers in the north, [llength $column_terms] on the column chain"
+global_connect
+
+# The chain's hops of 121 um took up to 110 ps at FF on single-width wire, so it takes the trunk's rule.
+foreach name $chain_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+
 # The builder would delay the AXI tree to wait for the core's; the clock tree step balances the two
 # itself, on the means that the port budgets use.
-set ::env(CTS_ARGS) [list -no_tree_balance -clk_nets [concat $root_nets [list [$axi_net getName]]]]
+set ::env(CTS_ARGS) [list -no_tree_balance -clk_nets [concat $root_nets [list [$axi_north getName]]]]
