@@ -98,9 +98,9 @@ Results
 Sign-off ran ``--only power,ir`` on ``build/s3_power`` in both workloads
 (``build/s3_power_ir`` and ``build/s3_power_ir_mbist``), from the same clone,
 whose configuration was pointed at that folder, and ``--only slack`` once
-(``build/s3_power_slack``). Both drop items pass. The
-verdict is FAIL only because the clone's pending list still holds rows for
-power and ir, under which nothing fails now::
+(``build/s3_power_slack``). Both drop items pass. The verdict is FAIL only
+because the clone's pending list still holds rows for power and ir, under
+which nothing fails now::
 
    drop/VDD pass 1.6193 % (at most 2), 11.3 mV at clkbuf_6_2_0_s_axi_aclk (9.828, 967.95)
    drop/VSS pass 1.6799 % (at most 2), 11.8 mV at u_eng0 (120.96, 63.693)
@@ -198,6 +198,11 @@ Not checked
   and the west ports.
 * Sign-off's DRC on ``build/s3_power`` (``--only drc``, in
   ``build/s3_power_signoff_drc``) was started once the layout was final and
-  had not ended when this record was written.
+  had not ended when this record was written. Its first 331 of 490 windows
+  hold no V6, V7 or V8 spacing marker and none on M8 or M9. Besides the AUX.2
+  and cell rules that stock blocks break, they hold 4 M4.S.2 markers at
+  (201.3, 269.3) inside ``u_eng2``, the spot of run A's 54, and a few width, area
+  and spacing markers on signal wires of M2 to M7 (at most 52 of one rule,
+  M4.S.3), which only the whole run can judge.
 * The floorplan-stage analyses ran from a scratch script, which is not part
   of the repository.
