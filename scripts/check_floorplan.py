@@ -210,7 +210,12 @@ def layer_index(name):
     return LAYERS.index(name) if name in LAYERS else -1
 
 
-def overlaps(a, b):
+def overlaps(a, b, units=None):
+    # Compared on the database grid where one is given, since sums of microns such as
+    # 373.68 + 110.16 + 0.54 land a rounding error above an abutting edge.
+    if units:
+        a = [round(v * units) for v in a]
+        b = [round(v * units) for v in b]
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
@@ -274,7 +279,7 @@ def check_macros(report, design, settings, lef, legalized):
     crossing = 0
     for site, x, y, length in design["rows"]:
         row = (x, y, x + length, y + row_height.get(site, 0.0))
-        crossing += any(overlaps(row, (b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y))
+        crossing += any(overlaps(row, (b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y), design["units"])
                         for b in (footprint(m, lef) for m in macros))
     report.check(design["rows"] and not crossing,
                  f"rows keep {halo_x} x {halo_y} um clear of every macro"
@@ -289,7 +294,7 @@ def check_macros(report, design, settings, lef, legalized):
             for cell in cells:
                 if cell["x"] is None:
                     continue
-                if overlaps(footprint(cell, lef), zone):
+                if overlaps(footprint(cell, lef), zone, design["units"]):
                     intruders.append(f"{cell['name']} near {macro['name']}")
         report.check(not intruders,
                      f"keep-out of {halo_x} x {halo_y} um around every macro is free of cells"
