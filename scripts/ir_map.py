@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw the static drop of the top's VDD and VSS side by side, from the voltage files of a
+"""Draw the static drop of a level's VDD and VSS side by side, from the voltage files of a
 sign-off run, as a PNG."""
 
 import argparse
@@ -41,6 +41,8 @@ def read_layout(def_path, lef_path):
     text = Path(def_path).read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    if lef_path is None:
+        return die[2], die[3], []
     size = re.search(r"MACRO ibc_engine.*?SIZE ([\d.]+) BY ([\d.]+)", Path(lef_path).read_text(), re.S)
     width, height = float(size.group(1)), float(size.group(2))
     engines = []
@@ -65,7 +67,7 @@ def read_drop(path, net):
     return points, max(points, key=lambda point: point[2])
 
 
-def panel(points, die_width, die_height, engines):
+def panel(points, die_width, die_height, engines, scale):
     columns = int(die_width / PIXEL_UM) + 1
     rows = int(die_height / PIXEL_UM) + 1
     worst = [[None] * columns for _ in range(rows)]
@@ -84,7 +86,7 @@ def panel(points, die_width, die_height, engines):
             x, y = (j + 0.5) * PIXEL_UM, (i + 0.5) * PIXEL_UM
             inside = any(e[0] <= x <= e[2] and e[1] <= y <= e[3] for e in engines)
             if worst[i][j] is not None:
-                image[i][j] = colour(worst[i][j] / SCALE_PCT)
+                image[i][j] = colour(worst[i][j] / scale)
             elif inside:
                 image[i][j] = ENGINE
 
@@ -102,7 +104,7 @@ def panel(points, die_width, die_height, engines):
             for j in range(int(x / PIXEL_UM) - 4, int(x / PIXEL_UM) + 5):
                 if 0 <= i < rows and 0 <= j < columns:
                     edge = abs(i - int(y / PIXEL_UM)) == 4 or abs(j - int(x / PIXEL_UM)) == 4
-                    image[i][j] = (0, 0, 0) if edge else colour(drop / SCALE_PCT)
+                    image[i][j] = (0, 0, 0) if edge else colour(drop / scale)
     return image
 
 
@@ -124,21 +126,26 @@ def main(argv=None):
     parser.add_argument("--def", dest="def_file", help="routed DEF (default: the run's layout/final.def)")
     parser.add_argument("--lef", default="build/ibc_engine/views/ibc_engine.lef", help="the engine's abstract")
     parser.add_argument("--out", default="doc/images/ibc_top_ir.png")
+    parser.add_argument("--block", action="store_true", help="a level without engine instances (the engine itself)")
+    parser.add_argument("--scale", type=float, default=SCALE_PCT, help="drop in percent at the red end of the scale")
     args = parser.parse_args(argv)
 
     run = Path(args.run)
     def_file = Path(args.def_file) if args.def_file else run / "layout" / "final.def"
-    for path in (def_file, Path(args.lef), run / "ir" / "VDD.voltage.csv", run / "ir" / "VSS.voltage.csv"):
+    needed = [def_file, run / "ir" / "VDD.voltage.csv", run / "ir" / "VSS.voltage.csv"]
+    if not args.block:
+        needed.append(Path(args.lef))
+    for path in needed:
         if not path.is_file():
             print(f"missing {path}")
             return 1
-    die_width, die_height, engines = read_layout(def_file, args.lef)
+    die_width, die_height, engines = read_layout(def_file, None if args.block else args.lef)
 
     panels = []
     for net in ("VDD", "VSS"):
         points, worst = read_drop(run / "ir" / f"{net}.voltage.csv", net)
         print(f"{net}: worst {worst[2]:.2f}% at {worst[3]} ({worst[0]:.1f}, {worst[1]:.1f}), {len(points)} pins")
-        panels.append(panel(points, die_width, die_height, engines))
+        panels.append(panel(points, die_width, die_height, engines, args.scale))
 
     # both rails, north up, and a bar of the scale from 0 to 2% at the right
     rows = len(panels[0])
@@ -148,7 +155,7 @@ def main(argv=None):
         image.append(panels[0][i] + [(255, 255, 255)] * GAP + panels[1][i] + [(255, 255, 255)] * GAP
                      + [level] * BAR)
     write_png(args.out, image)
-    print(f"{args.out}: VDD left, VSS right, colour scale 0 to {SCALE_PCT:g}% of {SUPPLY:g} V, dark red above")
+    print(f"{args.out}: VDD left, VSS right, colour scale 0 to {args.scale:g}% of {SUPPLY:g} V, dark red above")
     return 0
 
 
