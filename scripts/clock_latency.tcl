@@ -132,6 +132,16 @@ if {[dict size $registers] == 0} {
   exit 1
 }
 
+# every register's latency, for the layout's clock trim
+set register_list [setting CLOCK_REGISTERS ""]
+if {$register_list ne ""} {
+  set channel [open $register_list w]
+  dict for {name entry} $registers {
+    puts $channel "$name [join $entry { }]"
+  }
+  close $channel
+}
+
 # insertion delay inside a block, the mean of its shortest and longest clock
 # path in the view of this corner
 set block_delay [dict create]

@@ -1,7 +1,7 @@
 # A hold or port buffer that repair leaves outside the fence of all its loads joins that fence if it
 # stands within 30 um of it, and a chain joins from its end, one pass for each cell. Repeaters of long
-# nets stay free, because followed back from a fenced load, a whole chain from the south channel
-# joined the north fence and moved 860 um.
+# nets stay free: followed back from a fenced load, whole chains joined the fence at their end, and
+# legalizing moved cells up to 862 um.
 proc distance {inst region} {
   lassign [$inst getLocation] x y
   set box [lindex [$region getBoundaries] 0]
