@@ -88,10 +88,11 @@ SPEF files of a level hold the same extraction under the name of each corner.
 The kit's technology LEF gives the via layers no resistance, and the
 platform's RC settings give them in kilohms. The extraction script sets each
 via layer to the platform's value in ohms before it extracts. The flow's own
-final extraction, from which ``make abstract`` writes the engine's timing
-views, runs without this step, so its vias carry a thousandth of their
-resistance. Against the sign-off parasitics, the router's extraction puts the
-clock at ``u_eng7/clk`` 37 ps earlier at SS (late arrival 487.8 ps against
+final extraction runs without this step, so its vias carry a thousandth of
+their resistance. ``make abstract`` therefore extracts the engine again with
+the same script before it writes the engine's timing views. Against the
+sign-off parasitics, the router's extraction put the clock at ``u_eng7/clk``
+37 ps earlier at SS on top layout run 19 (late arrival 487.8 ps against
 524.8 ps). Sign-off extracts on its own and is not affected.
 
 Each mode's SDC is written by the router after it has read the mode's
