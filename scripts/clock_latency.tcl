@@ -142,6 +142,28 @@ if {$register_list ne ""} {
   close $channel
 }
 
+# hold cells with their delay and the slacks past them, for the layout's clock trim
+set hold_list [setting CLOCK_HOLD_CELLS ""]
+if {$hold_list ne ""} {
+  # The port delays count from the register that lies nearest the mean when the constraints are
+  # read, so they are read again on the extracted wires. Read only before extraction, they gave
+  # port paths at least 32 ps more hold slack than sign-off found (layout run close 7).
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  set channel [open $hold_list w]
+  foreach instance [get_cells -quiet hold*] {
+    set name [get_full_name $instance]
+    set input [get_pins -quiet $name/A]
+    set output [get_pins -quiet $name/Y]
+    if {$input eq "" || $output eq ""} {
+      continue
+    }
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    puts $channel "$name $delay [get_property $output slack_min] [get_property $output slack_max]"
+  }
+  close $channel
+}
+
 # insertion delay inside a block, the mean of its shortest and longest clock
 # path in the view of this corner
 set block_delay [dict create]

@@ -22,7 +22,8 @@ proc clock_trim::measure {round corner} {
   set def [file join $folder round_$round.def]
   set report [file join $folder round_${round}_$corner.txt]
   set list [file join $folder round_${round}_$corner.registers]
-  file delete $list
+  set hold_list [file join $folder round_${round}_$corner.hold]
+  file delete $list $hold_list
   if {![file exists $def]} {
     write_def $def
   }
@@ -32,7 +33,7 @@ proc clock_trim::measure {round corner} {
   catch {
     exec env CLOCK_CORNER=$corner CLOCK_LAYOUT=$def CLOCK_SDC=$::env(FUNC_SDC) \
       CLOCK_PLATFORM_DIR=$::env(PLATFORM_DIR) CLOCK_BLOCK_VIEWS=$views \
-      CLOCK_REPORT=$report CLOCK_REGISTERS=$list \
+      CLOCK_REPORT=$report CLOCK_REGISTERS=$list CLOCK_HOLD_CELLS=$hold_list \
       openroad -exit -no_splash [file join $project_root scripts clock_latency.tcl] \
       >& [file join $folder round_${round}_$corner.log]
   }
@@ -40,12 +41,19 @@ proc clock_trim::measure {round corner} {
     error "clock trim: no register latencies from round $round at the $corner corner, see [file join $folder round_${round}_$corner.log]"
   }
 
-  set result [dict create registers {} axi {} engines {}]
+  set result [dict create registers {} axi {} engines {} holds {}]
   set channel [open $list]
   foreach line [split [read $channel] \n] {
     if {[llength $line] == 3} {
       lassign $line name clock time
       dict set result [expr {$clock eq "clk" ? "registers" : "axi"}] $name $time
+    }
+  }
+  close $channel
+  set channel [open $hold_list]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 4} {
+      dict set result holds [lindex $line 0] [lrange $line 1 end]
     }
   }
   close $channel
@@ -201,6 +209,91 @@ proc clock_trim::edit {slow fast} {
     $slow_target $fast_target $moved]
 }
 
+# Hold repair before routing sized its cells on estimates: on extracted wires of run close 5 the west
+# station inputs kept 10 to 110 ps of hold slack at FF, while 463 of them missed setup at SS by up to
+# 40 ps. A chain of hold cells that ends at registers, on paths that miss setup at SS, loses cells
+# from its start while the hold slack at its end, at SS and at FF, stays above 25 ps. Chains
+# further up a path are kept, because with them taken out as well each chain spent the same slack
+# and hold missed by 67 ps at SS on 417 ends.
+proc clock_trim::release {slow fast} {
+  variable touched
+  set margin 25.0
+  set block [ord::get_db_block]
+  set slow_cells [dict get $slow holds]
+  set fast_cells [dict get $fast holds]
+
+  # chains of hold cells, each from its first cell
+  set chains {}
+  foreach name [dict keys $fast_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach term [[[$inst findITerm A] getNet] getITerms] {
+      if {[$term getIoType] eq "OUTPUT"} {
+        set driver [[$term getInst] getName]
+      }
+    }
+    if {[dict exists $fast_cells $driver]} {
+      continue
+    }
+    set chain [list $name]
+    while 1 {
+      set loads [lmap term [[[$inst findITerm Y] getNet] getITerms] {
+        expr {[$term getIoType] eq "INPUT" ? [$term getInst] : [continue]}
+      }]
+      if {[llength $loads] != 1 || ![dict exists $fast_cells [[lindex $loads 0] getName]]} {
+        break
+      }
+      set inst [lindex $loads 0]
+      lappend chain [$inst getName]
+    }
+    set ends_at_registers 1
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$term getIoType] eq "INPUT" && ![regexp {^(DFF|SDF)} [[[$term getInst] getMaster] getName]]} {
+        set ends_at_registers 0
+      }
+    }
+    if {$ends_at_registers} {
+      lappend chains $chain
+    }
+  }
+
+  set released 0
+  foreach chain $chains {
+    set setup [tcl::mathfunc::min {*}[lmap name $chain {lindex [dict get $slow_cells $name] 2}]]
+    set fast_hold [tcl::mathfunc::min {*}[lmap name $chain {lindex [dict get $fast_cells $name] 1}]]
+    set slow_hold [tcl::mathfunc::min {*}[lmap name $chain {lindex [dict get $slow_cells $name] 1}]]
+    if {$setup >= 0} {
+      continue
+    }
+    foreach name $chain {
+      set fast_delay [lindex [dict get $fast_cells $name] 0]
+      set slow_delay [lindex [dict get $slow_cells $name] 0]
+      if {$fast_hold - $fast_delay < $margin || $slow_hold - $slow_delay < $margin} {
+        break
+      }
+      set fast_hold [expr {$fast_hold - $fast_delay}]
+      set slow_hold [expr {$slow_hold - $slow_delay}]
+      set inst [$block findInst $name]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach term [$output getITerms] {
+        if {[$term getInst] ne $inst} {
+          $term disconnect
+          $term connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      lappend touched [$input getName]
+      incr released
+    }
+  }
+  puts "clock trim: $released hold cells taken out of [llength $chains] chains"
+}
+
 # New cells are legalized with every other cell locked, and only the nets whose pins changed are
 # routed again.
 proc clock_trim::route {} {
@@ -251,5 +344,8 @@ for {set round 0} {$round < $rounds} {incr round} {
   clock_trim::edit $slow $fast
   clock_trim::route
 }
-clock_trim::measure $rounds slow
-clock_trim::measure $rounds fast
+set slow [clock_trim::measure $rounds slow]
+set fast [clock_trim::measure $rounds fast]
+global_route -start_incremental
+clock_trim::release $slow $fast
+clock_trim::route
