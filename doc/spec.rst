@@ -461,11 +461,19 @@ view, so the groups follow the engine whenever its views are rebuilt. A station 
 therefore clocked together, and the rows meet one another because their
 engines do. Where a station tree is slower than its engine, the engine pins
 are delayed instead, all to the latest station group. The leaves of the east stations' and channel trees stand inside
-the fences of their registers.
+the fences of their registers. The router's estimates miss the routed clock
+by tens of picoseconds, so after detailed routing the groups, the engine pins
+and the AXI tree are timed again on extracted wires at the slow and fast
+corners. The delay before each root is then trimmed until the mean of each
+group, averaged over both corners as a share of the mean, lies within 10 ps
+of the mean of all ``clk`` registers.
 
-``axi_clk`` enters on the north edge beside the AXI block. Its tree is delayed
-at the port until the mean arrival at its registers equals the mean arrival of
-``clk``.
+``axi_clk`` enters on the north edge beside the AXI block. Its registers in
+the north channel have a tree of their own, which is delayed before its root
+until the mean arrival at the ``axi_clk`` registers equals the mean arrival of
+``clk``. The enable stages, one in each channel beside its engine's
+``cfg_enable`` pin, hang on a chain of BUFx24 repeaters that runs from the
+port down the column at the trunk's wire rule.
 
 Latency at the ports
 ~~~~~~~~~~~~~~~~~~~~

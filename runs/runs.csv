@@ -92,3 +92,13 @@ layout 11 (canonical rebuild),ibc_engine,GDS (same DEF as layout 10),+36.0,0.0,+
 signoff 8 (recorded),ibc_engine,GDS (SIGNOFF PASS),+42.4,0.0,+9.7,0,0,24270,runs/engine_signoff.rst
 drc diagnosis 5 (M4 V4 and M5 rules),ibc_engine,GDS of layout 11,,,,,0 M4.S.2; 1874 M4.S.3 to S.5; 58 V4; 440 M5.S.5,,runs/engine_drc_pins.rst
 drc diagnosis 6 (M2 V3 V5 M6 V6 rules),ibc_engine,GDS of the engine in the top's layout run 19 and of layout 11,,,,,4 and 3 V5.M6.AUX.2; none in the other sections,,runs/engine_drc_pins.rst
+close 1,ibc_top,global route (flow at 5e3601e; stopped: overflow),-270.7 (clock tree),,,1732 edges short,,,runs/top_clock_tree.rst
+close 2,ibc_top,GDS (port buffers in the station fences; status stage 1 in channel 5),-38.8 (sign-off),-7792 (sign-off),-35.6 FF (sign-off),0 edges short,,,runs/top_clock_tree.rst
+close tries 1 to 6,ibc_top,clock tree (close 2 placement; axi_clk split; HB cells for hold),+3.7,,+10.1,,,,runs/top_clock_tree.rst
+close 3,ibc_top,GDS (axi_clk north tree and column chain; HB cells; port registers 74.0/62.1/56.5 ps off),-23.5 (sign-off),-2419 (sign-off),-23.2 FF (sign-off),0 edges short,,,runs/top_clock_tree.rst
+close 4,ibc_top,GDS (clock trim on extracted wires at SS; port registers 36.7/49.7/56.2 ps off),-37.4 (sign-off),-4678 (sign-off),-10.5 SS (sign-off),0 edges short,,,runs/top_clock_tree.rst
+close 5,ibc_top,GDS (clock trim at SS and FF; port registers 37.8/34.9/43.6 ps off),-40.0 (sign-off),-5619 (sign-off),-16.4 SS (sign-off),0 edges short,,,runs/top_clock_tree.rst
+signoff close 5,ibc_top,GDS (clocks: every port skew item passed; port registers 38.6/34.5/43.3 ps off; only the pending row failed),,,,,,,runs/top_clock_tree.rst
+close 6,ibc_top,GDS (final step of close 5 again; hold cells released chain by chain),+2.0 (sign-off),,-66.9 SS (sign-off),,,,runs/top_clock_tree.rst
+close 7,ibc_top,GDS (hold cells released from register ends; 15 ps margin),-31.4 (sign-off),-1780 (sign-off),-17.5 FF (sign-off),0 edges short,,,runs/top_clock_tree.rst
+close 8,ibc_top,GDS (final step of close 5 again; constraints read on extracted wires; 25 ps margin),-37.7 (sign-off),-2437 (sign-off),-16.4 SS (sign-off),0 edges short,,,runs/top_clock_tree.rst

@@ -327,3 +327,226 @@ What stays open
   no layout of the current netlist and engine views has been routed.
 * Not run: the other sign-off groups, flat timing and the project's checks on
   clock 4.
+
+Closing on the current netlist
+------------------------------
+
+The runs below take the structure above to the RTL with two MBIST status
+stages, the project's grid and the engine views of 01:54 (insertion 160.6 ps
+at SS and 98.4 ps at FF). Routed layouts were built with ``make layout
+LEVEL=ibc_top OUT=build/s3_close``, judged with ``signoff run
+signoff/ibc_top.toml -j 4 --only slack,electrical`` and measured with ``make
+clock-latency``. Each change was first judged at the clock tree step on the
+placement of run close 2, in ``build/s3_close_try``. The layout program's
+log lines behind this part are kept in ``tools/logs/top_close.txt``.
+
+Causes
+~~~~~~
+
+Run close 1 is the flow as committed at ``5e3601e``. Global routing stopped
+1,732 edges short, beside rows 2 to 4 of the west channel and in the gap of
+channel 4. The placer kept the port buffers out of the station fences, which
+fill the channels beside the engines, so each buffer went to a gap between
+engines or further, and every port net ran the channel twice. The worst path
+at the clock tree step shows it::
+
+   w0_data[106] (in)            port at (0, 97.8)
+   load_slew1975/Y  68.4 ps     (56.0, 122.3)
+   load_slew1976/Y  66.1 ps     (151.0, 121.8)
+   input77/Y        99.2 ps     (176.2, 10.0)
+   load_slew5497/Y 126.9 ps     (231.8, 121.8)
+   load_slew5498/Y 130.8 ps     (55.4, 122.6)
+   slack -270.7 ps to u_west0.engine_data[106]
+
+The second MBIST status stage, fenced beside the AXI block, is reset by
+``u_reset.column_rst_n`` in the south channel in the same cycle, and missed
+by 225 ps at the tree step through 14 repeaters.
+
+The AXI tree, built as one tree from the north port, split the column's
+whole height at its top levels, since the eight enable stages stand one in
+each channel. The north registers were clocked down to row 5 and back, 75 ps
+after the core's mean at the tree step. Split into two trees, the builder made
+ten levels for the seven enable stages and clocked them at 950 ps.
+
+On extracted wires the groups that the router's estimates had balanced stood
+up to 74 ps from the mean at SS (run close 3), and the engine pins plus their
+insertion spread from 603 to 663 ps. A trim on the slow corner alone left row
+5's east stations 9 ps late at SS but 37 ps late at FF (run close 4), because
+their tree has more wire than cells.
+
+Fix
+~~~
+
+``flow/ibc_top/port_buffers.tcl`` buffers the ports before global placement
+and puts each buffer into the fence of the logic on its inner net (1,656 of
+1,728 buffers). The second status stage stands in channel 5, one above the
+first. ``axi_clk`` has a tree for its 58 north registers, delayed before its
+root to the core's mean, and a chain of BUFx24 repeaters at the trunk's wire
+rule down the column for the enable stages. Hold repair may use the HB delay
+cells, which took the tree step's hold cells from 7,105 to 3,195 on the same
+placement.
+
+After detailed routing, ``flow/ibc_top/clock_trim.tcl`` writes the layout,
+times it in OpenROAD with ``scripts/clock_latency.tcl`` at the slow and fast
+corners, and moves each register group, each engine pin and the AXI north
+root to the mean of all ``clk`` registers. A group's lag is taken as a share
+of the mean, averaged over both corners. Delay buffers are added or taken out
+before the roots, the cells are legalized with all others locked, and only the
+touched nets are routed again. Two rounds (``CLOCK_TRIM_ROUNDS``) added 21
+buffers and took out 23 in run close 5, and each detailed route of the
+trim took about 15 s.
+
+The same step then releases hold cells that repair placed on estimates. On
+the extracted wires of run close 5 every west station input had 10 to 110 ps
+of hold slack at FF, most of them 40 to 90 ps, while 463 ends missed setup at
+SS by up to 40 ps, through as many as four HB cells. A chain of hold cells
+that ends at registers, on paths that miss setup at SS, loses cells from its
+start while its hold slack at SS and at FF stays 25 ps above zero. The
+latency script reads the constraints again on the extracted wires before it
+takes these slacks, because the port delays count from the register nearest
+the mean when they are read.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - close 1
+     - the flow at ``5e3601e``
+     - global routing stopped, 1,732 edges short; setup -270.7 ps at the tree
+       step
+   * - close 2
+     - port buffers in the fences, status stage 1 in channel 5
+     - routed (no edge short); sign-off setup -38.8 ps, hold -35.6 ps at FF,
+       6 pins over the slew limit; port registers 65.9 ps off at SS;
+       12,046 hold buffers
+   * - close tries 1 to 6 (tree step)
+     - ``axi_clk`` split, the column on a chain of BUFx16f then BUFx24 at the
+       trunk's rule, HB cells, repair buffers joined to their fences
+     - north AXI registers at the core's mean; hold cells 7,105 to 3,195;
+       joining every buffer to its loads' fence took whole repeater chains
+       into the fence at their end (cells moved up to 862 um, setup -921 ps),
+       so only hold and port buffers within 30 um join
+   * - close 3
+     - the tries' flow
+     - sign-off setup -23.5 ps, hold -23.2 ps at FF, 2 pins over; port
+       registers 74.0 / 62.1 / 56.5 ps off at SS / TT / FF
+   * - close 4
+     - trim on extracted wires at SS, two rounds
+     - port registers 36.7 / 49.7 / 56.2 ps off (0, 11, 11 over); setup
+       -37.4 ps, hold -10.5 ps at SS and -6.1 ps at FF
+   * - close 5
+     - trim at SS and FF
+     - port registers 37.8 / 34.9 / 43.6 ps off, none over; setup -40.0 ps
+       on 463 ends, hold -16.4 ps at SS and -6.6 ps at FF
+   * - close 6
+     - final step of close 5 run again with hold cells released on extracted
+       slack, every chain on its own (``build/s3_close_eco2``)
+     - 1,408 of about 6,300 hold cells out; setup +2.0 ps, but hold -66.9 ps
+       at SS on 417 ends and -49.5 ps at FF on 586, because a chain before a
+       port buffer and one before the register spent the same slack
+   * - close 7
+     - release only from chains that end at registers, 15 ps margin
+     - 631 hold cells out; setup -31.4 ps on 135 ends; hold at FF -17.5 ps
+       on 113 ends, on port paths that the release had timed with at least
+       15 ps to spare
+   * - close 8
+     - constraints read again on the extracted wires before the hold slacks
+       are taken, 25 ps margin
+     - 327 hold cells out; setup -37.7 ps on 201 ends; hold as in close 5
+
+Results
+~~~~~~~
+
+Port register figures are sign-off's clocks check where it ran and ``make
+clock-latency`` elsewhere, slack and slew are sign-off's, and cell counts are
+those of the layout program's logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - close 2
+     - close 5
+     - close 8
+   * - global routing
+     - no edge short
+     - no edge short
+     - no edge short
+   * - port registers, worst off the mean SS / TT / FF
+     - 65.9 ps at SS
+     - 38.6 / 34.5 / 43.3 ps (sign-off)
+     - as close 5
+   * - port registers over 47 ps SS / TT / FF
+     - 359 at SS
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+   * - ``axi_clk`` mean against ``clk`` mean, SS / FF
+     - 603.6 / 625.6 ps at SS
+     - 678.3 / 633.7 and 358.7 / 383.6 ps
+     - as close 5
+   * - setup at SS
+     - -38.8 ps, 534 ends
+     - -40.0 ps, 463 ends
+     - -37.7 ps, 201 ends
+   * - hold at SS / TT / FF
+     - -35.6 ps at FF, 19 ends
+     - -16.4 ps (8) / -6.3 ps (2) / -6.6 ps (33)
+     - as close 5
+   * - pins over the slew limit
+     - 6 (670 ps)
+     - 2 (347 ps)
+     - 2 (347 ps)
+   * - hold cells placed before routing, tree step and global route
+     - 7,490 and 4,556
+     - 3,304 and 2,965
+     - 3,304 and 2,965, 327 released
+
+Sign-off's clocks check on run close 5 (``build/s3_close_clocks5``)::
+
+   pass port_skew/func/SS/clk: 0.038585 ns (at most 0.04705), u_west4.engine_data[127]$_DFFE_PP_/CLK at 0.5959, mean 0.6345; 0 of 2722 port registers over
+   pass port_skew/func/TT/clk: 0.034542 ns (at most 0.04705), u_west3.engine_type[1]$_DFFE_PP_/CLK at 0.5135, mean 0.479; 0 of 2722 port registers over
+   pass port_skew/func/FF/clk: 0.043317 ns (at most 0.04705), u_east5.east_result[32]$_DFFE_PP_/CLK at 0.4272, mean 0.3839; 0 of 2722 port registers over
+   fail pending/*: nothing fails under the pending row ibc_top:clocks: remove the row
+
+Every other item of the check passed, clock slew at TT included (59.5 ps
+against 60). The release changes no clock net, and ``make clock-latency``
+read run close 7 exactly as close 5, so the clocks check was not run again on
+close 7 or close 8.
+
+Runs close 6 and close 8 ran the final step again on the routed database of
+close 5, in ``build/s3_close_try``, and were exported to
+``build/s3_close_eco2`` and ``build/s3_close_eco4``. The flow is
+deterministic from the same inputs: the whole layout of close 7 gave the
+same trim and the same 631 released cells as its rerun of the final step.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* Setup at SS misses by 37.7 ps on 201 ends in run close 8, all west port
+  paths such as ``w0_data[63]`` to ``u_west0.engine_data[63]``. The port
+  budget's derate acts on the whole latency on both sides, about 64 ps of
+  setup at SS, since sign-off credits no shared clock path against the
+  reference register. Less latency below the root is the remedy: the station
+  trees are the slowest groups (about 290 ps from the tap), and every other
+  group and the engines are delayed to them.
+* Hold misses by 16.4 ps at SS on 8 ends (``s_axi_wdata[2]`` to
+  ``u_regs.error_clear[2]``, an AXI input path) and by 6.6 ps at FF on 33.
+  The trim moves clocks after the last hold repair, and no repair runs on the
+  extracted wires.
+* Two pins over the slew limit: ``u_eng2/in_data[77]`` at 347 ps against
+  315 ps and ``hold12881/Y`` at 346 ps against 320 ps.
+* West port paths still carry chains of up to four HB cells (``w0_data[80]``
+  in close 5). The release takes cells only from the register end.
+* ``axi_clk`` stands 44.6 ps after the ``clk`` mean at SS and 24.9 ps before it
+  at FF, since its north tree has less wire than the core's; both lie within
+  the AXI ports' window of 94 ps.
+* Sign-off's clocks check passed every port skew item of close 5 and failed
+  only its pending row for ``ibc_top:clocks``, which no longer fails.
+* Not run: the other sign-off groups, routing and DRC after the trim's
+  incremental routes, and a whole ``make layout`` of the committed flow
+  before this record was written.
