@@ -522,7 +522,9 @@ Runs close 6 and close 8 ran the final step again on the routed database of
 close 5, in ``build/s3_close_try``, and were exported to
 ``build/s3_close_eco2`` and ``build/s3_close_eco4``. The flow is
 deterministic from the same inputs: the whole layout of close 7 gave the
-same trim and the same 631 released cells as its rerun of the final step.
+same trim and the same 631 released cells as its rerun of the final step, and
+a whole ``make layout`` of the committed flow into ``build/s3_close`` wrote a
+DEF identical to that of close 8.
 
 What stays open
 ~~~~~~~~~~~~~~~
@@ -547,6 +549,5 @@ What stays open
   the AXI ports' window of 94 ps.
 * Sign-off's clocks check passed every port skew item of close 5 and failed
   only its pending row for ``ibc_top:clocks``, which no longer fails.
-* Not run: the other sign-off groups, routing and DRC after the trim's
-  incremental routes, and a whole ``make layout`` of the committed flow
-  before this record was written.
+* Not run: the other sign-off groups, and routing and DRC after the trim's
+  incremental routes.
