@@ -136,7 +136,7 @@ foreach entry $engines {
       $feed setLocation $::trunk_x [dict get $::tap_y $row]
       $feed setPlacementStatus PLACED
       [$feed findITerm A] connect $tap
-      set feed_net [odb::dbNet_create $block clk_row_${row}_${side}_feed]
+      set feed_net [odb::dbNet_create $block clk_row_${row}_${side}_feed_net]
       $feed_net setSigType CLOCK
       [$feed findITerm Y] connect $feed_net
       [$root findITerm A] connect $feed_net
