@@ -108,7 +108,9 @@ flow_make = $(SUBMAKE) -f $(FLOW_HOME)/Makefile \
 	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 PLACE_SETTINGS = $(LEVEL) $(VT_FLAVOURS) $(LAYOUT_DONT_USE) $(LAYOUT_THREADS)
 BLOCK_VIEWS_ibc_top = $(wildcard build/ibc_engine/views/*)
-FLOW_INPUTS = $(wildcard flow/$(LEVEL)/* flow/common/* scripts/floorplan_*.py) $(BLOCK_VIEWS_$(LEVEL))
+FLOORPLAN_SCRIPTS_ibc_engine := scripts/floorplan_engine.py
+FLOORPLAN_SCRIPTS_ibc_top := scripts/floorplan_engine.py scripts/floorplan_top.py
+FLOW_INPUTS = $(wildcard flow/$(LEVEL)/* flow/common/*) $(FLOORPLAN_SCRIPTS_$(LEVEL)) $(BLOCK_VIEWS_$(LEVEL))
 
 .PHONY: place
 place: synth
