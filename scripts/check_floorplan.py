@@ -15,6 +15,9 @@ TOP_GAP_MAX = 12.0
 CHAIN_SPREAD = 0.10
 # hold repair strings buffers on the shift path between two flops of a chain
 CHAIN_BUFFER_DEPTH = 16
+# Timing repair may split a scan net with an inverter pair, which the trace follows like a buffer;
+# the polarity of the chains is left to the scan shift simulation.
+PASS_CELLS = ("BUF", "HB", "INV")
 ENGINES = 8
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -379,7 +382,7 @@ def trace_chains(design, count):
                 return inst
         if depth < CHAIN_BUFFER_DEPTH:
             for inst, pin in loads.get(net, []):
-                if pin == "A" and masters.get(inst, "").startswith(("BUF", "HB")):
+                if pin == "A" and masters.get(inst, "").startswith(PASS_CELLS):
                     found = next_scan_input(drives.get((inst, "Y")), depth + 1)
                     if found:
                         return found
@@ -392,7 +395,7 @@ def trace_chains(design, count):
         return depth < CHAIN_BUFFER_DEPTH and any(
             reaches(drives.get((inst, "Y")), target, depth + 1)
             for inst, pin in loads.get(net, [])
-            if pin == "A" and masters.get(inst, "").startswith(("BUF", "HB")))
+            if pin == "A" and masters.get(inst, "").startswith(PASS_CELLS))
 
     lengths = []
     for k in range(count):
