@@ -589,7 +589,9 @@ module ibc_top_tb;
     longint fall;
     longint from;
     now = cycle;
-    if (mbist_done === 1'b1) ran_once = 1'b1;
+    // a run counts from the end of the core reset, since the pins hold no meaning before it acts
+    if (rst_n !== 1'b1) ran_once = 1'b0;
+    else if (mbist_done === 1'b1) ran_once = 1'b1;
     done_history[now % 64] = mbist_done;
     fail_history[now % 64] = mbist_fail;
     ran_history[now % 64] = ran_once;
