@@ -135,10 +135,9 @@ a direction turned in the LEF, a missing setup and hold arc, one instance
 short, an empty or changed block cell, a wrong SPEF design and a missing
 corner. Each damaged view fails.
 
-``make views-from-layouts`` was run on the engine layout that passed sign-off
-run 5 (final DEF sha256 ``cbcea7ad7969``) and on top layout run 19 (final DEF
-sha256 ``69298c47c981``). Both levels pass, in 1 minute 40 seconds on four
-threads.
+``make views-from-layouts`` was run on the signed-off engine layout (final DEF
+sha256 ``20e3d01db962``) and on the top's layout at commit ``8f82469`` (final
+DEF sha256 ``c224ce2d2757``). Both levels pass.
 
 .. list-table::
    :header-rows: 1
@@ -159,10 +158,10 @@ threads.
      - 33
      - 8, equal to the engine's own GDS
 
-``make views`` itself was not run. The stamps of both layouts no longer match
-their inputs, since the make include of the tools has changed after both
-layouts and further inputs after the engine's, so the target would run both
-layouts again.
+``make views`` was started on the same layouts and stopped, because the
+engine's layout stamp had gone stale: the engine's flow inputs then included
+the top's floorplan generator, which had changed. The engine now depends on its
+own generator only, but its stamp is rebuilt only by its next layout.
 
 Clocks
 ------
@@ -255,7 +254,7 @@ Engine port budgets
 The engine is signed off alone, against budgets at its ports that its
 constraints (``constraints/ibc_engine_*.sdc``) set. Every budget is taken
 against the mean clock arrival at the engine's own registers, which sign-off
-measured at 315 ps after the ``clk`` pin at SS and 171 ps at FF. The top's
+measured at 218 ps after the ``clk`` pin at SS and 135 ps at FF. The top's
 budgets in `Port budgets`_ end at the top's station registers and are not
 passed on. Each engine port instead meets a register of the top across the
 channel, so each boundary path is one ``clk`` period from register to
@@ -352,55 +351,55 @@ registers behind it are clocked later.
      - clock to output, latest at SS (ps)
      - clock to output, earliest at FF (ps)
    * - ``in_valid``, ``in_data``, ``in_type``
-     - 207
-     - 130
+     - 301
+     - 107
      -
      -
    * - ``in_ready``
      -
      -
-     - 569
-     - 290
+     - 467
+     - 255
    * - ``res_valid``, ``res_data``
      -
      -
-     - 580
-     - 262
+     - 475
+     - 220
    * - ``cfg_enable``
-     - -111
-     - 122
+     - -48
+     - 94
      -
      -
    * - ``stat_error``
      -
      -
-     - 499
-     - 242
+     - 381
+     - 206
    * - ``bist_active``, ``bist_op_*``, ``bist_addr``, ``bist_bg``
-     - 136
-     - 134
+     - 185
+     - 105
      -
      -
    * - ``bist_fail``
      -
      -
-     - 520
-     - 247
+     - 399
+     - 202
    * - ``rst_n``
-     - -117
-     - 122
+     - -40
+     - 101
      -
      -
    * - ``scan_in``
-     - -98
-     - 132
+     - -29
+     - 96
      -
      -
    * - ``scan_out``
      -
      -
-     - 497
-     - 234
+     - 397
+     - 181
 
 The clock of the engine, in ps. The arrivals at the ``clk`` pins are those of
 the eight instances in the top, early to late. The insertion is the shortest
@@ -415,21 +414,22 @@ the macros, which the engine clocks ahead of its registers.
      - insertion, shortest to longest path
      - mean register arrival, engine sign-off
    * - SS
-     - 327 to 525
-     - 205 to 355
-     - 315
+     - 448 to 523
+     - 101 to 236
+     - 218
    * - FF
-     - 206 to 331
-     - 111 to 195
-     - 171
+     - 278 to 331
+     - 58 to 155
+     - 135
 
 The three tables are printed by ``make engine-budgets`` into
 ``build/views/budgets/engine_budgets.rst``, which also lists the files that
 they were read from with their digests. The figures here come from the views
-of the engine that passed sign-off run 5 (final DEF sha256 ``cbcea7ad7969``),
-from that run's report, and from the top of layout run 19 (final DEF sha256
-``69298c47c981``), whose engine pins a timer reads with the top's sign-off
-parasitics. After a new layout of either level, ``make views`` followed by
+of the engine that passed its recorded sign-off (final DEF sha256
+``20e3d01db962``), from that sign-off's report, and from the top's layout at
+commit ``8f82469`` (final DEF sha256 ``c224ce2d2757``), whose engine pins a
+timer reads with the top's sign-off parasitics. After a new layout of either
+level, ``make views`` followed by
 ``make engine-budgets`` gives the tables again.
 
 What the top must provide
@@ -439,13 +439,11 @@ For the engine to stay signed off inside a top, the top must provide the
 following.
 
 * Clock arrival. A top register at the other end of an engine port must be
-  clocked at the engine's pin arrival plus its mean register arrival (315 ps at
-  SS, 171 ps at FF), within the margin that the port's budget leaves. The
-  engine's own port registers lie within 31 ps of that mean. Note that layout
-  run 19 balances each row of the top to the mean of the shortest and longest
-  tree path of the slow view at zero slew, which is 263 ps. That is about 50 ps
-  earlier than the engine's mean register arrival, because the shortest path
-  ends at the macros.
+  clocked at the engine's pin arrival plus its mean register arrival (218 ps at
+  SS, 135 ps at FF), within the margin that the port's budget leaves. The top's
+  clock structure reads the insertion from the engine's slow view and trims
+  each row's register groups to the engine on extracted wires (Niteroi-IBC
+  specification, section Clocking).
 * Hold at the engine's inputs. Every input has a minimum delay of 0, so no
   input may change at its pin earlier than 8 ps (the hold uncertainty) after
   the engine's mean register arrival. The views need less, at most 134 ps
@@ -475,8 +473,9 @@ routed DEFs with ``scripts/pin_order.py``, which also prints the tables below
 (``--table``). A position is the pin's centre in um from the lower left corner
 of the die, along the west and east edges its y coordinate and along the
 north and south edges its x coordinate. The pitch is the step from the
-previous pin of the same group. The lists and tables were made from top
-layout run 19 and the engine layout of sign-off run 5.
+previous pin of the same group. The lists and tables were made from the top's
+layout at commit ``8f82469`` and the signed-off engine layout, whose pins are
+those of top layout run 19 and engine sign-off run 5.
 
 The top's west pins stand in one group for each engine row, level with their
 engine, and so do the east pins. ``clk`` and ``rst_n`` lie between rows 3 and
@@ -721,61 +720,73 @@ restart each stream with a ``first_row`` header after a run.
 Power
 -----
 
-The block has one supply (``VDD``) and one ground (``VSS``). Power is fed
-through bumps over the engines on the top's M9 straps, at a pitch of 40 um or
-less for each rail. Because the IR analysis models each bump as source points
-across its pad, the chip's bump sites must match the sites that are handed over
-with the IR results. The static drop limit of 3% per rail is split into 1%
-in the engine and 2% in the top. Drop in the package and the bumps themselves
-is outside this budget.
+The block has one supply (``VDD``) and one ground (``VSS``), at 0.7 V. Power
+is fed through bumps on the top's M9 straps. Each rail has a bump every 40 um
+in x and y, and the VSS bumps are offset from the VDD bumps by 20 um in both
+directions, which gives 144 pads of 16 um on each rail. The chip's bump sites
+must match ``signoff/ibc_top.bumps.toml``, which the bump script writes from
+the routed DEF and which the drop analysis uses: each pad feeds every M9 strap
+of its rail that lies under it, at three points spread over the pad's height.
+The derivation of the grid and the bump pattern is in the Niteroi-IBC
+specification, section Power and IR drop.
 
-The plan estimates 192 mW for the 80 macros and 250 mW for the logic, about
-2.1 W/mm2 over the die and 2.6 W/mm2 over an engine.
+The static drop limit of 3% per rail is split into 1% in the engine and 2% in
+the top. Drop in the package and the bumps themselves is outside this budget.
+An engine draws its current through its M6 pin straps, twenty for each rail,
+which the top joins at every M7 strap of the same rail.
 
-Open figures
-------------
+Static IR drop
+~~~~~~~~~~~~~~
 
-Measured figures come from the run records in ``runs/`` and the sign-off
-reports configured in ``signoff/``. Until those are complete, the values below
-are the plan's estimates. The README keeps the current table of targets
-against measured results and states whether the design is signed off.
+The figures below are those of sign-off's ``power`` and ``ir`` checks, static,
+with the switching activity of the top bench's ``workload`` run (functional)
+and of one whole March (MBIST). The SRAM macros are taken at 4.0 mW for each
+``fakeram_256x128``, 1.5 mW for each ``fakeram7_128x64`` and 1.0 mW for each
+``fakeregfile_64x64``, as the specification sets them, so every figure rests on
+these estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - plan
-     - measured by
-   * - block interval at ``COARSE_W`` 16
-     - about 1,834 cycles, limit 2,048
-     - top bench ``workload``
-   * - latency, header to result
-     - 2,112 cycles, fixed
-     - top bench ``workload``
-   * - MBIST run
-     - about 2,590 cycles, limit 3,000
-     - top bench ``mbist``
-   * - engine outline and utilization
-     - 202 x 101 um, 53%
-     - engine layout run
-   * - die
-     - 226 x 916 um
-     - top layout run
-   * - cells
-     - about 24,000 an engine, 12,000 to 14,000 in the top
-     - synthesis and layout runs
-   * - setup and hold slack, each mode and corner, each level and flat
-     - at least 0
-     - sign-off timing, flat timing script
-   * - static IR drop
-     - engine at most 1%, top at most 2% (about 1.35% estimated)
-     - sign-off ``ir`` in functional and MBIST modes
-   * - power
-     - about 442 mW
-     - sign-off power from the workload activity
-   * - scan chain length
-     - about 991 registers, spread within 10%
-     - scan shift simulation
-   * - SLVT share
-     - at most 35% of cells
-     - layout runs
+   * - level and workload
+     - power
+     - VDD drop, worst node
+     - VSS drop, worst node
+     - run
+   * - ``ibc_engine``, functional
+     - 71.5 mW
+     - 0.69%, 4.85 mV at the current-block macro ``u_cur.g_macro[1]`` (5.3, 69.6)
+     - 0.67%, 4.69 mV at ``u_cur.g_macro[0]`` (5.3, 40.4)
+     - engine sign-off, ``build/signoff/ibc_engine``
+   * - ``ibc_engine``, MBIST
+     - 67.3 mW
+     - 0.69%, 4.85 mV, as above
+     - 0.67%
+     - ``build/signoff/ibc_engine_mbist``
+   * - ``ibc_top`` with its engines, functional
+     - @TOP_FUNC_POWER@
+     - @TOP_FUNC_VDD@
+     - @TOP_FUNC_VSS@
+     - top sign-off, ``build/signoff/ibc_top``
+   * - ``ibc_top`` with its engines, MBIST
+     - @TOP_MBIST_POWER@
+     - @TOP_MBIST_VDD@
+     - @TOP_MBIST_VSS@
+     - ``build/signoff/ibc_top_mbist``
+
+The top's analysis draws each engine's whole current at one node, the middle
+of the engine's M6 pins, so the engine's own drop adds to the top's figure
+there. The sum of both levels is checked by ``scripts/check_ir_sum.py`` in
+``make project-checks`` against the 3% limit: @IR_SUM@.
+
+.. image:: images/ibc_engine_ir.png
+
+The engine's drop, VDD on the left and VSS on the right, on a scale from 0 (blue)
+to its 1% share (red). The grey areas are the SRAM macros, whose pins the
+analysis does not list.
+
+.. image:: images/ibc_top_ir.png
+
+The top's drop, on a scale from 0 to its 2% share. Each engine's supply node is
+drawn as a square. Both pictures are drawn by ``scripts/ir_map.py`` from the
+voltage files of the sign-off runs named above.
