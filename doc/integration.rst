@@ -764,20 +764,20 @@ these estimates.
      - 0.67%
      - ``build/signoff/ibc_engine_mbist``
    * - ``ibc_top`` with its engines, functional
-     - @TOP_FUNC_POWER@
-     - @TOP_FUNC_VDD@
-     - @TOP_FUNC_VSS@
+     - 583.1 mW
+     - 1.49%, 10.4 mV at the supply node of ``u_eng7`` (121.0, 910.8)
+     - 1.67%, 11.7 mV at the supply node of ``u_eng0`` (121.0, 63.7)
      - top sign-off, ``build/signoff/ibc_top``
    * - ``ibc_top`` with its engines, MBIST
-     - @TOP_MBIST_POWER@
-     - @TOP_MBIST_VDD@
-     - @TOP_MBIST_VSS@
+     - 583.8 mW
+     - 1.49%, 10.4 mV, at ``u_eng7`` as above
+     - 1.67%, 11.7 mV, at ``u_eng0`` as above
      - ``build/signoff/ibc_top_mbist``
 
 The top's analysis draws each engine's whole current at one node, the middle
 of the engine's M6 pins, so the engine's own drop adds to the top's figure
 there. The sum of both levels is checked by ``scripts/check_ir_sum.py`` in
-``make project-checks`` against the 3% limit: @IR_SUM@.
+``make project-checks`` against the 3% limit: 2.18% VDD and 2.34% VSS in both workloads, which passes.
 
 .. image:: images/ibc_engine_ir.png
 

@@ -172,3 +172,90 @@ are byte for byte those of the working build. The engine's whole sign-off gave
 SIGNOFF PASS there. The run was stopped once the top's sign-off had started,
 for time, so the top's figures above come from runs A and B on that same
 layout.
+
+Final run on the rebuilt top
+----------------------------
+
+The top was laid out again from commit ``8f82469``, with the new clock
+structure and trim (runs/top_clock_tree.rst), the new grid
+(runs/top_power_grid.rst), the second MBIST status stage and the engine views
+of the recorded engine sign-off. The first attempt at the whole sign-off
+stopped in the netlist reader::
+
+   ERROR: Cannot add cell `\clk_row_0_channel_feed' because a signal with the
+   same name was already created
+
+The feed buffer of each row's channel and north roots had the name of its
+output net. The net is now named apart (``clk_row_ROW_SIDE_feed_net``), and
+the layout was run again. That changed the routing, and the trim left the east
+station of row 5 behind the mean, where layout run close 8 had passed.
+
+Every check but DRC was run, with ``--record``, into ``build/signoff/ibc_top``,
+and power and IR again under the March into ``build/signoff/ibc_top_mbist``::
+
+   FAIL  clocks       port_skew/func/SS/clk: 0.055892 ns (at most 0.04705),
+                      u_east5.east_valid$_DFF_P_/CLK at 0.5993, mean 0.6551;
+                      35 of 2722 port registers over
+   OPEN  slack        setup/func/SS: -0.036806 ns, w0_data[63] to
+                      u_west0.engine_data[63]; 156 of 9284 endpoints miss
+                      hold/func/SS: -0.025223 ns, u_status.block_count[214]
+                      to u_regs.s_axi_rdata[22]; 25 endpoints miss
+                      hold/func/FF: -0.008012 ns, s_axi_wdata[2] to
+                      u_regs.error_clear[2]; 21 endpoints miss
+   OPEN  electrical   2 pins over; u_eng2/in_data[77] 0.3472 ns,
+                      hold12881/Y 0.3458 ns
+   PASS  ir           drop/VDD 1.49 %, drop/VSS 1.67 % (at most 2)
+   FAIL  gatesim      22 of 24: mbist_traffic from all ones
+
+The two gate-level failures were in the bench. Started from all ones, it took
+the pins' value before reset as a finished run, and then expected
+``MBIST_STATUS`` to read busy. The bench now counts a run only from the end
+of the core reset (commit ``0ddeffa``). Bench and gatesim were run again on
+that commit into ``build/s3_lead_gatesim``: 16 of 16 and 24 of 24 passed.
+
+Sign-off DRC was not run on this layout, because a top DRC takes about two and
+a half hours. It was run on layout run close 3, which has the same grid and
+engine views, into ``build/s3_lead_drc``. On its 490 of 2,450 windows it
+found nothing but the 15 rule classes that stock blocks break too, so it
+failed only on the pending row that listed the old DRC faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run A/B (layout run 19)
+     - final
+   * - setup at SS
+     - -61.4 ps, 324 ends
+     - -36.8 ps, 156 ends
+   * - hold at SS / TT / FF
+     - -11.2 / -24.3 / -34.5 ps
+     - -25.2 / -11.1 / -8.0 ps
+   * - port registers from the mean at SS
+     - 108 ps, 726 over
+     - 55.9 ps, 35 over
+   * - pins over the slew limit
+     - 1
+     - 2
+   * - static drop VDD / VSS
+     - 7.39% / 6.71%
+     - 1.49% / 1.67%
+   * - drop of both levels
+     - 8.1% / 7.4%
+     - 2.18% / 2.34%
+   * - power, functional / MBIST
+     - 585.2 / 585.9 mW
+     - 583.1 / 583.8 mW
+   * - flat setup / hold (SS, FF)
+     - -109.1 / -11.4, -34.6 ps
+     - -81.0 / -26.0, -16.6 ps
+   * - placed cells
+     - 29,564
+     - 25,234
+
+The project checks (``make project-checks``) were run on the final layouts:
+the floorplans, collars, scan trace and flush, SLVT share (10.6%), four-state
+simulations, the March on the final netlists and the IR sum all pass, and
+flat timing fails with the figures above. The engine floorplan check first
+lost the chains at an inverter pair that timing repair put on a scan net. The
+check now follows such pairs, and it was run again and passed.
