@@ -431,6 +431,19 @@ that the logic can load is named. The saturation of ``MBIST_FAIL_COUNT`` at
 at most three of the five reads of a word, 39,936 reads over all 80 macros, so
 the fault model cannot reach it.
 
+Gate-level runs of the top bench
+--------------------------------
+
+Sign-off runs every bench test on the synthesized and the final netlist, from
+three random starts and from all ones, which also fill the bench's own
+uninitialised variables. On the final top layout two ``mbist_traffic`` runs
+failed the ``MBIST_STATUS`` check from cycle 210 on. The bench had set its
+record of a finished run from ``mbist_done`` while the pins still held their
+start values, before the core reset had acted, and then expected the status to
+read busy. The bench now counts a run only from the end of the core reset.
+With that change the RTL bench passed 16 of 16 and the gate-level runs 24 of 24
+(``build/s3_lead_gatesim``, commit ``0ddeffa``). The design was not changed.
+
 Netlist simulations
 -------------------
 
