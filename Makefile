@@ -330,7 +330,8 @@ project-checks:
 	python3 scripts/check_floorplan.py --level ibc_engine --def build/ibc_engine/final.def \
 	  --config flow/ibc_engine/config.mk --require-scan || status=1
 	python3 scripts/check_floorplan.py --level ibc_top --def build/ibc_top/final.def \
-	  --config flow/ibc_top/config.mk --lef build/ibc_engine/views/ibc_engine.lef || status=1
+	  --config flow/ibc_top/config.mk --lef build/ibc_engine/views/ibc_engine.lef \
+	  --block-def build/ibc_engine/final.def --require-scan || status=1
 	python3 scripts/check_collars.py --top ibc_engine build/ibc_engine/final.v || status=1
 	python3 scripts/check_scan_chains.py --top ibc_engine build/ibc_engine/final.v || status=1
 	python3 scripts/check_scan_chains.py --top ibc_top build/ibc_top/final.v build/ibc_engine/final.v || status=1

@@ -187,7 +187,8 @@ def read_def(path):
     for statement in def_statements(text, "SPECIALNETS"):
         special |= set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD \S+)\s+(\w+)\s+\d+", statement))
 
-    return {"units": units, "die": die, "components": components, "pins": pins, "nets": nets,
+    design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+    return {"design": design.group(1) if design else None, "units": units, "die": die, "components": components, "pins": pins, "nets": nets,
             "rows": rows, "special": special}
 
 
@@ -360,30 +361,42 @@ def check_layers(report, design, settings, level):
     report.check(top_supply == supply_top, f"supply straps end on {top_supply} (expected {supply_top})")
 
 
-def trace_chains(design, count):
-    """Follow each scan_in port through SI and QN to its scan_out port; returns flop counts or None."""
+def trace_chains(design, count, block_chains=None):
+    """Follow each scan_in port through SI and QN to its scan_out port; returns flop counts or None.
+
+    At the top a chain also passes lockup latches (D to Q) and an engine (scan_in[j] to scan_out[j]),
+    whose own chain lengths come from block_chains."""
     drives = {}
     loads = {}
     port_net = {}
     for net in design["nets"]:
         for inst, pin in net["terms"]:
+            pin = pin.replace("\\", "")
             if inst == "PIN":
-                port_net[pin.replace("\\", "")] = net["name"]
-            elif pin in ("QN", "Q", "Y"):
+                port_net[pin] = net["name"]
+            elif pin in ("QN", "Q", "Y") or pin.startswith("scan_out["):
                 drives[(inst, pin)] = net["name"]
             else:
                 loads.setdefault(net["name"], []).append((inst, pin))
     masters = {c["name"]: c["master"] for c in design["components"]}
 
-    # the next scan input, past buffers that repair may have put on the way
-    def next_scan_input(net, depth=0):
+    # the next scan element, past buffers that repair may have put on the way: (inst, output pin, flops)
+    def next_element(net, depth=0):
         for inst, pin in loads.get(net, []):
             if pin == "SI":
-                return inst
+                return inst, "QN", 1
+            if pin == "D" and masters.get(inst, "").startswith("DLL"):
+                return inst, "Q", 0
+            match = re.match(r"scan_in\[(\d+)\]$", pin)
+            if match and block_chains is not None and masters.get(inst) in block_chains:
+                lengths = block_chains[masters[inst]]
+                index = int(match.group(1))
+                if index < len(lengths):
+                    return inst, f"scan_out[{index}]", lengths[index]
         if depth < CHAIN_BUFFER_DEPTH:
             for inst, pin in loads.get(net, []):
                 if pin == "A" and masters.get(inst, "").startswith(PASS_CELLS):
-                    found = next_scan_input(drives.get((inst, "Y")), depth + 1)
+                    found = next_element(drives.get((inst, "Y")), depth + 1)
                     if found:
                         return found
         return None
@@ -406,22 +419,25 @@ def trace_chains(design, count):
         length = 0
         seen = set()
         while True:
-            flop = next_scan_input(net)
-            if flop is None or flop in seen:
+            found = next_element(net)
+            if found is None or (found[0], found[1]) in seen:
                 break
-            seen.add(flop)
-            length += 1
-            net = drives.get((flop, "QN"))
+            inst, pin, flops = found
+            seen.add((inst, pin))
+            length += flops
+            net = drives.get((inst, pin))
         if length == 0 or not reaches(net, out):
             return None
         lengths.append(length)
     return lengths
 
 
-def check_scan(report, design, lef, level, required):
+def check_scan(report, design, lef, level, required, block_chains=None):
     count = LEVELS[level]["chains"]
     flops = sum(1 for c in design["components"] if c["master"].startswith("SDF"))
-    lengths = trace_chains(design, count)
+    if block_chains:
+        flops += sum(sum(block_chains[c["master"]]) for c in design["components"] if c["master"] in block_chains)
+    lengths = trace_chains(design, count, block_chains)
     if lengths is None:
         report.check(not required, f"scan chains not stitched ({flops} scan flops)")
         return
@@ -463,6 +479,8 @@ def main(argv=None):
     parser.add_argument("--config", required=True, help="the level's flow config.mk")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the engine's abstract")
     parser.add_argument("--require-scan", action="store_true", help="fail when the chains are not stitched")
+    parser.add_argument("--block-def", action="append", default=[],
+                        help="routed DEF of a hardened block, whose chains the top's chains pass through")
     parser.add_argument("--global-placement", action="store_true",
                         help="the DEF is not legalized: keep-outs are judged by its rows alone")
     args = parser.parse_args(argv)
@@ -487,7 +505,18 @@ def main(argv=None):
     check_macros(report, design, settings, lef, not args.global_placement)
     check_pins(report, design, LEVELS[args.level]["sides"])
     check_layers(report, design, settings, args.level)
-    check_scan(report, design, lef, args.level, args.require_scan)
+    block_chains = {}
+    for path in args.block_def:
+        if not Path(path).is_file():
+            print(f"FAIL  {path} does not exist")
+            return 1
+        block = read_def(path)
+        lengths = trace_chains(block, LEVELS[block["design"]]["chains"]) if block.get("design") in LEVELS else None
+        if lengths is None:
+            print(f"FAIL  no stitched scan chains in {path}")
+            return 1
+        block_chains[block["design"]] = lengths
+    check_scan(report, design, lef, args.level, args.require_scan, block_chains)
     if args.level == "ibc_top":
         check_top(report, design, settings, lef)
 

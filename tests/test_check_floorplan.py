@@ -4,6 +4,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BAD = ROOT / "tests" / "cases" / "floorplan_bad"
+sys.path.insert(0, str(ROOT / "scripts"))
 
 
 def run_check(case):
@@ -35,3 +36,35 @@ def test_missing_def_fails(tmp_path):
     result = run_check(tmp_path)
     assert result.returncode == 1
     assert "does not exist" in result.stdout
+
+
+def top_design(broken=False):
+    nets = [
+        ("scan_in_0", [("PIN", "scan_in[0]"), ("f0", "SI")]),
+        ("f0_qn", [("f0", "QN"), ("lock_in", "D")]),
+        ("lock_in_q", [("lock_in", "Q"), ("u_e", "scan_in[0]")]),
+        ("e_out", [("u_e", "scan_out[0]"), ("lock_out", "D")]),
+        ("lock_out_q", [("lock_out", "Q"), ("buf", "A")]),
+        ("scan_out_0", [("buf", "Y"), ("PIN", "scan_out[0]")]),
+    ]
+    if broken:
+        nets[2] = ("lock_in_q", [("lock_in", "Q")])
+    components = [
+        {"name": "f0", "master": "SDFHx1_ASAP7_75t_R"},
+        {"name": "lock_in", "master": "DLLx1_ASAP7_75t_R"},
+        {"name": "lock_out", "master": "DLLx1_ASAP7_75t_R"},
+        {"name": "buf", "master": "BUFx2_ASAP7_75t_R"},
+        {"name": "u_e", "master": "ibc_engine"},
+    ]
+    return {"nets": [{"name": n, "terms": t, "layers": set()} for n, t in nets], "components": components}
+
+
+def test_top_chain_passes_latches_and_engine():
+    import check_floorplan
+    assert check_floorplan.trace_chains(top_design(), 1, {"ibc_engine": [40, 41, 40, 40]}) == [41]
+
+
+def test_top_chain_broken_at_engine_fails():
+    import check_floorplan
+    assert check_floorplan.trace_chains(top_design(broken=True), 1, {"ibc_engine": [40, 41, 40, 40]}) is None
+    assert check_floorplan.trace_chains(top_design(), 1) is None
