@@ -158,6 +158,113 @@ The planted cell above gave::
    equiv_random: cycle 0 u_mbist.cycle_ones[2][0] rtl 0 netlist 1
    equiv_random: cycle 1 u_mbist.cycle_ones[2][0] rtl 0 netlist 1
 
+Synthesis settings
+------------------
+
+Synthesis was run again on the RTL of ``c25ed00`` with settings that act on
+``ibc_top_mbist`` alone, to see whether a netlist that keeps more of the
+RTL's additions lets the rtl check decide the 30 registers. Each netlist was
+placed by ``make place`` with ``LAYOUT_THREADS=4``, its placed DEF was given
+to sign-off as ``final.def``, and sign-off ran ``--only rtl`` on the build
+folder (``-D layout=...``).
+
+Synthesis has no setting that chooses the form of an adder. It shapes a sum
+by timing and the library, and builds each engine count and the cycle sum as
+one carry-save tree of full adders. The check reads the RTL with Yosys, whose
+read script in the run folder merges each chain of additions into one sum of
+many operands, and that sum is built as a carry-save tree too, with the
+operands grouped in another order. A Yosys reading of the ``ones`` function
+with the same passes groups flags 0, 1 and 3 and flags 5, 7 and 9 of an engine
+in its first full adders, where synthesis took flags 0, 2 and 3 and flags 4,
+5 and 6 for engine 0. Bit 0 of a count is then the parity of ten flags taken
+in two unlike orders, and the trees share no inner point but their inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setting
+     - standard cells
+     - cell area (um2)
+     - cells in the count cones
+     - undecided registers
+   * - ``build/h_synth``
+     - none, as committed
+     - 12,695
+     - 1,935.2
+     - 278
+     - 30
+   * - ``build/h_synth_keepflat``
+     - ``ibc_top_mbist`` kept as a module, netlist written flat
+     - 12,790
+     - 1,919.9
+     - 271
+     - 30
+   * - ``build/h_synth_cut``
+     - nets ``u_mbist.window_fail`` kept, so that no adder takes in the
+       ``log_window`` gate
+     - 12,607
+     - 1,912.2
+     - 286
+     - 29, ``engine_ones[18]`` decided
+   * - ``build/h_synth_cutsum``
+     - nets ``u_mbist.window_fail`` and ``u_mbist.next_ones`` kept
+     - 12,598
+     - 1,910.9
+     - 289
+     - 29, ``cycle_ones[1]`` decided
+
+The cone figure counts the cells of ``synth.v`` between the D pins of the 39
+count registers and the registers that feed them (231 for the engine counts
+and 47 for ``cycle_ones`` as committed). Each run of the
+table has its sign-off folder beside it (``build/h_synth_so``,
+``build/h_synth_keepflat_so`` and so on). The single register that each of
+the last two runs decided came from the new grouping that any change of
+the netlist draws, not from the kept nets: with ``next_ones`` kept as well,
+``engine_ones[18]`` was undecided again. The 79 full adders of the top stayed
+79 in every run.
+
+Two further settings gave no layout to check. With ``ibc_top_mbist`` kept
+as a module of the netlist (``build/h_synth_keep``, 2,211 of the 12,790
+standard cells, 732 of them flops), its count trees were full-adder trees as
+before, and the layout stopped at macro placement, because the floorplan's
+fences name the module's registers by their flat names::
+
+   Error: macro_place.tcl, 6 fence u_west7.skid_valid$_DFFE_PP_ holds no register of {^u_mbist\.u_bus\.leaf\[1\]} {^u_mbist\.u_return\.leaf\[1\d\]}
+
+Leaving out the rewrites that are hardest to prove acts on the whole design
+only, and gave the committed netlist byte for byte.
+
+The synthesis script is therefore unchanged. The committed flow in
+``build/h_synth`` gave these sign-off lines (``build/h_synth_so``, ``--only
+rtl,equiv``)::
+
+   OPEN  equiv        5 of 6 items passed, 117 s
+           fail macros: 32 of 1224 macro inputs differ from the synthesised netlist: u_eng7/scan_in[0], ...
+   OPEN  rtl          4 of 6 items passed, 143 s
+           error registers: 30 of 4010 registers' next states are undecided, with differences elsewhere: u_mbist.cycle_ones[1], ...
+
+The equiv check proves every register of the placed netlist equal to
+``synth.v``. The project's equivalence target proves ``synth.v`` equal to
+the RTL with registers not paired one to one
+(``build/h_synth/equivalence_synth``, 7.6 s), and it now reads the engine's
+Liberty without a path on the command line. Sign-off rests an undecided
+register on its random runs, but reports these as errors "with differences
+elsewhere", which are the 32 engine scan inputs of the macros rows. The row
+``rtl:registers`` therefore stays until the engine scan inputs are accepted
+or the counts are proved by other means.
+
+These runs did not route the top. The placed netlist holds the scan stitch
+and lockup latches of the routed one, so the rtl check saw the same
+differences, but the layout ran on four threads where the committed flow
+takes eight. ``make place`` ended each run with exit code 2, because its
+message check counts three unconstrained endpoints at the first stages of the
+synchronizers ``u_mbist.u_start_sync``, ``u_reset.u_axi_sync`` and
+``u_reset.u_core_sync``.
+The same warning stands in the floorplan log of ``build/ibc_top``. Other
+seeds of synthesis were not tried, since a grouping found by a seed would not
+survive the next change of the RTL or the constraints.
+
 Result
 ------
 
