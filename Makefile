@@ -110,7 +110,10 @@ PLACE_SETTINGS = $(LEVEL) $(VT_FLAVOURS) $(LAYOUT_DONT_USE) $(LAYOUT_THREADS)
 BLOCK_VIEWS_ibc_top = $(wildcard build/ibc_engine/views/*)
 FLOORPLAN_SCRIPTS_ibc_engine := scripts/floorplan_engine.py
 FLOORPLAN_SCRIPTS_ibc_top := scripts/floorplan_engine.py scripts/floorplan_top.py
-FLOW_INPUTS = $(wildcard flow/$(LEVEL)/* flow/common/*) $(FLOORPLAN_SCRIPTS_$(LEVEL)) $(BLOCK_VIEWS_$(LEVEL))
+# scripts that the top's final stage runs beside the router
+STAGE_SCRIPTS_ibc_top := scripts/clock_latency.tcl scripts/eco_timing.tcl scripts/eco_plan.py scripts/check_floorplan.py
+FLOW_INPUTS = $(wildcard flow/$(LEVEL)/* flow/common/*) $(FLOORPLAN_SCRIPTS_$(LEVEL)) $(STAGE_SCRIPTS_$(LEVEL)) \
+	$(BLOCK_VIEWS_$(LEVEL))
 
 .PHONY: place
 place: synth
@@ -221,6 +224,23 @@ layout: synth
 	cp $(SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	echo "layout of $(LEVEL) to GDS, logs in $(LAYOUT_WORK)/logs"
 	timeout $(TIME_LIMIT) $(call flow_make,$(LAYOUT_WORK)) finish > $(OUT)/layout.log 2>&1 || { tail -30 $(OUT)/layout.log; exit 1; }
+	cp $(LAYOUT_RESULTS)/6_final.odb $(OUT)/final.odb
+	cp $(LAYOUT_RESULTS)/6_final.gds $(OUT)/final.gds
+	LAYOUT_DB=$(OUT)/final.odb LAYOUT_DEF=$(OUT)/final.def LAYOUT_NETLIST=$(OUT)/final.v \
+	  $(call route_script,scripts/export_layout.tcl) > $(OUT)/final.export.log 2>&1
+	$(STAMP) commit $(OUT)/.layout.sha256
+
+# The final stage again on the routed database of the last layout (clock trim and timing ECO of
+# the top), where only that stage's scripts changed. The stamp then covers the whole layout, as a
+# whole run from the same inputs gives the same result.
+.PHONY: layout-finish
+layout-finish:
+	[ -f $(LAYOUT_RESULTS)/6_1_fill.odb ] || { echo "$(LEVEL): no routed database in $(LAYOUT_RESULTS)"; exit 1; }
+	$(STAMP) check $(OUT)/.layout.sha256 --settings '$(PLACE_SETTINGS)' --out $(OUT)/final.def \
+	  $(OUT)/synth.v $(SDC) $(FLOW_CONFIG) $(FLOW_INPUTS) scripts/export_layout.tcl tools/tools.mk || [ $$? = 1 ]
+	rm -f $(LAYOUT_WORK)/logs/asap7/$(LEVEL)/base/6_report.* $(LAYOUT_WORK)/logs/asap7/$(LEVEL)/base/6_1_merge.* $(LAYOUT_RESULTS)/6_final.* $(LAYOUT_RESULTS)/6_1_merged.gds $(OUT)/final.*
+	echo "final stage of $(LEVEL) again, log in $(OUT)/layout_finish.log"
+	timeout $(TIME_LIMIT) $(call flow_make,$(LAYOUT_WORK)) finish > $(OUT)/layout_finish.log 2>&1 || { tail -30 $(OUT)/layout_finish.log; exit 1; }
 	cp $(LAYOUT_RESULTS)/6_final.odb $(OUT)/final.odb
 	cp $(LAYOUT_RESULTS)/6_final.gds $(OUT)/final.gds
 	LAYOUT_DB=$(OUT)/final.odb LAYOUT_DEF=$(OUT)/final.def LAYOUT_NETLIST=$(OUT)/final.v \
@@ -355,6 +375,15 @@ project-checks:
 	  done
 	done
 	exit $$status
+
+# the timing ECO's last tables against sign-off's on the same layout, worst 100 ends each way
+ECO_TABLES = $(lastword $(sort $(wildcard $(LAYOUT_WORK)/objects/asap7/$(LEVEL)/base/eco/round_*)))
+ECO_SIGNOFF ?= $(SIGNOFF_OUT)/$(LEVEL)
+
+.PHONY: eco-compare
+eco-compare:
+	[ -n "$(ECO_TABLES)" ] || { echo "$(LEVEL): no timing ECO tables under $(LAYOUT_WORK)"; exit 1; }
+	python3 scripts/eco_compare.py --stage $(ECO_TABLES) --signoff $(ECO_SIGNOFF)/timing --table $(OUT)/eco_compare.tsv
 
 .PHONY: signoff
 signoff:

@@ -67,3 +67,11 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/write_routed_def.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_pre.tcl
 # rounds of the clock trim on extracted wires before the final report
 export CLOCK_TRIM_ROUNDS = 2
+
+# post-route timing ECO, after the clock trim
+# Its timer read the same slacks as sign-off to 0.01 ps over the 100 worst ends of every check on
+# the layout of release 1.0 (runs/top_eco.rst), so the margins only cover that rounding. The hold
+# uncertainty of 8 ps is in the constraints that both read.
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.1
+export ECO_ROUNDS = 4
