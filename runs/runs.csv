@@ -103,3 +103,4 @@ close 6,ibc_top,GDS (final step of close 5 again; hold cells released chain by c
 close 7,ibc_top,GDS (hold cells released from register ends; 15 ps margin),-31.4 (sign-off),-1780 (sign-off),-17.5 FF (sign-off),0 edges short,,,runs/top_clock_tree.rst
 close 8,ibc_top,GDS (final step of close 5 again; constraints read on extracted wires; 25 ps margin),-37.7 (sign-off),-2437 (sign-off),-16.4 SS (sign-off),0 edges short,,,runs/top_clock_tree.rst
 top final,ibc_top,GDS (layout at 8f82469; whole sign-off but DRC),-36.8 (sign-off),-1979 (sign-off),-25.2 SS (sign-off),0 edges short,not run (close 3: pass),3442.9,runs/top_signoff.rst
+eco 1,ibc_top,GDS (timing ECO on the routed database of release 1.0; 2 rounds of edits),+0.1 (sign-off),0 (sign-off),+0.2 SS (sign-off),0 edges short,running,,runs/top_eco.rst
