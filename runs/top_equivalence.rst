@@ -303,3 +303,28 @@ that commit on, the rtl check of layout run 19 fails on
 ``u_regs.s_axi_rdata``, as in ``build/s3_equiv_base``, until the top is laid
 out again from that RTL. The findings above must then be confirmed on the
 new layout.
+
+Engine scan inputs held in the comparison
+-----------------------------------------
+
+Sign-off's ``[[inserted]]`` table takes instance pins under ``hold``, which
+fixes their value on both sides of the functional comparison, where it refused
+them under ``ports``. The configuration now holds the 32 engine scan inputs at
+0 beside ``scan_en`` and ``scan_mode``::
+
+   hold = { scan_en = 0, scan_mode = 0, "u_eng*/scan_in*" = 0 }
+
+An engine takes its scan inputs only in shift, so the functional comparison
+loses nothing by it. The scan path itself stays with ``make scan-flush`` and
+``scripts/check_scan_chains.py``. Run on the routed top of run eco 1
+(``runs/top_eco.rst``) with ``--only rtl,equiv``, in ``build/s4_eco/so_eq``::
+
+   PASS  equiv        6 of 6 items passed, 67 s
+           note: compared only with scan_en = 0, scan_mode = 0, u_eng*/scan_in* = 0
+   PASS  rtl          6 of 6 items passed, 77 s
+           note: compared only with scan_en = 0, scan_mode = 0, u_eng*/scan_in* = 0
+
+With the differences at the engine scan inputs gone, the rtl check settles the
+30 MBIST count registers on its random runs, as its documentation describes
+for points that its proof leaves undecided, and ``rtl:registers`` passes. The
+two tool rows and the row of the count registers leave ``signoff/pending``.

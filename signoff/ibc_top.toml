@@ -83,10 +83,10 @@ input_ns = [0.0, 0.940]
 output_ns = [0.0, 0.940]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_eng*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added after the floorplan; in the RTL scan_out carries the engines' tied-off outputs"
+reason = "scan flops, chains and lockup latches are added after the floorplan; in the RTL scan_out carries the engines' tied-off outputs, and the stitch feeds each engine scan input from a top segment through a lockup latch instead of its port, so those inputs are held in the functional comparison"
 
 [[crossing]]
 scheme = "reset"
