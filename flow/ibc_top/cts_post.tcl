@@ -50,6 +50,7 @@ clock_balance::follow_axi 16 {estimate_parasitics -placement}
 # share of new cells allows, so the share is raised.
 # The platform bars the HB delay cells along with its other xp cells. Freed, they took hold repair on
 # the same placement from 7,105 buffers to 3,195 cells, most of them on the west port paths.
+source [file join [file dirname [info script]] keep_port_buffers.tcl]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 60
 

@@ -1,22 +1,6 @@
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 
-# Timing repair after the tree frees the HB delay cells, and left alone it turned 1,640 port buffers
-# into HB1 cells, which then carried hold delay on every port path. Port buffers keep their buffer
-# cell, and hold padding goes behind them. The scan ports are left free, since the stitch replaces
-# their buffers.
-foreach port [[ord::get_db_block] getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [string match scan_* [$port getName]]} {
-    continue
-  }
-  foreach term [$net getITerms] {
-    if {[regexp {^(input|output)\d+$} [[$term getInst] getName]]} {
-      [$term getInst] setDoNotTouch 1
-    }
-  }
-}
-
 # A port buffer joins the fence of the logic on its inner net. Left free, the placer kept the west
 # and east port buffers out of the station fences, which fill the channel beside each engine, and put
 # them in the gaps between engines or across the column, so that every port net ran the length of the
