@@ -112,6 +112,7 @@ proc group_of {name} {
 
 # registers by clock, blocks and macros aside
 set registers [dict create]
+set instances [dict create]
 set clocks {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -123,6 +124,7 @@ foreach clock [all_clocks] {
     set time [latency $pin]
     if {$time ne ""} {
       dict set registers [get_full_name $instance] [list $name $time]
+      dict set instances [get_full_name $instance] $instance
     }
   }
   lappend clocks $name [get_property $clock period]
@@ -132,12 +134,121 @@ if {[dict size $registers] == 0} {
   exit 1
 }
 
-# every register's latency, for the layout's clock trim
+# registers on port paths; the asynchronous inputs end at synchronizers,
+# which have no budget against the clock
+set asynchronous [get_ports -quiet [setting CLOCK_ASYNC_PORTS {rst_n s_axi_aresetn mbist_start}]]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[lsearch -exact $asynchronous $port] < 0} {
+    lappend inputs $port
+  }
+}
+set on_ports [dict create]
+foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+  if {[get_ports -quiet [get_full_name $pin]] eq ""} {
+    dict set on_ports [get_full_name [$pin instance]] 1
+  }
+}
+
+# Registers with a data path to or from a register of another clock. The cones are traced from the
+# registers of the smaller clocks only, which finds every pair while there are two clocks.
+set counts [dict create]
+dict for {name entry} $registers {
+  dict incr counts [lindex $entry 0]
+}
+set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+set crossing [dict create]
+dict for {name entry} $registers {
+  set clock [lindex $entry 0]
+  if {$clock eq $largest} {
+    continue
+  }
+  set instance [dict get $instances $name]
+  set ends {}
+  set outputs [get_pins -quiet -of_objects $instance -filter "direction == output"]
+  if {[llength $outputs]} {
+    lappend ends {*}[get_fanout -from $outputs -endpoints_only]
+  }
+  set data [get_pins -quiet -of_objects $instance -filter "direction == input"]
+  if {[llength $data]} {
+    lappend ends {*}[get_fanin -to $data -startpoints_only]
+  }
+  foreach pin $ends {
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+      continue
+    }
+    set other [get_full_name [$pin instance]]
+    if {[dict exists $registers $other] && [lindex [dict get $registers $other] 0] ne $clock} {
+      dict set crossing $name 1
+      dict set crossing $other 1
+    }
+  }
+}
+
+# block clock pins, each with its own latency and the block's insertion delay
+set block_insertion [setting CLOCK_BLOCK_INSERTION ""]
+set block_delay [dict create]
+foreach lib $block_libs {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\ycell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell]} {
+    puts "FAIL  no cell in $lib"
+    exit 1
+  }
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s+cell_rise\(\w+\) \{\s+values\("([0-9.]+)} $kind]
+    if {![regexp $pattern $text -> found($kind)]} {
+      puts "FAIL  no $kind clock tree path in $lib"
+      exit 1
+    }
+  }
+  # without a measured register mean, the mid-range of the view's clock tree paths
+  if {$block_insertion ne ""} {
+    dict set block_delay $cell $block_insertion
+  } else {
+    dict set block_delay $cell [expr {($found(min) + $found(max)) / 2.0}]
+  }
+}
+set block_pins {}
+foreach instance [[ord::get_db_block] getInsts] {
+  set cell [[$instance getMaster] getName]
+  if {![dict exists $block_delay $cell]} {
+    continue
+  }
+  foreach term [$instance getITerms] {
+    if {[$term getIoType] ne "INPUT"} {
+      continue
+    }
+    set pin [get_pins -quiet "[$instance getName]/[[$term getMTerm] getName]"]
+    if {$pin eq "" || [get_property $pin clocks] eq ""} {
+      continue
+    }
+    set time [latency $pin]
+    if {$time ne ""} {
+      lappend block_pins [list [get_full_name $pin] [get_name [lindex [get_property $pin clocks] 0]] $time [dict get $block_delay $cell]]
+    }
+  }
+}
+
+# Every register's latency, with its flags (port, crossing), and every block pin, for the layout's
+# clock trim.
 set register_list [setting CLOCK_REGISTERS ""]
 if {$register_list ne ""} {
   set channel [open $register_list w]
   dict for {name entry} $registers {
-    puts $channel "$name [join $entry { }]"
+    set flags {}
+    if {[dict exists $on_ports $name]} {
+      lappend flags port
+    }
+    if {[dict exists $crossing $name]} {
+      lappend flags crossing
+    }
+    puts $channel "$name [join $entry { }] [expr {[llength $flags] ? [join $flags ,] : "-"}]"
+  }
+  foreach entry $block_pins {
+    lassign $entry pin clock time inside
+    puts $channel "$pin $clock $time block $inside"
   }
   close $channel
 }
@@ -164,43 +275,6 @@ if {$hold_list ne ""} {
   close $channel
 }
 
-# insertion delay inside a block, the mean of its shortest and longest clock
-# path in the view of this corner
-set block_delay [dict create]
-foreach lib $block_libs {
-  set channel [open $lib]
-  set text [read $channel]
-  close $channel
-  if {![regexp {\ycell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell]} {
-    puts "FAIL  no cell in $lib"
-    exit 1
-  }
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s+cell_rise\(\w+\) \{\s+values\("([0-9.]+)} $kind]
-    if {![regexp $pattern $text -> found($kind)]} {
-      puts "FAIL  no $kind clock tree path in $lib"
-      exit 1
-    }
-  }
-  dict set block_delay $cell [expr {($found(min) + $found(max)) / 2.0}]
-}
-
-# registers on port paths; the asynchronous inputs end at synchronizers,
-# which have no budget against the clock
-set asynchronous [get_ports -quiet [setting CLOCK_ASYNC_PORTS {rst_n s_axi_aresetn mbist_start}]]
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[lsearch -exact $asynchronous $port] < 0} {
-    lappend inputs $port
-  }
-}
-set on_ports [dict create]
-foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
-  if {[get_ports -quiet [get_full_name $pin]] eq ""} {
-    dict set on_ports [get_full_name [$pin instance]] 1
-  }
-}
-
 # group table
 set groups [dict create]
 dict for {name entry} $registers {
@@ -214,27 +288,10 @@ dict for {key times} $groups {
   set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
   lappend lines [list $group $clock $count [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
 }
-foreach instance [[ord::get_db_block] getInsts] {
-  set cell [[$instance getMaster] getName]
-  if {![dict exists $block_delay $cell]} {
-    continue
-  }
-  foreach term [$instance getITerms] {
-    if {[$term getIoType] ne "INPUT"} {
-      continue
-    }
-    set pin [get_pins -quiet "[$instance getName]/[[$term getMTerm] getName]"]
-    if {$pin eq "" || [get_property $pin clocks] eq ""} {
-      continue
-    }
-    set time [latency $pin]
-    if {$time eq ""} {
-      continue
-    }
-    set inside [expr {$time + [dict get $block_delay $cell]}]
-    lappend lines [list "[get_full_name $pin] + [format %.1f [dict get $block_delay $cell]]" \
-      [get_name [lindex [get_property $pin clocks] 0]] 1 $inside $inside $inside]
-  }
+foreach entry $block_pins {
+  lassign $entry pin clock time delay
+  set inside [expr {$time + $delay}]
+  lappend lines [list "$pin + [format %.1f $delay]" $clock 1 $inside $inside $inside]
 }
 set table [list [format "%-40s %-8s %6s %8s %8s %8s" group clock count min mean max]]
 foreach line [lsort -dictionary -index 0 $lines] {
@@ -284,6 +341,34 @@ foreach {clock period} $clocks {
     $verdict $corner $clock $mean $count $worst $worst_name $over $limit]
   puts $line
   lappend summary $line
+}
+
+# each smaller clock against the registers of other clocks that it exchanges data with, for the
+# record; the crossing paths are timed as synchronous
+foreach {clock period} $clocks {
+  if {$clock eq $largest} {
+    continue
+  }
+  set own {}
+  set others {}
+  dict for {name entry} $registers {
+    if {![dict exists $crossing $name]} {
+      continue
+    }
+    if {[lindex $entry 0] eq $clock} {
+      lappend own [lindex $entry 1]
+    } else {
+      lappend others [lindex $entry 1]
+    }
+  }
+  if {[llength $own] && [llength $others]} {
+    set own_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    set other_mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+    set line [format "crossing  %s %s: %d registers at %.1f ps, %d registers of other clocks at %.1f ps, %+.1f ps" \
+      $corner $clock [llength $own] $own_mean [llength $others] $other_mean [expr {$own_mean - $other_mean}]]
+    puts $line
+    lappend summary $line
+  }
 }
 
 if {$report ne ""} {

@@ -45,3 +45,13 @@ def test_missing_layout_fails():
     result = clock_latency(CLOCK_LAYOUT=str(CASE / "none.def"))
     assert result.returncode == 1
     assert "FAIL  missing" in result.stdout
+
+
+def test_register_list_marks_port_registers(tmp_path):
+    listing = tmp_path / "registers"
+    result = clock_latency(CLOCK_SKEW_LIMIT="60", CLOCK_REGISTERS=str(listing))
+    assert result.returncode == 0, result.stdout[-2000:]
+    lines = {line.split()[0]: line.split() for line in listing.read_text().splitlines()}
+    assert lines["near_reg"][1] == "clk" and lines["near_reg"][3] == "port"
+    assert lines["far_reg"][3] == "port"
+    assert float(lines["far_reg"][2]) > float(lines["near_reg"][2])
