@@ -58,6 +58,7 @@ proc trunk_branch {name engines from_y input} {
     set engine [lindex $engines 0 1]
     regsub {^u_eng} [$engine getName] {} row
     dict set ::taps $row [trunk_buffer clk_tap_$row $from_y $input]
+    dict set ::tap_inputs $row $input
     dict set ::tap_y $row [expr {int($from_y)}]
     return
   }
@@ -72,6 +73,7 @@ foreach entry $engines {
 }
 set ::taps [dict create]
 set ::tap_y [dict create]
+set ::tap_inputs [dict create]
 trunk_branch clk_trunk $engines [middle_of $engines] $clock_net
 
 # Each tap drives its engine's clk pin and the roots of its row's register trees: the west
@@ -128,7 +130,9 @@ foreach entry $engines {
     set root [odb::dbInst_create $block $root_master clk_row_${row}_$side]
     $root setLocation {*}$location
     $root setPlacementStatus PLACED
-    if {$side in {west east}} {
+    if {$side eq "east"} {
+      [$root findITerm A] connect [dict get $::tap_inputs $row]
+    } elseif {$side eq "west"} {
       [$root findITerm A] connect $tap
     } else {
       # a feed beside the tap drives the long wire, so that every tap sees the same loads
@@ -198,9 +202,22 @@ proc axi_buffer {name master x y input terms} {
   return $output
 }
 
-set xs [lmap term $north_terms {lindex [$term getAvgXY] 1}]
-set axi_north [axi_buffer axi_root_north BUFx16f_ASAP7_75t_R [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $north_y $axi_net $north_terms]
+# The north tree waits for the core's mean behind hops of BUFx24 cells at the trunk's wire rule,
+# which run east along the north channel and back, because a chain of small delay cells slows down
+# more than the core's tree from FF to SS: 27 BUFx4f cells put the AXI registers 43 ps after the
+# core at SS and 30 ps before it at FF. Wire and large cells in the same share as in the trunk keep
+# the two together, and delay cells before the root make up the rest.
 set port_box [[lindex [[$block findBTerm s_axi_aclk] getBPins] 0] getBBox]
+set hop_reach [expr {120 * $units}]
+set hop_input $axi_net
+set hop_nets {}
+for {set hop 0} {$hop <= 4} {incr hop} {
+  set x [expr {[$port_box xMin] + ($hop % 2) * $hop_reach}]
+  set hop_input [axi_buffer axi_hop_$hop BUFx24_ASAP7_75t_R $x $north_y $hop_input {}]
+  lappend hop_nets [$hop_input getName]
+}
+set xs [lmap term $north_terms {lindex [$term getAvgXY] 1}]
+set axi_north [axi_buffer axi_root_north BUFx16f_ASAP7_75t_R [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $north_y $hop_input $north_terms]
 set chain [axi_buffer axi_column_root BUFx24_ASAP7_75t_R [$port_box xMin] $north_y $axi_net {}]
 set chain_nets [list [$chain getName]]
 set step 0
@@ -213,8 +230,9 @@ foreach entry [lsort -real -decreasing -index 0 $column_terms] {
 puts "axi_clk: [llength $north_terms] registers in the north, [llength $column_terms] on the column chain"
 global_connect
 
-# The chain's hops of 121 um took up to 110 ps at FF on single-width wire, so it takes the trunk's rule.
-foreach name $chain_nets {
+# The chain's hops of 121 um took up to 110 ps at FF on single-width wire, so they and the north
+# hops take the trunk's rule.
+foreach name [concat $chain_nets $hop_nets] {
   assign_ndr -ndr clock_trunk -net $name
 }
 
