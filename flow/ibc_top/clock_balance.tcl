@@ -1,9 +1,25 @@
-# A root clk_row_ROW_SIDE heads the tree of one group of a row's registers. Its registers are
-# delayed until their mean clock arrival meets that of the row's engine registers, which is the
-# arrival at the engine's clk pin plus the insertion delay of its view.
+# A root clk_row_ROW_SIDE heads the tree of one group of a row's registers. Every group is delayed
+# until its mean clock arrival meets the mean arrival at the engines' registers, which is the mean
+# arrival at the engines' clk pins plus the engine's own register arrival (engine_insertion.tcl).
+# The engine pins are never delayed.
 namespace eval clock_balance {
   variable delay_cell BUFx4f_ASAP7_75t_R
   variable tolerance 10.0
+
+  # Delay in ps of the cells that make up delay chains, at a light load (one root or chain input),
+  # from the libraries of each corner. The HB cells give the coarse steps, and a change of size
+  # among the buffers gives steps of 1 to 5 ps.
+  variable delays {
+    HB4xp67_ASAP7_75t_R {slow 87.0 typical 59.4 fast 43.9}
+    HB3xp67_ASAP7_75t_R {slow 69.1 typical 47.5 fast 35.2}
+    HB2xp67_ASAP7_75t_R {slow 52.7 typical 36.5 fast 27.1}
+    HB1xp67_ASAP7_75t_R {slow 37.9 typical 26.4 fast 19.4}
+    BUFx5_ASAP7_75t_R {slow 32.1 typical 23.7 fast 18.4}
+    BUFx2_ASAP7_75t_R {slow 28.3 typical 20.7 fast 15.8}
+    BUFx4f_ASAP7_75t_R {slow 26.9 typical 19.8 fast 15.2}
+    BUFx3_ASAP7_75t_R {slow 25.4 typical 18.9 fast 14.5}
+    BUFx6f_ASAP7_75t_R {slow 24.3 typical 18.1 fast 14.0}
+  }
 }
 
 proc clock_balance::roots {} {
@@ -42,12 +58,54 @@ proc clock_balance::members {name} {
   return $found
 }
 
+# The delay chain before a pin, nearest cell first: the delay cells that each drive nothing but the
+# next. It is found by structure, so that names given by an earlier run or an edit do not matter.
+# A shared row delay drives several roots and ends the chain, and so do the feeds and the trunk.
+proc clock_balance::chain {inst_name pin} {
+  variable delays
+  set chain {}
+  set term [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
+  while 1 {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set loads 0
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "INPUT"} {
+        incr loads
+      } elseif {[$other getIoType] eq "OUTPUT"} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || $loads != 1 || ![dict exists $delays [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend chain $driver
+    set term [$driver findITerm A]
+  }
+  return $chain
+}
+
+proc clock_balance::cell_delay {master corner} {
+  variable delays
+  return [dict get $delays $master $corner]
+}
+
 # {root {mean target}} at the slow corner
 proc clock_balance::times {} {
   set by_register [dict create]
   dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
     dict set by_register [get_full_name [$pin instance]] $time
   }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "ibc_engine"} {
+      lappend pins [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $::engine_arrival(slow)}]
   set times [dict create]
   foreach name [roots] {
     set total 0.0
@@ -58,37 +116,34 @@ proc clock_balance::times {} {
         incr count
       }
     }
-    if {$count == 0} {
-      continue
+    if {$count > 0} {
+      dict set times $name [list [expr {$total / $count}] $target]
     }
-    regexp {^clk_row_([0-9]+)_} $name -> row
-    set engine [expr {[get_property [get_pins u_eng$row/clk] arrival_max_rise] + $::engine_insertion}]
-    dict set times $name [list [expr {$total / $count}] $engine]
   }
   return $times
 }
 
-# the delay buffer that drives a root, if its own chain has one left
-proc clock_balance::last_delay {name {pattern ""}} {
-  if {$pattern eq ""} {
-    set pattern ${name}_delay*
+# a delay buffer before a pin, in the fence of the pin's cell
+proc clock_balance::delay {inst_name pin {master ""}} {
+  variable delay_cell
+  if {$master eq ""} {
+    set master $delay_cell
   }
-  set driver [[[[ord::get_db_block] findInst $name] findITerm A] getNet]
-  foreach term [$driver getITerms] {
-    set inst [$term getInst]
-    if {[$term getIoType] eq "OUTPUT" && [string match $pattern [$inst getName]]} {
-      return $inst
-    }
+  set buffer [insert_buffer -buffer_cell [get_lib_cells */$master] -load_pins [get_pins $inst_name/$pin] \
+    -buffer_name ${inst_name}_delay -net_name ${inst_name}_delay]
+  set region [[[ord::get_db_block] findInst $inst_name] getRegion]
+  if {$region ne "NULL"} {
+    $region addInst [[ord::get_db_block] findInst [get_full_name $buffer]]
   }
-  return ""
 }
 
-# takes the buffer out and hands its loads to its input net
-proc clock_balance::undelay {name {pattern ""}} {
-  set inst [last_delay $name $pattern]
-  if {$inst eq ""} {
-    return 0
+# takes out the nearest cell of the chain before a pin and hands its loads to its input net
+proc clock_balance::undelay {inst_name pin} {
+  set chain [chain $inst_name $pin]
+  if {![llength $chain]} {
+    return ""
   }
+  set inst [lindex $chain 0]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   foreach term [$output getITerms] {
@@ -99,18 +154,26 @@ proc clock_balance::undelay {name {pattern ""}} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
-  return 1
+  return [$input getName]
 }
 
-# a delay buffer joins its root's fence
-proc clock_balance::delay {name} {
-  variable delay_cell
-  set buffer [insert_buffer -buffer_cell [get_lib_cells */$delay_cell] -load_pins [get_pins $name/A] \
-    -buffer_name ${name}_delay -net_name ${name}_delay]
-  set region [[[ord::get_db_block] findInst $name] getRegion]
-  if {$region ne "NULL"} {
-    $region addInst [[ord::get_db_block] findInst [get_full_name $buffer]]
+# Delay cells to add before a pin so that the gap of each corner, {corner ps}, is best met: the
+# count of coarse and fine cells with the least worst error over the corners.
+proc clock_balance::fit {gaps coarse fine} {
+  set best ""
+  for {set big 0} {$big <= 12} {incr big} {
+    for {set small 0} {$small <= 4} {incr small} {
+      set error 0.0
+      dict for {corner gap} $gaps {
+        set added [expr {$big * [cell_delay $coarse $corner] + $small * [cell_delay $fine $corner]}]
+        set error [expr {max($error, abs($gap - $added))}]
+      }
+      if {$best eq "" || $error < [lindex $best 0] - 0.5} {
+        set best [list $error $big $small]
+      }
+    }
   }
+  return [lrange $best 1 2]
 }
 
 # timer pins that a tap drives
@@ -121,18 +184,20 @@ proc clock_balance::tap_loads {row} {
   }]
 }
 
-# The delay that every group of a row needs goes in once, between the tap and the row's roots,
-# since a chain for each group crowded the west channel beside the tap.
+# The delay that every group on a tap needs goes in once, between the tap and the roots, since a
+# chain for each group crowded the west channel beside the tap. The east roots hang one trunk level
+# higher and keep their own chains.
 proc clock_balance::share {} {
   variable delay_cell
   set gaps [dict create]
   dict for {name entry} [times] {
     lassign $entry time target
-    regexp {^clk_row_([0-9]+)_} $name -> row
-    dict lappend gaps $row [expr {$target - $time}]
+    if {[regexp {^clk_row_([0-9]+)_(west|channel|north)$} $name -> row]} {
+      dict lappend gaps $row [expr {$target - $time}]
+    }
   }
   dict for {row values} $gaps {
-    set count [expr {max(0, int([tcl::mathfunc::min {*}$values] / 25.0))}]
+    set count [expr {max(0, int([tcl::mathfunc::min {*}$values] / 30.0))}]
     set pins [lmap pin [tap_loads $row] {expr {[string match u_eng* [get_full_name $pin]] ? [continue] : $pin}}]
     for {set step 0} {$step < $count} {incr step} {
       insert_buffer -buffer_cell [get_lib_cells */$delay_cell] -load_pins $pins \
@@ -142,8 +207,20 @@ proc clock_balance::share {} {
   }
 }
 
+# A group that comes out later than the engines' registers is reported: the engine pins stay as
+# they are, and such a group needs a faster tree.
+proc clock_balance::report_late {} {
+  variable tolerance
+  dict for {name entry} [times] {
+    lassign $entry time target
+    if {$time > $target + $tolerance} {
+      puts [format "clock balance: %s at %.1f ps stands %.1f ps after the engines' registers" $name $time [expr {$time - $target}]]
+    }
+  }
+}
+
 # Once the routes are known the chains are trimmed both ways, since a group that the placement's
-# estimate balanced can come out up to 60 ps late on global routes.
+# estimate balanced can come out up to 60 ps off on global routes.
 proc clock_balance::trim {rounds update} {
   variable tolerance
   for {set round 0} {$round < $rounds} {incr round} {
@@ -153,9 +230,9 @@ proc clock_balance::trim {rounds update} {
     dict for {name entry} $times {
       lassign $entry time target
       if {$time < $target - $tolerance} {
-        delay $name
+        delay $name A
         set settled 0
-      } elseif {$time > $target + $tolerance && [undelay $name]} {
+      } elseif {$time > $target + $tolerance && [undelay $name A] ne ""} {
         set settled 0
       }
     }
@@ -164,40 +241,11 @@ proc clock_balance::trim {rounds update} {
     }
     eval $update
   }
-}
-
-# Where a station tree comes out later than its engine's registers, as when the engine's own tree
-# is shortened, the engine pins are delayed instead, all to the latest station group, so that the
-# rows stay together.
-proc clock_balance::engines {} {
-  variable delay_cell
-  variable tolerance
-  set times [times]
-  set latest 0.0
-  dict for {name entry} $times {
-    if {[regexp {_(west|east)$} $name]} {
-      set latest [expr {max($latest, [lindex $entry 0])}]
-    }
-  }
-  set targets [dict create]
-  dict for {name entry} $times {
-    regexp {^clk_row_([0-9]+)_} $name -> row
-    dict set targets $row [lindex $entry 1]
-  }
-  dict for {row target} $targets {
-    set count [expr {max(0, int(($latest - $target + $tolerance / 2) / 22.0))}]
-    for {set step 0} {$step < $count} {incr step} {
-      insert_buffer -buffer_cell [get_lib_cells */$delay_cell] -load_pins [get_pins u_eng$row/clk] \
-        -buffer_name u_eng${row}_clk_delay -net_name u_eng${row}_clk_delay
-    }
-    puts [format "engine %s: registers at %.1f ps, latest station group %.1f ps, %d delay buffers" $row $target $latest $count]
-  }
+  report_late
 }
 
 proc clock_balance::run {rounds update} {
   variable tolerance
-  engines
-  eval $update
   share
   eval $update
   for {set round 0} {$round < $rounds} {incr round} {
@@ -208,7 +256,7 @@ proc clock_balance::run {rounds update} {
       lassign $entry time target
       if {$time < $target - $tolerance} {
         for {set step 0} {$step < max(1, int(($target - $time) / 30.0))} {incr step} {
-          delay $name
+          delay $name A
         }
         set settled 0
       }
@@ -218,28 +266,40 @@ proc clock_balance::run {rounds update} {
     }
     eval $update
   }
+  report_late
 }
 
-# axi_clk follows the mean arrival of clk at its registers, within one delay buffer, by buffers
-# taken in or out before the root of its north tree. The enable stages on the column chain keep
-# their place after the chain.
+# axi_clk follows the mean arrival of clk at its registers at the slow and fast corners, by HB4
+# cells and buffers before the root of its north tree, after the north hops of cts_pre.tcl. The
+# enable stages on the column chain keep their place.
 proc clock_balance::follow_axi {rounds update} {
-  variable delay_cell
+  variable tolerance
   for {set round 0} {$round < $rounds} {incr round} {
-    set core [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
-    set axi [::clock_arrival::mean [dict get [::clock_arrival::sinks axi_clk] slow]]
-    puts [format "mean register clock arrival: clk %.1f ps, axi_clk %.1f ps" $core $axi]
-    if {$core - $axi > 20.0} {
-      for {set step 0} {$step < max(1, int(($core - $axi) / 30.0))} {incr step} {
-        insert_buffer -buffer_cell [get_lib_cells */$delay_cell] -load_pins [get_pins axi_root_north/A] \
-          -buffer_name axi_clk_delay -net_name axi_clk_delay
-      }
-    } elseif {$axi - $core > 20.0} {
-      if {![undelay axi_root_north axi_clk_delay*]} {
+    set core [::clock_arrival::sinks clk]
+    set axi [::clock_arrival::sinks axi_clk]
+    set gaps [dict create]
+    foreach corner {slow fast} {
+      dict set gaps $corner [expr {[::clock_arrival::mean [dict get $core $corner]] - [::clock_arrival::mean [dict get $axi $corner]]}]
+    }
+    puts [format "axi_clk against the clk mean: %+.1f ps slow, %+.1f ps fast" [dict get $gaps slow] [dict get $gaps fast]]
+    if {abs([dict get $gaps slow]) <= $tolerance && abs([dict get $gaps fast]) <= $tolerance} {
+      break
+    }
+    if {[dict get $gaps slow] < 0} {
+      if {[undelay axi_root_north A] eq ""} {
         break
       }
     } else {
-      break
+      lassign [fit $gaps HB4xp67_ASAP7_75t_R BUFx4f_ASAP7_75t_R] big small
+      if {$big + $small == 0} {
+        break
+      }
+      for {set step 0} {$step < $small} {incr step} {
+        delay axi_root_north A BUFx4f_ASAP7_75t_R
+      }
+      for {set step 0} {$step < $big} {incr step} {
+        delay axi_root_north A HB4xp67_ASAP7_75t_R
+      }
     }
     eval $update
   }

@@ -35,22 +35,19 @@ puts "clock tree leaves fenced with their registers: $fenced"
 detailed_placement
 estimate_parasitics -placement
 
-# Every group of registers meets its own engine's registers, so the target follows the engine's
-# view and no group waits for another row.
+# register groups against the engines' registers
 source [file join [file dirname [info script]] clock_balance.tcl]
 clock_balance::run 16 {estimate_parasitics -placement}
 
 # axi_clk balanced against clk
-# The AXI tree is built from its own pin in the north and comes out far shorter than the core
-# tree. Paths between the two clocks are timed, so it is delayed at its port to the mean arrival of
-# the core's registers.
+# The platform bars the HB delay cells along with its other xp cells. Freed, they took hold repair on
+# the same placement from 7,105 buffers to 3,195 cells, most of them on the west port paths, and
+# they make the coarse steps of the AXI delay.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 clock_balance::follow_axi 16 {estimate_parasitics -placement}
 
 # Scan shift paths and the west ports need several thousand hold buffers, more than the default
 # share of new cells allows, so the share is raised.
-# The platform bars the HB delay cells along with its other xp cells. Freed, they took hold repair on
-# the same placement from 7,105 buffers to 3,195 cells, most of them on the west port paths.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 60
 
 # Repair removes buffers that it finds of no use, port buffers among them, and sign-off wants a

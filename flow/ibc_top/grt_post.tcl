@@ -18,6 +18,7 @@ set update {
   global_route -start_incremental
 }
 clock_balance::trim 6 $update
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 clock_balance::follow_axi 8 $update
 detailed_placement
 global_route -end_incremental
@@ -26,7 +27,6 @@ estimate_parasitics -global_routing
 # What the tree step left, with no margin: a margin here put hold buffers on port paths that then
 # missed setup (layout run 17).
 global_route -start_incremental
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 0 -max_buffer_percent 60
 source [file join [file dirname [info script]] repair_fences.tcl]
 join_repair_fences
