@@ -4,7 +4,7 @@ CLOCK_OUT = $(OUT)/clock_latency
 CLOCK_LAYOUT ?= $(OUT)/final.def
 # The top's engines count from their mean register arrival of each corner, the figures that the
 # layout balances to; the engine itself needs none.
-block_insertion_ibc_top = $$(echo 'source flow/ibc_top/engine_insertion.tcl; puts $$::engine_arrival($(1))' | tclsh)
+block_insertion_ibc_top = $$(echo "source flow/ibc_top/engine_insertion.tcl; puts \$$::engine_arrival($(1))" | tclsh)
 
 # The router's own timer read layout run clock 4 with sign-off's parasitics
 # 18 ps later at the mean and 18 ps narrower than sign-off, so the check
