@@ -3,21 +3,28 @@
 # arrival at the engines' clk pins plus the engine's own register arrival (engine_insertion.tcl).
 # The engine pins are never delayed.
 namespace eval clock_balance {
-  variable delay_cell BUFx4f_ASAP7_75t_R
+  variable delay_cell BUFx4f_ASAP7_75t_SL
   variable tolerance 10.0
 
   # Delay in ps of the cells that make up delay chains, at a light load (one root or chain input),
-  # from the libraries of each corner. The HB cells give the coarse steps, and a change of size
-  # among the buffers gives steps of 1 to 5 ps.
+  # from the libraries of each corner. SLVT cells slow down from FF to SS as the engine's tree does,
+  # large SLVT buffers less and RVT cells more. The HB cells give the coarse steps, and a change of
+  # size or flavour among the buffers gives steps of 1 to 10 ps.
   variable delays {
+    BUFx24_ASAP7_75t_SL {slow 26.4 typical 21.1 fast 17.9}
+    BUFx16f_ASAP7_75t_SL {slow 20.2 typical 16.1 fast 13.5}
+    BUFx12f_ASAP7_75t_SL {slow 16.3 typical 12.9 fast 10.8}
+    HB4xp67_ASAP7_75t_SL {slow 54.0 typical 40.2 fast 32.4}
+    HB2xp67_ASAP7_75t_SL {slow 33.7 typical 25.1 fast 19.9}
+    HB1xp67_ASAP7_75t_SL {slow 24.6 typical 18.1 fast 14.0}
+    BUFx2_ASAP7_75t_SL {slow 18.5 typical 14.2 fast 11.5}
+    BUFx4f_ASAP7_75t_SL {slow 17.5 typical 13.6 fast 11.0}
+    BUFx6f_ASAP7_75t_SL {slow 15.9 typical 12.4 fast 10.2}
     HB4xp67_ASAP7_75t_R {slow 87.0 typical 59.4 fast 43.9}
-    HB3xp67_ASAP7_75t_R {slow 69.1 typical 47.5 fast 35.2}
     HB2xp67_ASAP7_75t_R {slow 52.7 typical 36.5 fast 27.1}
     HB1xp67_ASAP7_75t_R {slow 37.9 typical 26.4 fast 19.4}
-    BUFx5_ASAP7_75t_R {slow 32.1 typical 23.7 fast 18.4}
     BUFx2_ASAP7_75t_R {slow 28.3 typical 20.7 fast 15.8}
     BUFx4f_ASAP7_75t_R {slow 26.9 typical 19.8 fast 15.2}
-    BUFx3_ASAP7_75t_R {slow 25.4 typical 18.9 fast 14.5}
     BUFx6f_ASAP7_75t_R {slow 24.3 typical 18.1 fast 14.0}
   }
 }
@@ -60,7 +67,7 @@ proc clock_balance::members {name} {
 
 # The delay chain before a pin, nearest cell first: the delay cells that each drive nothing but the
 # next. It is found by structure, so that names given by an earlier run or an edit do not matter.
-# A shared row delay drives several roots and ends the chain, and so do the feeds and the trunk.
+# The feeds and the trunk end it.
 proc clock_balance::chain {inst_name pin} {
   variable delays
   set chain {}
@@ -93,6 +100,17 @@ proc clock_balance::cell_delay {master corner} {
   return [dict get $delays $master $corner]
 }
 
+# clock arrival at a pin at one corner, midway between early and late, as the port budgets take it
+proc clock_balance::pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "clock balance: no arrival of clk at $pin at the $corner corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 # {root {mean target}} at the slow corner
 proc clock_balance::times {} {
   set by_register [dict create]
@@ -102,7 +120,7 @@ proc clock_balance::times {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "ibc_engine"} {
-      lappend pins [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      lappend pins [pin_arrival [get_pins [$inst getName]/clk] slow]
     }
   }
   set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $::engine_arrival(slow)}]
@@ -123,7 +141,9 @@ proc clock_balance::times {} {
   return $times
 }
 
-# a delay buffer before a pin, in the fence of the pin's cell
+# A delay cell before a pin stands beside the pin's cell, in its fence. The long wire to a root
+# amid its registers stays with the feed: a delay cell that drove it took several times its own
+# delay, and a trim that resized it missed by up to 30 ps.
 proc clock_balance::delay {inst_name pin {master ""}} {
   variable delay_cell
   if {$master eq ""} {
@@ -131,10 +151,15 @@ proc clock_balance::delay {inst_name pin {master ""}} {
   }
   set buffer [insert_buffer -buffer_cell [get_lib_cells */$master] -load_pins [get_pins $inst_name/$pin] \
     -buffer_name ${inst_name}_delay -net_name ${inst_name}_delay]
-  set region [[[ord::get_db_block] findInst $inst_name] getRegion]
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name $buffer]]
+  set load [$block findInst $inst_name]
+  $inst setLocation {*}[$load getLocation]
+  set region [$load getRegion]
   if {$region ne "NULL"} {
-    $region addInst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    $region addInst $inst
   }
+  return $inst
 }
 
 # takes out the nearest cell of the chain before a pin and hands its loads to its input net
@@ -176,37 +201,6 @@ proc clock_balance::fit {gaps coarse fine} {
   return [lrange $best 1 2]
 }
 
-# timer pins that a tap drives
-proc clock_balance::tap_loads {row} {
-  set tap [[[ord::get_db_block] findInst clk_tap_$row] findITerm Y]
-  return [lmap term [[$tap getNet] getITerms] {
-    expr {[$term getIoType] eq "INPUT" ? [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] : [continue]}
-  }]
-}
-
-# The delay that every group on a tap needs goes in once, between the tap and the roots, since a
-# chain for each group crowded the west channel beside the tap. The east roots hang one trunk level
-# higher and keep their own chains.
-proc clock_balance::share {} {
-  variable delay_cell
-  set gaps [dict create]
-  dict for {name entry} [times] {
-    lassign $entry time target
-    if {[regexp {^clk_row_([0-9]+)_(west|channel|north)$} $name -> row]} {
-      dict lappend gaps $row [expr {$target - $time}]
-    }
-  }
-  dict for {row values} $gaps {
-    set count [expr {max(0, int([tcl::mathfunc::min {*}$values] / 30.0))}]
-    set pins [lmap pin [tap_loads $row] {expr {[string match u_eng* [get_full_name $pin]] ? [continue] : $pin}}]
-    for {set step 0} {$step < $count} {incr step} {
-      insert_buffer -buffer_cell [get_lib_cells */$delay_cell] -load_pins $pins \
-        -buffer_name clk_row_${row}_delay -net_name clk_row_${row}_delay
-    }
-    puts "row $row: $count shared delay buffers"
-  }
-}
-
 # A group that comes out later than the engines' registers is reported: the engine pins stay as
 # they are, and such a group needs a faster tree.
 proc clock_balance::report_late {} {
@@ -244,20 +238,57 @@ proc clock_balance::trim {rounds update} {
   report_late
 }
 
+# {root {slow gap fast gap}}: how much later each group must come to meet the engines' registers
+proc clock_balance::gaps {} {
+  set sinks [::clock_arrival::sinks clk]
+  set gaps [dict create]
+  foreach corner {slow fast} {
+    set by_register [dict create]
+    dict for {pin time} [dict get $sinks $corner] {
+      dict set by_register [get_full_name [$pin instance]] $time
+    }
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq "ibc_engine"} {
+        lappend pins [pin_arrival [get_pins [$inst getName]/clk] $corner]
+      }
+    }
+    set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $::engine_arrival($corner)}]
+    foreach name [roots] {
+      set times {}
+      foreach register [dict keys [members $name]] {
+        if {[dict exists $by_register $register]} {
+          lappend times [dict get $by_register $register]
+        }
+      }
+      if {[llength $times]} {
+        dict set gaps $name $corner [expr {$target - [tcl::mathop::+ {*}$times] / [llength $times]}]
+      }
+    }
+  }
+  return $gaps
+}
+
+# Each group takes the HB4 cells and buffers that best meet the engines' registers at the slow and
+# fast corners together.
 proc clock_balance::run {rounds update} {
   variable tolerance
-  share
-  eval $update
   for {set round 0} {$round < $rounds} {incr round} {
-    set times [times]
-    puts "clock balance round $round: [lmap {name entry} $times {format {%s %.1f/%.1f} $name {*}$entry}]"
+    set gaps [gaps]
+    puts "clock balance round $round: [lmap {name gap} $gaps {format {%s %+.1f/%+.1f} $name {*}[dict values $gap]}]"
     set settled 1
-    dict for {name entry} $times {
-      lassign $entry time target
-      if {$time < $target - $tolerance} {
-        for {set step 0} {$step < max(1, int(($target - $time) / 30.0))} {incr step} {
-          delay $name A
-        }
+    dict for {name gap} $gaps {
+      if {[dict get $gap slow] <= $tolerance && [dict get $gap fast] <= $tolerance} {
+        continue
+      }
+      lassign [fit $gap HB4xp67_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL] big small
+      for {set step 0} {$step < $small} {incr step} {
+        delay $name A BUFx4f_ASAP7_75t_SL
+      }
+      for {set step 0} {$step < $big} {incr step} {
+        delay $name A HB4xp67_ASAP7_75t_SL
+      }
+      if {$big + $small > 0} {
         set settled 0
       }
     }
@@ -290,15 +321,15 @@ proc clock_balance::follow_axi {rounds update} {
         break
       }
     } else {
-      lassign [fit $gaps HB4xp67_ASAP7_75t_R BUFx4f_ASAP7_75t_R] big small
+      lassign [fit $gaps HB4xp67_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL] big small
       if {$big + $small == 0} {
         break
       }
       for {set step 0} {$step < $small} {incr step} {
-        delay axi_root_north A BUFx4f_ASAP7_75t_R
+        delay axi_root_north A BUFx4f_ASAP7_75t_SL
       }
       for {set step 0} {$step < $big} {incr step} {
-        delay axi_root_north A HB4xp67_ASAP7_75t_R
+        delay axi_root_north A HB4xp67_ASAP7_75t_SL
       }
     }
     eval $update

@@ -36,14 +36,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # register groups against the engines' registers
+# The platform bars the HB delay cells along with its other xp cells. Freed, they make the coarse
+# steps of the clock delays, and they took hold repair on the same placement from 7,105 buffers to
+# 3,195 cells, most of them on the west port paths.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source [file join [file dirname [info script]] clock_balance.tcl]
 clock_balance::run 16 {estimate_parasitics -placement}
 
 # axi_clk balanced against clk
-# The platform bars the HB delay cells along with its other xp cells. Freed, they took hold repair on
-# the same placement from 7,105 buffers to 3,195 cells, most of them on the west port paths, and
-# they make the coarse steps of the AXI delay.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 clock_balance::follow_axi 16 {estimate_parasitics -placement}
 
 # Scan shift paths and the west ports need several thousand hold buffers, more than the default

@@ -76,14 +76,16 @@ set ::tap_y [dict create]
 set ::tap_inputs [dict create]
 trunk_branch clk_trunk $engines [middle_of $engines] $clock_net
 
-# Each tap drives its engine's clk pin and the roots of its row's register trees: the west
-# stations, the east stations and the channel stages, with the MBIST controller in the south row.
-# The north channel has a root of its own on the last tap, since a tree that also reached the last
-# channel's stages came out 190 ps later than the rest of its row. A register belongs to the row
-# whose engine centre lies nearest in y. The station roots stand beside the tap, and those of the
-# channel and north groups amid their registers, because trees that started at the tap and spread
-# along a whole channel came out later than the engine's registers. The roots are delayed after the
-# tree is built until their registers meet the engine's own insertion delay.
+# Each tap drives its engine's clk pin and the root of its row's west stations. The east stations,
+# the channel stages (with the MBIST controller in the south row) and, on the last row, the north
+# channel have trees of their own, which hang on the branch above the tap, one trunk stage earlier,
+# because their way across the engine or along a channel takes longer than the engine's own tree.
+# The north channel is a group of its own, since a tree that also reached the last channel's stages
+# came out 190 ps later than the rest of its row. A register belongs to the row whose engine centre
+# lies nearest in y. The station roots stand beside the tap, and those of the channel and north
+# groups amid their registers, fed from a buffer beside the tap, because trees that started at the
+# tap and spread along a whole channel came out later than the engine's registers. The roots are
+# delayed after the tree is built until their registers meet the engines' registers.
 set rows [lmap entry $engines {lindex $entry 0}]
 set west_edge [[[lindex $engines 0 1] getBBox] xMin]
 set east_edge [[[lindex $engines 0 1] getBBox] xMax]
@@ -108,7 +110,15 @@ foreach term $sinks {
   dict lappend groups "$row $side" $term
 }
 
-set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+# A group's tree must slow down from FF to SS as the engine's own tree does, or no delay brings it
+# to the engine's registers at every corner. The west station trees are short, and they take SLVT
+# cells, as the engine's tree does: built from RVT cells, they stood 17 ps after the engines'
+# registers at SS and 9 ps before them at FF. The other trees cross the engine or run along a
+# channel, and their wire slows down less. They take RVT cells, which slow down more: built from
+# SLVT cells, the east stations stood 15 ps before the engines' registers at SS and 13 ps after them
+# at FF on the estimates, and row 3's channel stages 4 ps before at SS and 19 ps after at FF on
+# extracted wires.
+set masters {west BUFx16f_ASAP7_75t_SL east BUFx16f_ASAP7_75t_R channel BUFx16f_ASAP7_75t_R north BUFx16f_ASAP7_75t_R}
 set root_nets {}
 foreach entry $engines {
   lassign $entry y engine
@@ -127,19 +137,20 @@ foreach entry $engines {
       set ys [lmap term $terms {lindex [$term getAvgXY] 2}]
       set location [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
     }
-    set root [odb::dbInst_create $block $root_master clk_row_${row}_$side]
+    set master [[ord::get_db] findMaster [dict get $masters $side]]
+    set root [odb::dbInst_create $block $master clk_row_${row}_$side]
     $root setLocation {*}$location
     $root setPlacementStatus PLACED
-    if {$side eq "east"} {
-      [$root findITerm A] connect [dict get $::tap_inputs $row]
-    } elseif {$side eq "west"} {
+    if {$side eq "west"} {
       [$root findITerm A] connect $tap
+    } elseif {$side eq "east"} {
+      [$root findITerm A] connect [dict get $::tap_inputs $row]
     } else {
-      # a feed beside the tap drives the long wire, so that every tap sees the same loads
-      set feed [odb::dbInst_create $block $root_master clk_row_${row}_${side}_feed]
+      # a feed beside the tap drives the long wire, so that every branch sees the same loads
+      set feed [odb::dbInst_create $block $master clk_row_${row}_${side}_feed]
       $feed setLocation $::trunk_x [dict get $::tap_y $row]
       $feed setPlacementStatus PLACED
-      [$feed findITerm A] connect $tap
+      [$feed findITerm A] connect [dict get $::tap_inputs $row]
       set feed_net [odb::dbNet_create $block clk_row_${row}_${side}_feed_net]
       $feed_net setSigType CLOCK
       [$feed findITerm Y] connect $feed_net
@@ -217,7 +228,7 @@ for {set hop 0} {$hop <= 4} {incr hop} {
   lappend hop_nets [$hop_input getName]
 }
 set xs [lmap term $north_terms {lindex [$term getAvgXY] 1}]
-set axi_north [axi_buffer axi_root_north BUFx16f_ASAP7_75t_R [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $north_y $hop_input $north_terms]
+set axi_north [axi_buffer axi_root_north BUFx16f_ASAP7_75t_SL [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $north_y $hop_input $north_terms]
 set chain [axi_buffer axi_column_root BUFx24_ASAP7_75t_R [$port_box xMin] $north_y $axi_net {}]
 set chain_nets [list [$chain getName]]
 set step 0
@@ -236,6 +247,11 @@ foreach name [concat $chain_nets $hop_nets] {
   assign_ndr -ndr clock_trunk -net $name
 }
 
-# The builder would delay the AXI tree to wait for the core's; the clock tree step balances the two
-# itself, on the means that the port budgets use.
-set ::env(CTS_ARGS) [list -no_tree_balance -clk_nets [concat $root_nets [list [$axi_north getName]]]]
+# The RVT trees are built here and the others in the flow's own call. The builder would delay the
+# AXI tree to wait for the core's; the clock tree step balances the two itself, on the means that
+# the port budgets use.
+set rvt_nets [lsearch -all -inline -not $root_nets *_west_out]
+clock_tree_synthesis -no_tree_balance -clk_nets $rvt_nets \
+  -buf_list {BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set ::env(CTS_ARGS) [list -no_tree_balance -clk_nets [concat [lsearch -all -inline $root_nets *_west_out] [list [$axi_north getName]]] \
+  -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}]
