@@ -1,71 +1,87 @@
 # The router's estimates put every register group within 10 ps of its target, yet on extracted wires
 # layout run close 3 had port registers 74 ps from the mean at SS. After detailed routing the groups
-# are therefore timed in OpenROAD on extracted wires, as the clock latency check and sign-off time
-# them, and the delay chains before the roots, the engine pins and the AXI north root are trimmed by
-# an incremental route.
+# are therefore timed in OpenROAD on extracted wires at SS, TT and FF, as the clock latency check
+# and sign-off time them, and the delay chains before the roots and the AXI north root are trimmed
+# by an incremental route until every group and every port register is in place.
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] engine_insertion.tcl]
 
 namespace eval clock_trim {
   variable project_root [file normalize [file join [file dirname [info script]] .. ..]]
   variable folder [file join $::env(OBJECTS_DIR) clock_trim]
-  variable step 24.0
+  variable corners {slow typical fast}
   variable tolerance 10.0
+  variable window 47.0
+  variable axi_window 94.1
   variable touched {}
   variable added {}
 }
 
-# {registers {name latency} axi {name latency} engines {row time}} at one corner
-proc clock_trim::measure {round corner} {
+# {registers {name time} ports {name 1} crossing {name 1} axi {name time} pins {pin time}} of every
+# corner, the three corners timed side by side
+proc clock_trim::measure {round} {
   variable project_root
   variable folder
+  variable corners
   file mkdir $folder
   set def [file join $folder round_$round.def]
-  set report [file join $folder round_${round}_$corner.txt]
-  set list [file join $folder round_${round}_$corner.registers]
-  set hold_list [file join $folder round_${round}_$corner.hold]
-  file delete $list $hold_list
-  if {![file exists $def]} {
-    write_def $def
-  }
+  write_def $def
   set views [file dirname [lindex $::env(ADDITIONAL_LEFS) 0]]
 
   # the check exits 1 while port registers stand outside the window, which is expected here
-  catch {
-    exec env CLOCK_CORNER=$corner CLOCK_LAYOUT=$def CLOCK_SDC=$::env(FUNC_SDC) \
-      CLOCK_PLATFORM_DIR=$::env(PLATFORM_DIR) CLOCK_BLOCK_VIEWS=$views \
-      CLOCK_REPORT=$report CLOCK_REGISTERS=$list CLOCK_HOLD_CELLS=$hold_list \
-      openroad -exit -no_splash [file join $project_root scripts clock_latency.tcl] \
-      >& [file join $folder round_${round}_$corner.log]
+  set commands {}
+  foreach corner $corners {
+    set base [file join $folder round_${round}_$corner]
+    file delete $base.registers $base.hold
+    lappend commands [format {CLOCK_CORNER=%s CLOCK_LAYOUT=%s CLOCK_SDC=%s CLOCK_PLATFORM_DIR=%s CLOCK_BLOCK_VIEWS=%s CLOCK_BLOCK_INSERTION=%s CLOCK_REPORT=%s.txt CLOCK_REGISTERS=%s.registers CLOCK_HOLD_CELLS=%s openroad -exit -no_splash %s > %s.log 2>&1} \
+      $corner $def $::env(FUNC_SDC) $::env(PLATFORM_DIR) $views $::engine_arrival($corner) $base $base \
+      [expr {$corner eq "typical" ? "" : "$base.hold"}] [file join $project_root scripts clock_latency.tcl] $base]
   }
-  if {![file exists $list]} {
-    error "clock trim: no register latencies from round $round at the $corner corner, see [file join $folder round_${round}_$corner.log]"
-  }
+  catch {exec sh -c "[join [lmap command $commands {format {( %s ) &} $command}] { }] wait"}
 
-  set result [dict create registers {} axi {} engines {} holds {}]
-  set channel [open $list]
-  foreach line [split [read $channel] \n] {
-    if {[llength $line] == 3} {
-      lassign $line name clock time
-      dict set result [expr {$clock eq "clk" ? "registers" : "axi"}] $name $time
+  set result [dict create]
+  foreach corner $corners {
+    set base [file join $folder round_${round}_$corner]
+    if {![file exists $base.registers]} {
+      error "clock trim: no register latencies from round $round at the $corner corner, see $base.log"
     }
-  }
-  close $channel
-  set channel [open $hold_list]
-  foreach line [split [read $channel] \n] {
-    if {[llength $line] == 4} {
-      dict set result holds [lindex $line 0] [lrange $line 1 end]
+    set found [dict create registers {} ports {} crossings {} axi {} pins {} holds {} verdicts {}]
+    set channel [open $base.registers]
+    foreach line [split [read $channel] \n] {
+      if {[llength $line] < 4} {
+        continue
+      }
+      lassign $line name clock time flags
+      if {$flags eq "block"} {
+        dict set found pins $name $time
+        continue
+      }
+      dict set found [expr {$clock eq "clk" ? "registers" : "axi"}] $name $time
+      foreach flag [split $flags ,] {
+        if {$flag in {port crossing}} {
+          dict set found ${flag}s $name 1
+        }
+      }
     }
-  }
-  close $channel
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^u_eng(\d+)/clk \+ \S+\s+clk\s+1\s+(\S+)} $line -> row time]} {
-      dict set result engines $row $time
+    close $channel
+    if {[file exists $base.hold]} {
+      set channel [open $base.hold]
+      foreach line [split [read $channel] \n] {
+        if {[llength $line] == 4} {
+          dict set found holds [lindex $line 0] [lrange $line 1 end]
+        }
+      }
+      close $channel
     }
-  }
-  close $channel
-  foreach line [lrange [split [string trim [exec tail -3 $report]] \n] end-1 end] {
-    puts "clock trim round $round, $corner: $line"
+    set channel [open $base.txt]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^(pass|FAIL|crossing)  } $line]} {
+        dict lappend found verdicts $line
+        puts "clock trim round $round: $line"
+      }
+    }
+    close $channel
+    dict set result $corner $found
   }
   return $result
 }
@@ -74,139 +90,290 @@ proc clock_trim::mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc clock_trim::buffers_for {gap} {
-  variable step
-  return [expr {int((abs($gap) + $step / 2) / $step)}]
-}
-
-# a delay buffer before a load pin, its net and the pin's old net marked for routing
-proc clock_trim::add {pins name} {
+# a delay cell before a pin, as at the tree step, its nets marked for routing
+proc clock_trim::add {inst_name pin master} {
   variable touched
   variable added
-  set block [ord::get_db_block]
-  set old [get_full_name [get_nets -of_objects [lindex $pins 0]]]
-  set driver ""
-  foreach term [[$block findNet $old] getITerms] {
-    if {[$term getIoType] eq "OUTPUT"} {
-      set driver [$term getInst]
-    }
-  }
-  set buffer [insert_buffer -buffer_cell [get_lib_cells */$clock_balance::delay_cell] -load_pins $pins \
-    -buffer_name ${name}_trim -net_name ${name}_trim]
-  set inst [$block findInst [get_full_name $buffer]]
-
-  # The buffer stands beside the old driver, where the chain is. Placed by the command, one before an
-  # engine pin came out 118 ps slow.
-  if {$driver ne ""} {
-    $inst setLocation {*}[$driver getLocation]
-  }
-  lappend touched $old [[[$inst findITerm Y] getNet] getName]
+  set old [[[[ord::get_db_block] findInst $inst_name] findITerm $pin] getNet]
+  set inst [clock_balance::delay $inst_name $pin $master]
+  lappend touched [$old getName] [[[$inst findITerm Y] getNet] getName]
   lappend added [$inst getName]
 }
 
-# takes out the delay buffer that drives a pin, if its name marks it as one
-proc clock_trim::remove {inst_name pin pattern} {
+# takes a chain cell out and hands its loads to its input net
+proc clock_trim::remove {inst} {
   variable touched
-  set block [ord::get_db_block]
-  set driver_net [[[$block findInst $inst_name] findITerm $pin] getNet]
-  set buffer ""
-  foreach term [$driver_net getITerms] {
-    if {[$term getIoType] eq "OUTPUT" && [string match $pattern [[$term getInst] getName]]} {
-      set buffer [$term getInst]
-    }
-  }
-  if {$buffer eq ""} {
-    return 0
-  }
-  set input [[$buffer findITerm A] getNet]
-  foreach term [$driver_net getITerms] {
-    if {[$term getInst] ne $buffer} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach term [$output getITerms] {
+    if {[$term getInst] ne $inst} {
       $term disconnect
       $term connect $input
     }
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $driver_net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
   lappend touched [$input getName]
-  return 1
 }
 
-proc clock_trim::adjust {inst_name pin pattern gap name} {
-  set count [buffers_for $gap]
-  set done 0
-  for {set i 0} {$i < $count} {incr i} {
-    if {$gap > 0} {
-      add [get_pins $inst_name/$pin] $name
-      incr done
-    } elseif {[remove $inst_name $pin $pattern]} {
-      incr done -1
-    }
-  }
-  return $done
+# a chain cell takes another size or flavour, and may move to make room
+proc clock_trim::resize {inst master} {
+  variable touched
+  variable added
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  lappend added [$inst getName]
 }
 
-# mean latency of the registers below each root
-proc clock_trim::groups {registers} {
-  set groups [dict create]
-  foreach root [clock_balance::roots] {
-    set values {}
-    foreach name [dict keys [clock_balance::members $root]] {
-      if {[dict exists $registers $name]} {
-        lappend values [dict get $registers $name]
+# A group that is late with no chain left moves one trunk stage up: the pin above its chain, or
+# that of its feed, goes to the input net of the trunk cell that drives it. The next round adds
+# the chain that the earlier clock needs.
+proc clock_trim::lift {inst_name pin} {
+  variable touched
+  set chain [clock_balance::chain $inst_name $pin]
+  set term [expr {[llength $chain] ? [[lindex $chain end] findITerm A] : [[[ord::get_db_block] findInst $inst_name] findITerm $pin]}]
+  while 1 {
+    set net [$term getNet]
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver [$other getInst]
+      } elseif {[$other getIoType] eq "INPUT"} {
+        incr loads
       }
     }
-    if {[llength $values]} {
-      dict set groups $root [mean $values]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
     }
+    # a feed drives its root alone
+    if {$loads == 1} {
+      set term [$driver findITerm A]
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    $term disconnect
+    $term connect $input
+    lappend touched [$net getName] [$input getName]
+    puts "clock trim: $inst_name moves above [$driver getName]"
+    return 1
   }
-  return $groups
 }
 
-# A group's lead or lag on the mean, as a share of the mean, averaged over the slow and fast corners
-# and given in slow picoseconds. A tree with more wire than its neighbours lags further at FF than at
-# SS: trimmed on the slow corner alone, row 5's east stations stood 9 ps late at SS and 37 ps at FF.
-proc clock_trim::gap {slow slow_target fast fast_target} {
-  return [expr {($slow_target - $slow + ($fast_target - $fast) * $slow_target / $fast_target) / 2.0}]
+# Chains that are tried, as lists of masters: every mix of up to six cells of these. A change of
+# size or flavour of one cell gives steps of 1 to 10 ps, and large SLVT against RVT cells shift the
+# share of the delay that a chain adds at SS against FF.
+namespace eval clock_trim {
+  variable chain_masters {
+    HB4xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+    HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+  }
+  variable chain_longest 6
+  variable mixes {}
+
+  # The delays of the libraries miss a cell in place by a few ps, so a chain changes by at most
+  # three cells a round: a rebuild of five cells at once overshot by 20 ps.
+  variable changes_per_round 3
 }
 
-proc clock_trim::edit {slow fast} {
+proc clock_trim::mixes {} {
+  variable chain_masters
+  variable chain_longest
+  variable mixes
+  if {[llength $mixes]} {
+    return $mixes
+  }
+  set mixes [list {}]
+  set frontier [list [list {} 0]]
+  for {set length 1} {$length <= $chain_longest} {incr length} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry mix first
+      for {set index $first} {$index < [llength $chain_masters]} {incr index} {
+        set longer [concat $mix [list [lindex $chain_masters $index]]]
+        lappend mixes $longer
+        lappend next [list $longer $index]
+      }
+    }
+    set frontier $next
+  }
+  return $mixes
+}
+
+proc clock_trim::chain_delay {masters} {
+  variable corners
+  return [lmap corner $corners {
+    tcl::mathop::+ 0.0 {*}[lmap master $masters {clock_balance::cell_delay $master $corner}]
+  }]
+}
+
+# Worst share of its allowance that a group uses at any corner after a shift: its mean against
+# the target, and its earliest and latest port registers against the window round the mean of
+# its clock.
+proc clock_trim::cost {shift means targets spans centres window} {
   variable tolerance
-  set slow_groups [groups [dict get $slow registers]]
-  set fast_groups [groups [dict get $fast registers]]
-
-  # Every group and engine meets the mean of all clk registers, which is what the port window is
-  # centred on.
-  set slow_target [mean [dict values [dict get $slow registers]]]
-  set fast_target [mean [dict values [dict get $fast registers]]]
-  dict for {root time} $slow_groups {
-    set gap [gap $time $slow_target [dict get $fast_groups $root] $fast_target]
-    set moved 0
-    if {abs($gap) > $tolerance} {
-      set moved [adjust $root A ${root}_* $gap $root]
+  set worst 0.0
+  foreach move $shift mean $means target $targets span $spans centre $centres {
+    set worst [expr {max($worst, abs($mean + $move - $target) / $tolerance)}]
+    if {[llength $span]} {
+      lassign $span early late
+      set worst [expr {max($worst, ($late + $move - $centre) / $window, ($centre - $early - $move) / $window)}]
     }
-    puts [format "clock trim %s: %.1f / %.1f ps against %.1f / %.1f, %+d buffers" $root $time \
-      [dict get $fast_groups $root] $slow_target $fast_target $moved]
   }
-  dict for {row time} [dict get $slow engines] {
-    set gap [gap $time $slow_target [dict get $fast engines $row] $fast_target]
-    set moved 0
-    if {abs($gap) > $tolerance} {
-      set moved [adjust u_eng$row clk u_eng${row}_clk_* $gap u_eng${row}_clk]
+  return $worst
+}
+
+# The chain before a pin is given the mix of cells with the least cost, each change of a cell
+# costing a twentieth of the allowance, so that a chain changes only for a real gain. Cells that
+# stay are kept, a cell that goes and one that comes make a resize, and the rest are added or
+# taken out. Returns {cost before, cost after, cells changed}.
+proc clock_trim::settle {inst_name pin means targets spans centres window} {
+  set before [cost [lmap mean $means {expr 0.0}] $means $targets $spans $centres $window]
+  if {$before <= 1.0} {
+    return [list $before $before 0]
+  }
+  set chain [clock_balance::chain $inst_name $pin]
+  set current [lmap inst $chain {[$inst getMaster] getName}]
+  set now [chain_delay $current]
+  set best [list $before 0 $current]
+  foreach mix [mixes] {
+    set kept $current
+    set changes 0
+    foreach master $mix {
+      set at [lsearch -exact $kept $master]
+      if {$at >= 0} {
+        set kept [lreplace $kept $at $at]
+      } else {
+        incr changes
+      }
     }
-    puts [format "clock trim engine %s: %.1f / %.1f ps against %.1f / %.1f, %+d buffers" $row $time \
-      [dict get $fast engines $row] $slow_target $fast_target $moved]
+    set changes [expr {max($changes, [llength $kept])}]
+    if {$changes > $clock_trim::changes_per_round} {
+      continue
+    }
+    set shift [lmap delay [chain_delay $mix] old $now {expr {$delay - $old}}]
+    set after [cost $shift $means $targets $spans $centres $window]
+    if {$after + 0.05 * $changes < [lindex $best 0] + 0.05 * [lindex $best 1]} {
+      set best [list $after $changes $mix]
+    }
+  }
+  lassign $best after changes mix
+
+  # late with the shortest chain
+  if {$after > 1.0 && ![llength $mix]} {
+    set late 1
+    foreach mean $means old $now target $targets {
+      if {$mean - $old <= $target} {
+        set late 0
+      }
+    }
+    if {$late} {
+      foreach inst $chain {
+        remove $inst
+      }
+      lift $inst_name $pin
+      return [list $before $after [expr {[llength $chain] + 1}]]
+    }
   }
 
-  # axi_clk before its north tree, against the same mean
-  set axi [mean [dict values [dict get $slow axi]]]
-  set fast_axi [mean [dict values [dict get $fast axi]]]
-  set gap [gap $axi $slow_target $fast_axi $fast_target]
-  set moved 0
-  if {abs($gap) > $tolerance && [[ord::get_db_block] findInst axi_root_north] ne "NULL"} {
-    set moved [adjust axi_root_north A axi_clk_* $gap axi_clk]
+  # cells that stay, then pairs of one going and one coming
+  set going {}
+  set coming $mix
+  foreach inst $chain {
+    set at [lsearch -exact $coming [[$inst getMaster] getName]]
+    if {$at >= 0} {
+      set coming [lreplace $coming $at $at]
+    } else {
+      lappend going $inst
+    }
   }
-  puts [format "clock trim axi_clk: %.1f / %.1f ps against %.1f / %.1f, %+d buffers" $axi $fast_axi \
-    $slow_target $fast_target $moved]
+  while {[llength $going] && [llength $coming]} {
+    set going [lassign $going inst]
+    set coming [lassign $coming master]
+    resize $inst $master
+  }
+  foreach inst $going {
+    remove $inst
+  }
+  foreach master $coming {
+    add $inst_name $pin $master
+  }
+  return [list $before $after $changes]
+}
+
+# Every group meets the mean arrival at the engines' registers, the engines' clk pins plus their
+# own register arrival at that corner, and axi_clk meets the clk registers that exchange data with
+# the AXI block. Returns the number of groups outside their allowance before the edits.
+proc clock_trim::edit {timed} {
+  variable corners
+  variable window
+  variable axi_window
+  set outside 0
+  set targets {}
+  set centres {}
+  foreach corner $corners {
+    set found [dict get $timed $corner]
+    lappend targets [expr {[mean [dict values [dict get $found pins]]] + $::engine_arrival($corner)}]
+    lappend centres [mean [dict values [dict get $found registers]]]
+  }
+  puts [format "clock trim: engines' registers at %s ps, clk registers at %s ps" \
+    [join [lmap value $targets {format %.1f $value}] " / "] [join [lmap value $centres {format %.1f $value}] " / "]]
+
+  foreach root [clock_balance::roots] {
+    set members [dict keys [clock_balance::members $root]]
+    set means {}
+    set spans {}
+    foreach corner $corners {
+      set found [dict get $timed $corner]
+      set times {}
+      set port_times {}
+      foreach name $members {
+        if {[dict exists $found registers $name]} {
+          lappend times [dict get $found registers $name]
+          if {[dict exists $found ports $name]} {
+            lappend port_times [dict get $found registers $name]
+          }
+        }
+      }
+      lappend means [mean $times]
+      lappend spans [expr {[llength $port_times] ? [list [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times]] : {}}]
+    }
+    lassign [settle $root A $means $targets $spans $centres $window] before after count
+    if {$before > 1.0} {
+      incr outside
+    }
+    puts [format "clock trim %s: %s ps against %s, %.2f to %.2f of its allowance, %d edits" $root \
+      [join [lmap value $means {format %.1f $value}] " / "] [join [lmap value $targets {format %.1f $value}] " / "] \
+      $before $after $count]
+  }
+
+  # axi_clk before its north tree
+  if {[[ord::get_db_block] findInst axi_root_north] ne "NULL"} {
+    set means {}
+    set partners {}
+    foreach corner $corners {
+      set found [dict get $timed $corner]
+      lappend means [mean [dict values [dict get $found axi]]]
+      set times {}
+      dict for {name time} [dict get $found registers] {
+        if {[dict exists $found crossings $name]} {
+          lappend times $time
+        }
+      }
+      lappend partners [mean $times]
+    }
+    # The port window of axi_clk moves with its tree, so only the mean is judged here, and the
+    # clock latency check judges the port registers.
+    lassign [settle axi_root_north A $means $partners [lmap corner $corners {list}] $means $axi_window] before after count
+    if {$before > 1.0} {
+      incr outside
+    }
+    puts [format "clock trim axi_clk: %s ps against the clk registers it exchanges data with at %s, %.2f to %.2f of its allowance, %d edits" \
+      [join [lmap value $means {format %.1f $value}] " / "] [join [lmap value $partners {format %.1f $value}] " / "] \
+      $before $after $count]
+  }
+  return $outside
 }
 
 # Hold repair before routing sized its cells on estimates: on extracted wires of run close 5 the west
@@ -335,17 +502,30 @@ proc clock_trim::route {} {
   set added {}
 }
 
+# the folder may hold the rounds of an earlier run of this step
+file delete -force $clock_trim::folder
 source $::env(FASTROUTE_TCL)
-set rounds [expr {[info exists ::env(CLOCK_TRIM_ROUNDS)] ? $::env(CLOCK_TRIM_ROUNDS) : 1}]
-for {set round 0} {$round < $rounds} {incr round} {
-  set slow [clock_trim::measure $round slow]
-  set fast [clock_trim::measure $round fast]
+set rounds [expr {[info exists ::env(CLOCK_TRIM_ROUNDS)] ? $::env(CLOCK_TRIM_ROUNDS) : 6}]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set round 0
+while 1 {
+  set timed [clock_trim::measure $round]
+  set failing [llength [lsearch -all [concat {*}[lmap corner $clock_trim::corners {dict get $timed $corner verdicts}]] FAIL*]]
   global_route -start_incremental
-  clock_trim::edit $slow $fast
+  set outside [clock_trim::edit $timed]
+  if {$outside == 0 && $failing == 0} {
+    global_route -end_incremental
+    break
+  }
+  if {$round == $rounds} {
+    global_route -end_incremental
+    error "clock trim: $outside groups outside their allowance and $failing port window checks failing after $rounds rounds, see $clock_trim::folder"
+  }
   clock_trim::route
+  incr round
 }
-set slow [clock_trim::measure $rounds slow]
-set fast [clock_trim::measure $rounds fast]
+puts "clock trim: every group in place after $round rounds"
+
 global_route -start_incremental
-clock_trim::release $slow $fast
+clock_trim::release [dict get $timed slow] [dict get $timed fast]
 clock_trim::route

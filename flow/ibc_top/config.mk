@@ -65,5 +65,5 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/write_routed_def.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_pre.tcl
-# rounds of the clock trim on extracted wires before the final report
-export CLOCK_TRIM_ROUNDS = 2
+# most rounds of the clock trim on extracted wires before the final report
+export CLOCK_TRIM_ROUNDS = 6
