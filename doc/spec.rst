@@ -438,40 +438,98 @@ test enable of all gates.
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-Inside an engine the tree starts at its ``clk`` pin. The top's clock enters at
-the middle of the west edge, level with the gap between ``u_eng3`` and
-``u_eng4``. A trunk of BUFx24 cells in the west channel halves three times, at
-the middle of the rows that each branch serves, and ends in one tap for each
-row. The two branches of 242 um have one repeater each, so every tap is reached
-through five cells and the same length of wire, and rows k and 7-k mirror each
-other. The trunk's branch points and taps stand in the gaps between engines,
-which are the only free sites of the west channel beside the station fences,
-and each tap drives a wire of 60 um to its engine's ``clk`` pin. The trunk
-nets are routed at double width and spacing, and every clock net above the
-register leaves is kept to M5 through M7.
+Inside an engine the tree starts at its ``clk`` pin and is built from SLVT
+buffers. The engine's registers are clocked on average 218.2 ps after the pin
+at SS, 163.7 ps at TT and 134.7 ps at FF, as the engine's sign-off measured
+them. The SRAM clock pins are reached earlier (110 to 177 ps at SS), and they
+set the shortest clock tree path of the engine's timing view, so the mid-range
+of the view (160.6 ps at SS) lies 58 ps before the registers. The top counts
+from the registers' mean.
 
-Each tap drives its engine's ``clk`` pin and the roots of the row's register
-groups: the west stations, the east stations, the stages in the channels
-beside the engine (with the MBIST controller in row 0) and, on the last tap,
-the north channel. Each group has a tree of its own, and its root is delayed
-until the mean clock arrival of its registers equals the arrival at the
-engine's ``clk`` pin plus the engine's insertion delay. The insertion delay is
-the mean of the shortest and longest clock path in the engine's slow timing
-view, so the groups follow the engine whenever its views are rebuilt. A station and the engine registers that it exchanges data with are
-therefore clocked together, and the rows meet one another because their
-engines do. Where a station tree is slower than its engine, the engine pins
-are delayed instead, all to the latest station group. The leaves of the east stations' and channel trees stand inside
-the fences of their registers. The router's estimates miss the routed clock
-by tens of picoseconds, so after detailed routing the groups, the engine pins
-and the AXI tree are timed again on extracted wires at the slow and fast
-corners. The delay before each root is then trimmed until the mean of each
-group, averaged over both corners as a share of the mean, lies within 10 ps
-of the mean of all ``clk`` registers.
+The top's clock enters at the middle of the west edge, level with the gap
+between ``u_eng3`` and ``u_eng4``. A trunk of BUFx24 cells in the west channel
+halves three times, at the middle of the rows that each branch serves, and
+ends in one tap for each row. The two branches of 242 um have one repeater
+each, so every tap is reached through five cells and the same length of wire,
+and rows k and 7-k mirror each other. The trunk's branch points and taps stand
+in the gaps between engines, which are the only free sites of the west
+channel beside the station fences, and each tap drives a wire of 60 um to its
+engine's ``clk`` pin. The trunk nets are routed at double width and spacing,
+and every clock net above the register leaves is kept to M5 through M7.
+
+Each row's registers form groups with a tree of their own, as listed below.
+A register belongs to the row whose engine centre lies nearest in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - root
+     - fed from
+     - tree cells
+   * - west stations
+     - beside the tap
+     - the tap
+     - SLVT
+   * - east stations
+     - beside the tap
+     - the branch above the tap
+     - RVT
+   * - channel stages (row 0 with the MBIST controller)
+     - amid its registers
+     - a feed beside the tap, on the branch above it
+     - RVT
+   * - north channel (row 7)
+     - amid its registers
+     - a feed beside the tap, on the branch above it
+     - RVT
+
+The groups other than the west stations start one trunk stage above the tap,
+because their way across the engine or along a channel takes longer than the
+engine's own tree. A tree must also slow down from FF to SS as the engine's
+tree does, or no delay brings it to the engine's registers at every corner.
+The short west station trees therefore take SLVT cells, like the engine's. The
+other trees have more wire, which slows down less, and take RVT cells, which
+slow down more. No engine ``clk`` pin is delayed.
+
+Every group is delayed before its root until the mean clock arrival of its
+registers meets the engines' registers, that is the mean arrival at the eight
+engine ``clk`` pins plus the engine's register arrival of the corner. The
+delay chains are made of HB and buffer cells of both flavours and stand beside
+their root, so that a feed drives the long wire to a root amid its registers.
+The tree step balances the chains at SS and FF on the placement's estimates,
+and the global route step trims them on the router's estimates.
+
+The router's estimates miss the routed clock by tens of picoseconds, so after
+detailed routing the clock trim times the layout on extracted wires at SS, TT
+and FF and edits the chains until both of the following hold at all three
+corners.
+
+* The mean of every group lies within 10 ps of the engines' registers.
+* Every register on a port path lies within 47 ps (5% of the period) of the
+  mean of all ``clk`` registers.
+
+A chain is found by its structure, from the root up to the first cell that is
+not a delay cell or drives more than the next, so names given by an earlier
+step do not matter. In each round every group outside its allowance gets the
+mix of up to six delay cells that best meets the figures of all three
+corners, from the cells' delays in the libraries. A change of one cell's size
+or flavour gives steps of 1 to 10 ps, finer than one cell. A group that is
+late with no chain left moves one trunk stage up. The trim fails the layout
+if a group is still outside after ``CLOCK_TRIM_ROUNDS`` rounds (6).
 
 ``axi_clk`` enters on the north edge beside the AXI block. Its registers in
-the north channel have a tree of their own, which is delayed before its root
-until the mean arrival at the ``axi_clk`` registers equals the mean arrival of
-``clk``. The enable stages, one in each channel beside its engine's
+the north channel have a tree of their own, whose root is fed through five
+BUFx24 hops with four wires of 120 um along the north channel at the trunk's
+wire rule, and then a chain of delay cells. The delay is balanced, like the
+groups, to the mean of the ``clk`` registers that exchange data with the AXI
+block, within 10 ps at SS, TT and FF. The hops replace a chain of 27 BUFx4f
+cells (about 620 ps at SS). Small cells slow down more from FF to SS than the
+wire and large cells of the core's trunk, so that chain stood 55.8 ps after
+the ``clk`` registers at SS and 32.0 ps before them at FF in the layout at
+``8f82469``, which no count of its cells could mend. The hops take wire and
+large cells in about the share of the trunk, and a few delay cells make up the
+rest. The enable stages, one in each channel beside its engine's
 ``cfg_enable`` pin, hang on a chain of BUFx24 repeaters that runs from the
 port down the column at the trunk's wire rule.
 
@@ -480,48 +538,53 @@ Latency at the ports
 
 The port budgets count from the register of each clock that lies nearest the
 mean clock arrival, so a port path is a register path whose launch or capture
-clock is that reference register. Timing credits only the clock path that the
-reference and the port register share. For a station in the other half of the
-column this is the root buffer of the trunk, for one in the same half the
-first branch as well, and for one in the same row the whole trunk. The
-figures below are those of layout run clock 4, timed on sign-off's
-parasitics.
+clock is that reference register. Timing adds the reference register's clock
+arrival to the port delay as a figure. It does not trace it as a clock path
+that the port register shares, so no shared path is credited: sign-off reports
+a clock reconvergence pessimism of 0.0000 on these paths, also where the two
+registers share the trunk up to their tap. The 5% derates therefore act on the
+whole latency on both sides of a port path, late on one side and early on the
+other. With both registers near the mean this costs about 10% of the mean
+arrival, of setup at SS and of hold at FF.
 
 .. list-table::
    :header-rows: 1
 
-   * - part of the clock path
-     - SS
-     - FF
-   * - port to the root's output, shared by every port path
-     - 49 ps
-     - 25 ps
-   * - port to an engine ``clk`` pin (five trunk cells, 423 um)
-     - 351 to 382 ps
-     - 228 to 254 ps
-   * - engine insertion delay, from the views of that run
-     - 264 ps
-     - 143 ps
-   * - mean arrival at the port registers
-     - 624 ps
-     - 378 ps
-   * - unshared part, other half of the column
-     - 575 ps
-     - 353 ps
+   * - figure
+     - layout at ``8f82469``
+     - layout run clock 12
+   * - engine registers after their ``clk`` pin, SS / FF
+     - 160.6 / 98.4 ps (view mid-range)
+     - 218.2 / 134.7 ps (engine sign-off)
+   * - engine ``clk`` pins delayed
+     - by two to five BUFx4f cells each
+     - none
+   * - mean arrival at the port registers, SS
+     - 656.8 ps
+     - 574.2 ps
+   * - mean arrival at the port registers, FF
+     - 397.3 ps
+     - 365.9 ps
+   * - derate cost on a port path, setup at SS
+     - 66 ps
+     - 57 ps
+   * - derate cost on a port path, hold at FF
+     - 40 ps
+     - 37 ps
+   * - engines' registers against the top's ``clk`` mean, SS / FF
+     - 49.8 / 40.4 ps later
+     - 0.8 / 1.6 ps later
 
-The derates of 5% apply to the unshared part on both sides of a path, late on
-one and early on the other. Against a reference in the other half this costs
-0.05 x (575 + 575) = 58 ps of setup at SS and 0.05 x (353 + 353) = 35 ps of
-hold at FF. The port registers may stand up to 47 ps (5% of the period) from
-the mean, so the clock part of a port path can take 58 + 47 = 105 ps of
-setup at SS and 35 + 47 = 82 ps of hold at FF before the data path counts.
-The hold check adds the 8 ps hold uncertainty and about 8 ps of register
-hold time, so a port path needs about 51 ps at FF plus the skew between the
-two registers. A west port's data path, the port buffer and the station's
-input mux, gives 45 to 60 ps at FF, so a port register that is clocked later
-than the reference still needs delay on its path, and the derate alone
-accounts for most of it. Less latency below the root, which the engine's
-insertion delay and the trunk set, is what reduces both figures.
+The figures come from the clock latency check on each layout, as means over
+its port registers. The port registers may stand up to 47 ps from the mean,
+so the clock part of a port path can take 57 + 47 = 104 ps of setup at SS and
+37 + 47 = 84 ps of hold at FF before the data path counts. The hold check adds
+the 8 ps hold uncertainty and about 8 ps of register hold time. A west port's
+data path, the port buffer and the station's input mux, gives 45 to 60 ps at
+FF, so a port register clocked later than the reference still needs delay on
+its path, and the derate alone accounts for most of it. The latency below the
+trunk is set by the engine's own tree, which the groups meet. Less latency at
+the ports needs a faster trunk or a shorter engine tree.
 
 Resets
 ------
