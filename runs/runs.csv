@@ -103,3 +103,10 @@ close 6,ibc_top,GDS (final step of close 5 again; hold cells released chain by c
 close 7,ibc_top,GDS (hold cells released from register ends; 15 ps margin),-31.4 (sign-off),-1780 (sign-off),-17.5 FF (sign-off),0 edges short,,,runs/top_clock_tree.rst
 close 8,ibc_top,GDS (final step of close 5 again; constraints read on extracted wires; 25 ps margin),-37.7 (sign-off),-2437 (sign-off),-16.4 SS (sign-off),0 edges short,,,runs/top_clock_tree.rst
 top final,ibc_top,GDS (layout at 8f82469; whole sign-off but DRC),-36.8 (sign-off),-1979 (sign-off),-25.2 SS (sign-off),0 edges short,not run (close 3: pass),3442.9,runs/top_signoff.rst
+clock 7,ibc_top,final report (engines' register arrival as target; RVT trees; trim stopped in round 2: west stations 17 ps late at SS and 9 ps early at FF),,,,,,,runs/top_clock_tree.rst
+clock 8,ibc_top,final report (SLVT trees but the east stations; trim stopped in round 3: row 3 channel out of reach),,,,,,,runs/top_clock_tree.rst
+clock 9,ibc_top,final report (RVT east channel and north trees; trim stopped in round 2: row 0 channel late with no chain),,,,,,,runs/top_clock_tree.rst
+clock 9 trim,ibc_top,final report failed (clock trim: 1 group outside after 6 rounds; row 5 channel chain drove its feed wire),,,,,,,runs/top_clock_tree.rst
+clock 10,ibc_top,final report (delay cells beside their root; trim stopped in round 2: row 0 channel late),,,,,,,runs/top_clock_tree.rst
+clock 11,ibc_top,final report (trim stopped in round 4: row 1 channel at 1.06 of its allowance),,,,,,,runs/top_clock_tree.rst
+clock 12,ibc_top,GDS (trim in place after 2 rounds; port registers 27.8/29.0/28.3 ps off; engines' registers 0.8/0.7/1.6 ps after the clk mean),-32.0 (OpenROAD),-1099 (OpenROAD),-9.6 FF (OpenROAD),0 edges short,0 (router),,runs/top_clock_tree.rst

@@ -551,3 +551,204 @@ What stays open
   only its pending row for ``ibc_top:clocks``, which no longer fails.
 * Not run: the other sign-off groups, and routing and DRC after the trim's
   incremental routes.
+
+Trim at three corners and the engines' register arrival
+-------------------------------------------------------
+
+The runs below start from the layout at ``8f82469`` (``build/ibc_top``),
+whose final trim printed the line below and went on to GDS. They were built
+with ``make layout LEVEL=ibc_top OUT=build/h_clock`` on eight threads and
+measured with ``make clock-latency LEVEL=ibc_top OUT=build/h_clock``. Each
+idea was first judged at the clock tree step on the placement of
+``8f82469``, in ``build/h_clock_try``. The layout program's log lines behind
+this part are kept in ``tools/logs/top_clock_trim.txt``, and the trim's
+figures of the stopped runs in ``build/h_clock_run1`` to ``build/h_clock_run6``::
+
+   clock trim round 2, slow: FAIL  slow clk: mean 654.5 ps, port registers 2722, worst 55.3 ps off (u_east5.east_valid$_DFF_P_), 39 over 47.0 ps
+
+Causes
+~~~~~~
+
+The trim moved a group by whole BUFx4f cells of about 24 ps against a
+tolerance of 10 ps on its mean, judged the groups on a blend of SS and FF,
+and stopped after two rounds whatever it had reached. A group whose tree has
+a different share of wire than the core's cannot meet the mean at both
+corners with one delay: ``u_east5`` stood 37 ps before the mean at SS and 9 ps
+after it at FF. Nothing judged the port registers one by one.
+
+The top's groups were balanced to each engine pin plus 160.6 ps, the
+mid-range of the clock tree paths in the engine's slow view. The shortest of
+these paths ends at the SRAM clock pins, which the engine's tree reaches at 110
+to 177 ps at SS, while every engine register lies between 208 and 232 ps (the
+engine's own ``make clock-latency``, ``build/h_clock_engine``). Sign-off's
+mean over the engine's registers is 218.2 ps at SS and 134.7 ps at FF. This is
+where the two means part. The engines' registers outnumber the top's eleven to
+one, so the mean over both levels lay 45.7 ps after the top's own at SS and
+37.1 ps at FF.
+
+The east station trees ran from the tap across the engine, and at the tree
+step the latest station group stood 80 ps after its engine's registers, so
+the engine pins were delayed by two to five BUFx4f cells each and every other
+group followed. ``axi_clk`` reached its north tree through 27 BUFx4f cells, which
+slow down more from FF to SS than the core's trunk of wire and BUFx24 cells.
+Its registers stood 55.8 ps after the ``clk`` registers that exchange data
+with them at SS and 32.0 ps before them at FF.
+
+The specification credited port paths with the clock path that the reference
+register and the port register share. Sign-off's setup report of
+``8f82469`` shows no such credit on a west port path whose reference,
+``u_mbist_status_pipe.stage[1][79]``, shares ``clk_trunk`` with the capture
+register ``u_west0.engine_data[63]``::
+
+   0.0000    1.5493   clock reconvergence pessimism
+
+Fix
+~~~
+
+Every group now meets the mean arrival at the eight engines' registers, the
+mean engine pin arrival plus 218.2 / 163.7 / 134.7 ps at SS / TT / FF, and no
+engine pin is delayed. The west station trees take SLVT cells, as the
+engine's tree does, and the east, channel and north trees RVT cells, which
+slow down more and make up for their longer wire. These three hang on the
+branch above the tap. The AXI north root is fed through five BUFx24 hops
+along the north channel and a short chain. Delay cells stand beside their
+root. The trim times SS, TT and FF side by side, gives each chain the mix of
+up to six cells (HB cells and buffers, SLVT and RVT) that best meets its
+group's figures and port registers at all three corners, changing at most
+three cells a round, moves a group that is late with no chain one trunk stage
+up, and stops the layout if a group is still outside after six rounds. The
+specification, section Clocking, describes the structure.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - clock 7
+     - engines' register arrival as target, no engine pin delayed, east roots
+       on the branch, AXI hops, trim at three corners; RVT trees
+     - port registers within 44.7 / 39.2 / 36.5 ps at the first round; row 0's
+       west stations 17 ps late at SS and 9 ps early at FF, the others alike,
+       row 0's channel 41 ps late with no chain; stopped in round 2
+   * - clock 8
+     - SLVT trees but for the east stations, channel feeds on the branch
+     - each west station group off by about the same at SS and FF (at most
+       7 ps apart, against up to 29 ps in clock 7); row 3's channel 4 ps
+       early at SS and 19 ps late at FF, which no mix of chain cells meets;
+       stopped in round 3
+   * - clock 9
+     - channel and north trees in RVT too
+     - every group but row 0's channel in reach; that one 24 / 19 / 13 ps
+       late with no chain left; stopped in round 2
+   * - clock 9 trim
+     - final step again on clock 9, a late group moves up one trunk stage
+     - row 0's channel met its target above ``clk_trunk_0_0``; row 5's
+       channel swung between 555 and 601 ps at SS, since its chain cells
+       drove the long feed wire; the layout stopped after six rounds with
+       one group outside
+   * - clock 10
+     - delay cells beside their root
+     - row 0's channel 20 / 15 / 9 ps late with no chain, not moved up since
+       FF was within 10 ps; stopped in round 2
+   * - clock 11
+     - moved up when late at every corner, three cell changes a round
+     - row 1's channel 6 ps late at SS and 11 ps early at FF (1.06 of its
+       allowance), out of reach of the cells tried; stopped in round 4
+   * - clock 12
+     - large SLVT buffers among the chain cells
+     - every group in place after two rounds, 233 hold cells released
+
+Results
+~~~~~~~
+
+Clock figures are those of ``make clock-latency``, the means at the port
+registers and of the engines' registers those of its register lists, and
+slack that of the latency script's session in OpenROAD on the routed DEF with
+the functional constraints, which read the layout at ``8f82469`` exactly as
+sign-off did (-36.8 ps of setup and -25.2 ps of hold at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``8f82469``
+     - clock 12
+   * - ``clk`` mean SS / TT / FF
+     - 654.5 / 496.1 / 398.7 ps
+     - 574.7 / 443.4 / 365.1 ps
+   * - port registers, mean SS / TT / FF
+     - 656.8 / 495.9 / 397.3 ps
+     - 574.2 / 443.5 / 365.9 ps
+   * - port registers, worst off the mean SS / TT / FF
+     - 55.3 / 39.1 / 33.6 ps
+     - 27.8 / 29.0 / 28.3 ps
+   * - port registers over 47 ps SS / TT / FF
+     - 39 / 0 / 0
+     - 0 / 0 / 0
+   * - engines' registers SS / TT / FF
+     - 704.3 / 538.3 / 439.1 ps
+     - 575.5 / 444.1 / 366.7 ps
+   * - engines' registers after the ``clk`` mean SS / TT / FF
+     - 49.8 / 42.2 / 40.4 ps
+     - 0.8 / 0.7 / 1.6 ps
+   * - AXI registers after their ``clk`` partners SS / TT / FF
+     - 55.8 / -1.3 / -32.0 ps
+     - 6.8 / 5.8 / 4.2 ps
+   * - cells before the AXI north root
+     - 27 BUFx4f
+     - 5 BUFx24 hops, 5 delay cells
+   * - engine pins delayed
+     - 2 to 5 cells each
+     - none
+   * - derate on a port path, setup SS / hold FF
+     - 66 / 40 ps
+     - 57 / 37 ps
+   * - setup at SS
+     - -36.8 ps, -1,979 ps total, 156 ends
+     - -32.0 ps, -1,099 ps total, 145 ends
+   * - hold at SS / FF
+     - -25.2 ps (25 ends) / -8.0 ps (21 ends)
+     - +8.7 ps / -9.6 ps (4 ends)
+   * - clock cells by name (trees, chains, trunk, AXI)
+     - 670
+     - 554
+   * - global route, router DRC after the trim
+     - 0 edges short, 0
+     - 0 edges short, 0
+
+The setup misses of clock 12 are all west station inputs (``u_west5`` 44,
+``u_west6`` 42, ``u_west4`` 33), the hold misses at FF are AXI inputs into
+``u_regs`` (``error_clear[3]``, ``enable[3]``, ``enable[4]``). A whole ``make
+layout`` of the committed flow stands in ``build/h_clock``, and the make step
+reports its inputs unchanged.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* Not run: sign-off (clocks, slack and the rest) on clock 12, flat timing
+  across both levels, and the project's checks. The mean over both levels
+  above is reckoned from the engine's 5,669 registers at the engines' mean
+  arrival, not timed.
+* The mean at the port registers fell by 82.6 ps at SS but the derate on a
+  port path only by 9 ps: the groups now meet the engine's own registers
+  (218.2 ps after the pin), later than its view's mid-range. Less latency
+  needs a faster trunk or a shorter engine tree.
+* Setup at SS misses by 32.0 ps on 145 west port paths and hold at FF by
+  9.6 ps on 4 AXI input paths. Data path repair after routing is left to the
+  stage that follows the trim.
+* The estimates at the tree step put row 0's channel within 5 ps of its
+  target, and the extracted wires 20 ps later. Such a group is moved up one
+  trunk stage only by the trim, which then routes its feed to the trunk net
+  above the branch.
+* The trim's cell delays come from the libraries at a light load. A chain
+  cell beside a long wire takes far more, so the trim depends on the chains
+  standing beside their roots, as the tree step places them.
+* The engine's register arrival is a figure of its sign-off, kept in
+  ``flow/ibc_top/engine_insertion.tcl``, which stops the layout if the
+  engine's view no longer spans it. A new engine layout needs it measured
+  again. The integration notes, section What the top must provide, still say
+  that the top reads the insertion from the engine's view.
