@@ -17,8 +17,8 @@ namespace eval clock_trim {
   variable added {}
 }
 
-# {registers {name time} ports {name 1} crossing {name 1} axi {name time} pins {pin time}} of every
-# corner, the three corners timed side by side
+# {corner {registers {name time} axi {name time} ports {name 1} crossings {name 1} pins {pin time}
+# holds {name figures} verdicts lines}}, the three corners timed side by side
 proc clock_trim::measure {round} {
   variable project_root
   variable folder
