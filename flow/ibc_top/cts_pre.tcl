@@ -58,6 +58,7 @@ proc trunk_branch {name engines from_y input} {
     set engine [lindex $engines 0 1]
     regsub {^u_eng} [$engine getName] {} row
     dict set ::taps $row [trunk_buffer clk_tap_$row $from_y $input]
+    dict set ::tap_inputs $row $input
     dict set ::tap_y $row [expr {int($from_y)}]
     return
   }
@@ -72,16 +73,19 @@ foreach entry $engines {
 }
 set ::taps [dict create]
 set ::tap_y [dict create]
+set ::tap_inputs [dict create]
 trunk_branch clk_trunk $engines [middle_of $engines] $clock_net
 
-# Each tap drives its engine's clk pin and the roots of its row's register trees: the west
-# stations, the east stations and the channel stages, with the MBIST controller in the south row.
-# The north channel has a root of its own on the last tap, since a tree that also reached the last
-# channel's stages came out 190 ps later than the rest of its row. A register belongs to the row
-# whose engine centre lies nearest in y. The station roots stand beside the tap, and those of the
-# channel and north groups amid their registers, because trees that started at the tap and spread
-# along a whole channel came out later than the engine's registers. The roots are delayed after the
-# tree is built until their registers meet the engine's own insertion delay.
+# Each tap drives its engine's clk pin and the root of its row's west stations. The east stations,
+# the channel stages (with the MBIST controller in the south row) and, on the last row, the north
+# channel have trees of their own, which hang on the branch above the tap, one trunk stage earlier,
+# because their way across the engine or along a channel takes longer than the engine's own tree.
+# The north channel is a group of its own, since a tree that also reached the last channel's stages
+# came out 190 ps later than the rest of its row. A register belongs to the row whose engine centre
+# lies nearest in y. The station roots stand beside the tap, and those of the channel and north
+# groups amid their registers, fed from a buffer beside the tap, because trees that started at the
+# tap and spread along a whole channel came out later than the engine's registers. The roots are
+# delayed after the tree is built until their registers meet the engines' registers.
 set rows [lmap entry $engines {lindex $entry 0}]
 set west_edge [[[lindex $engines 0 1] getBBox] xMin]
 set east_edge [[[lindex $engines 0 1] getBBox] xMax]
@@ -106,7 +110,15 @@ foreach term $sinks {
   dict lappend groups "$row $side" $term
 }
 
-set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+# A group's tree must slow down from FF to SS as the engine's own tree does, or no delay brings it
+# to the engine's registers at every corner. The west station trees are short, and they take SLVT
+# cells, as the engine's tree does: built from RVT cells, they stood 17 ps after the engines'
+# registers at SS and 9 ps before them at FF. The other trees cross the engine or run along a
+# channel, and their wire slows down less. They take RVT cells, which slow down more: built from
+# SLVT cells, the east stations stood 15 ps before the engines' registers at SS and 13 ps after them
+# at FF on the estimates, and row 3's channel stages 4 ps before at SS and 19 ps after at FF on
+# extracted wires.
+set masters {west BUFx16f_ASAP7_75t_SL east BUFx16f_ASAP7_75t_R channel BUFx16f_ASAP7_75t_R north BUFx16f_ASAP7_75t_R}
 set root_nets {}
 foreach entry $engines {
   lassign $entry y engine
@@ -125,17 +137,20 @@ foreach entry $engines {
       set ys [lmap term $terms {lindex [$term getAvgXY] 2}]
       set location [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
     }
-    set root [odb::dbInst_create $block $root_master clk_row_${row}_$side]
+    set master [[ord::get_db] findMaster [dict get $masters $side]]
+    set root [odb::dbInst_create $block $master clk_row_${row}_$side]
     $root setLocation {*}$location
     $root setPlacementStatus PLACED
-    if {$side in {west east}} {
+    if {$side eq "west"} {
       [$root findITerm A] connect $tap
+    } elseif {$side eq "east"} {
+      [$root findITerm A] connect [dict get $::tap_inputs $row]
     } else {
-      # a feed beside the tap drives the long wire, so that every tap sees the same loads
-      set feed [odb::dbInst_create $block $root_master clk_row_${row}_${side}_feed]
+      # a feed beside the tap drives the long wire, so that every branch sees the same loads
+      set feed [odb::dbInst_create $block $master clk_row_${row}_${side}_feed]
       $feed setLocation $::trunk_x [dict get $::tap_y $row]
       $feed setPlacementStatus PLACED
-      [$feed findITerm A] connect $tap
+      [$feed findITerm A] connect [dict get $::tap_inputs $row]
       set feed_net [odb::dbNet_create $block clk_row_${row}_${side}_feed_net]
       $feed_net setSigType CLOCK
       [$feed findITerm Y] connect $feed_net
@@ -198,9 +213,22 @@ proc axi_buffer {name master x y input terms} {
   return $output
 }
 
-set xs [lmap term $north_terms {lindex [$term getAvgXY] 1}]
-set axi_north [axi_buffer axi_root_north BUFx16f_ASAP7_75t_R [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $north_y $axi_net $north_terms]
+# The north tree waits for the core's mean behind hops of BUFx24 cells at the trunk's wire rule,
+# which run east along the north channel and back, because a chain of small delay cells slows down
+# more than the core's tree from FF to SS: 27 BUFx4f cells put the AXI registers 43 ps after the
+# core at SS and 30 ps before it at FF. Wire and large cells in the same share as in the trunk keep
+# the two together, and delay cells before the root make up the rest.
 set port_box [[lindex [[$block findBTerm s_axi_aclk] getBPins] 0] getBBox]
+set hop_reach [expr {120 * $units}]
+set hop_input $axi_net
+set hop_nets {}
+for {set hop 0} {$hop <= 4} {incr hop} {
+  set x [expr {[$port_box xMin] + ($hop % 2) * $hop_reach}]
+  set hop_input [axi_buffer axi_hop_$hop BUFx24_ASAP7_75t_R $x $north_y $hop_input {}]
+  lappend hop_nets [$hop_input getName]
+}
+set xs [lmap term $north_terms {lindex [$term getAvgXY] 1}]
+set axi_north [axi_buffer axi_root_north BUFx16f_ASAP7_75t_SL [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $north_y $hop_input $north_terms]
 set chain [axi_buffer axi_column_root BUFx24_ASAP7_75t_R [$port_box xMin] $north_y $axi_net {}]
 set chain_nets [list [$chain getName]]
 set step 0
@@ -213,11 +241,17 @@ foreach entry [lsort -real -decreasing -index 0 $column_terms] {
 puts "axi_clk: [llength $north_terms] registers in the north, [llength $column_terms] on the column chain"
 global_connect
 
-# The chain's hops of 121 um took up to 110 ps at FF on single-width wire, so it takes the trunk's rule.
-foreach name $chain_nets {
+# The chain's hops of 121 um took up to 110 ps at FF on single-width wire, so they and the north
+# hops take the trunk's rule.
+foreach name [concat $chain_nets $hop_nets] {
   assign_ndr -ndr clock_trunk -net $name
 }
 
-# The builder would delay the AXI tree to wait for the core's; the clock tree step balances the two
-# itself, on the means that the port budgets use.
-set ::env(CTS_ARGS) [list -no_tree_balance -clk_nets [concat $root_nets [list [$axi_north getName]]]]
+# The RVT trees are built here and the others in the flow's own call. The builder would delay the
+# AXI tree to wait for the core's; the clock tree step balances the two itself, on the means that
+# the port budgets use.
+set rvt_nets [lsearch -all -inline -not $root_nets *_west_out]
+clock_tree_synthesis -no_tree_balance -clk_nets $rvt_nets \
+  -buf_list {BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set ::env(CTS_ARGS) [list -no_tree_balance -clk_nets [concat [lsearch -all -inline $root_nets *_west_out] [list [$axi_north getName]]] \
+  -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}]
