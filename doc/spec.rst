@@ -586,6 +586,23 @@ its path, and the derate alone accounts for most of it. The latency below the
 trunk is set by the engine's own tree, which the groups meet. Less latency at
 the ports needs a faster trunk or a shorter engine tree.
 
+Hold padding after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired after the clock tree and again at global route, on
+estimated wires, and the clock trim after detailed routing then moves the
+clocks. The padding is therefore set again on the routed layout, end by end,
+by a timing ECO that is the last step of the layout. It times the extracted
+layout in every mode at SS, TT and FF. An end that misses setup loses delay
+from the hold cells on its worst path, where the hold slack of every path
+through them allows it at all three corners, and cells that share a path are
+charged together so that their slack is spent once. An end that misses hold
+gains a delay cell. The step repeats, with an incremental route each time,
+until nothing misses, and the layout fails after four rounds. Its margins
+cover only the difference between its timer and sign-off's, 0.01 ps on the
+layout of release 1.0, because both read the same constraints, with their
+8 ps of hold uncertainty, and the same extraction.
+
 Resets
 ------
 
