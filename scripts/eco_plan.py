@@ -170,9 +170,15 @@ def plan(cells, ends, slew, netlist, setup_margin, hold_margin, out):
             if base(master) not in LADDER:
                 continue
             port = re.match(r"^(input|output)\d+$|_port$", name) is not None
-            links = netlist.cone(name, names) | {name}
-            budget = {corner: cells[corner][name][4] - hold_margin - max(spent[other][corner] for other in links)
-                      for corner in CORNERS}
+            # A hold path through this cell also passes any changed cell before or after it, so the
+            # change must fit this cell's slack and that of every changed cell on its paths, less what
+            # the changes on their paths have already taken.
+            links = netlist.cone(name, names)
+            budget = {}
+            for corner in CORNERS:
+                budget[corner] = min([cells[corner][name][4] - hold_margin - spent[name][corner]]
+                                     + [cells[corner][other][4] - hold_margin - spent[other][corner]
+                                        for other in links if other in changed])
             step = LADDER.index(base(master))
             options = [(new, False) for new in LADDER[step + 1:]]
             if not port:
@@ -205,7 +211,7 @@ def plan(cells, ends, slew, netlist, setup_margin, hold_margin, out):
             edits.append(f"remove {name}" if remove else f"resize {name} {new}_ASAP7_75t_{flavour(master)}")
             changed.add(name)
             gained += gain
-            for other in links:
+            for other in links | {name}:
                 for corner in CORNERS:
                     spent[other][corner] += change[corner]
         if gained < need:

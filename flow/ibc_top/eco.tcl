@@ -212,6 +212,16 @@ source $::env(FASTROUTE_TCL)
 # the platform bars the HB delay cells with its other xp cells
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set eco_padding_before [eco::padding_cells]
+
+# Port buffers are kept from timing repair (keep_port_buffers.tcl). The padding beside them may
+# change here, which reconnects their pins, so the keep is lifted until the step ends.
+set eco_kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend eco_kept [$inst getName]
+  }
+}
 for {set round 0} {1} {incr round} {
   set summary [eco::measure $round]
   if {[lindex [split $summary \n] end] eq "timing met"} {
@@ -224,5 +234,11 @@ for {set round 0} {1} {incr round} {
   global_route -start_incremental
   eco::apply $round
   eco::route
+}
+foreach name $eco_kept {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
 }
 puts "eco: $eco_padding_before before, [eco::padding_cells] after"
