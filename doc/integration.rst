@@ -441,9 +441,11 @@ following.
 * Clock arrival. A top register at the other end of an engine port must be
   clocked at the engine's pin arrival plus its mean register arrival (218 ps at
   SS, 135 ps at FF), within the margin that the port's budget leaves. The top's
-  clock structure reads the insertion from the engine's slow view and trims
-  each row's register groups to the engine on extracted wires (Niteroi-IBC
-  specification, section Clocking).
+  clock structure takes the engine's mean register arrival from the engine's
+  sign-off at SS, TT and FF, checks that the views span it, and trims each
+  row's register groups to it on extracted wires (Niteroi-IBC specification,
+  section Clocking). The midpoint of the views' insertion lies about 58 ps
+  earlier at SS, because the shortest tree paths end at the macros.
 * Hold at the engine's inputs. Every input has a minimum delay of 0, so no
   input may change at its pin earlier than 8 ps (the hold uncertainty) after
   the engine's mean register arrival. The views need less, at most 134 ps
