@@ -414,11 +414,11 @@ the macros, which the engine clocks ahead of its registers.
      - insertion, shortest to longest path
      - mean register arrival, engine sign-off
    * - SS
-     - 448 to 523
+     - 316 to 418
      - 101 to 236
      - 218
    * - FF
-     - 278 to 331
+     - 204 to 283
      - 58 to 155
      - 135
 
@@ -427,8 +427,10 @@ The three tables are printed by ``make engine-budgets`` into
 they were read from with their digests. The figures here come from the views
 of the engine that passed its recorded sign-off (final DEF sha256
 ``20e3d01db962``), from that sign-off's report, and from the top's layout at
-commit ``8f82469`` (final DEF sha256 ``c224ce2d2757``), whose engine pins a
-timer reads with the top's sign-off parasitics. After a new layout of either
+commit ``63e5d42`` (final DEF sha256 ``6c4def8332f1``), whose engine pins a
+timer reads with the top's sign-off parasitics. No engine pin is delayed in
+that layout, so the pins follow the trunk, and each row's groups are trimmed
+to the mean over the engines' registers. After a new layout of either
 level, ``make views`` followed by
 ``make engine-budgets`` gives the tables again.
 
@@ -476,7 +478,7 @@ routed DEFs with ``scripts/pin_order.py``, which also prints the tables below
 of the die, along the west and east edges its y coordinate and along the
 north and south edges its x coordinate. The pitch is the step from the
 previous pin of the same group. The lists and tables were made from the top's
-layout at commit ``8f82469`` and the signed-off engine layout, whose pins are
+layout at commit ``63e5d42`` and the signed-off engine layout, whose pins are
 those of top layout run 19 and engine sign-off run 5.
 
 The top's west pins stand in one group for each engine row, level with their

@@ -147,4 +147,84 @@ the 100 worst ends of each check:
      - +0.01 / -0.01 / -0.00 ps
 
 Not judged on this run: the clocks check, whose port skew the ECO does not
-touch (55.9 ps on this layout), and flat timing.
+touch (55.9 ps on this layout), and flat timing. Its sign-off DRC was stopped
+at 402 of 490 windows once the layout of run eco 2 replaced it.
+
+Run eco 2: the layout of release 1.1
+------------------------------------
+
+The top was laid out again with the clock rework of runs clock 7 to 12
+(``runs/top_clock_tree.rst``), port buffers kept from repair, and the timing
+ECO, with ``make layout LEVEL=ibc_top`` at commit ``e2b77c6``. Its first ECO
+round stopped on a kept port buffer beside a hold cell that it removed, and
+two ends found no padding to spare. Their paths passed a reset buffer that
+the planner had linked to the whole station, so every change in the station
+was charged to them. A change is now charged only against the changed cells on
+its own paths, and the keep is lifted during the step. The final stage was
+then run again on the same routed database with ``make layout-finish
+LEVEL=ibc_top`` at commit ``63e5d42`` (final DEF sha256 ``6c4def8332f1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup at SS
+     - hold at SS / TT / FF
+     - edits
+   * - 0
+     - -22.1 ps, 83 ends
+     - +7.5 / -2.0 / -7.3 ps, 5 ends
+     - 69 resized, 14 removed, 5 inserted
+   * - 1
+     - -6.7 ps, 13 ends
+     - +10.7 / +5.6 / +0.3 ps
+     - 13 removed
+   * - 2
+     - +0.1 ps
+     - +10.7 / +5.6 / +0.3 ps
+     - none, timing met
+
+Hold cells went from 7,140 to 7,118 and HB delay cells from 7,754 to 7,730.
+No pin was over its slew limit. Sign-off on this layout, ``--only
+slack,electrical,clocks`` in ``build/s4_so_top1``, failed only on the pending
+rows of the checks that now pass, which then left the list::
+
+   FAIL  electrical   19 of 20 items passed, 188 s
+           fail pending/*: nothing fails under the pending row ibc_top:electrical: remove the row
+   FAIL  slack        54 of 55 items passed, 188 s
+           fail pending/*: nothing fails under the pending row ibc_top:slack: remove the row
+   FAIL  clocks       24 of 25 items passed, 1246 s
+           fail pending/*: nothing fails under the pending row ibc_top:clocks: remove the row
+   figures: period_ns=0.941 setup_slack_ns=0.000137 hold_slack_ns=0.000319
+
+Flat timing of the top with its engines (``scripts/flat_timing.tcl`` on that
+run's parasitics and the engine's sign-off, ``build/s4_flat1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - func
+     - +8.3 ps
+     - +10.8 ps
+     - +193.8 ps
+     - +0.3 ps
+   * - mbist
+     - +8.3 ps
+     - +10.8 ps
+     - +193.8 ps
+     - +0.3 ps
+   * - shift
+     - +431.6 ps
+     - +10.8 ps
+     - +621.2 ps
+     - +0.3 ps
+
+Before the clock rework and the ECO, flat timing gave -81.0 ps of setup at SS
+and -26.0 / -16.6 ps of hold at SS / FF. The engines' registers now fall 0.8 ps
+after the top's own mean at SS, where they fell 49.8 ps after it, so one
+reference serves both levels.
