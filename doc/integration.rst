@@ -136,8 +136,8 @@ short, an empty or changed block cell, a wrong SPEF design and a missing
 corner. Each damaged view fails.
 
 ``make views-from-layouts`` was run on the signed-off engine layout (final DEF
-sha256 ``20e3d01db962``) and on the top's layout at commit ``8f82469`` (final
-DEF sha256 ``c224ce2d2757``). Both levels pass.
+sha256 ``20e3d01db962``) and on the top's layout at commit ``63e5d42`` (final
+DEF sha256 ``6c4def8332f1``). Both levels pass.
 
 .. list-table::
    :header-rows: 1
@@ -158,10 +158,9 @@ DEF sha256 ``c224ce2d2757``). Both levels pass.
      - 33
      - 8, equal to the engine's own GDS
 
-``make views`` was started on the same layouts and stopped, because the
-engine's layout stamp had gone stale: the engine's flow inputs then included
-the top's floorplan generator, which had changed. The engine now depends on its
-own generator only, but its stamp is rebuilt only by its next layout.
+``make views`` then ran end to end on the same layouts: both layouts were up to
+date by their stamps, the engine's abstract was kept since its GDS had not
+changed, and the views of both levels were written again and agree.
 
 Clocks
 ------
