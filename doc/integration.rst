@@ -160,7 +160,8 @@ DEF sha256 ``6c4def8332f1``). Both levels pass.
 
 ``make views`` then ran end to end on the same layouts: both layouts were up to
 date by their stamps, the engine's abstract was kept since its GDS had not
-changed, and the views of both levels were written again and agree.
+changed, the views written by the run above were up to date by theirs, and the
+read-back of both levels agreed again.
 
 Clocks
 ------
