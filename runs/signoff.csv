@@ -17,16 +17,16 @@ ibc_engine,wire_length_um,290471
 ibc_top,bench_block_cycles,1853
 ibc_top,bench_latency_cycles,2112
 ibc_top,bench_mbist_cycles,2584
-ibc_top,cell_area_um2,3442.91
+ibc_top,cell_area_um2,3603.07
 ibc_top,core_area_um2,234082
 ibc_top,die_area_um2,236714
 ibc_top,excepted_endpoints,18
 ibc_top,exceptions,10
-ibc_top,hold_slack_ns,-0.025223
+ibc_top,hold_slack_ns,0.000319
 ibc_top,max_delays_ns,0.941
 ibc_top,period_ns,0.941
-ibc_top,power_mw,583.09
-ibc_top,setup_slack_ns,-0.036806
+ibc_top,power_mw,583.4
+ibc_top,setup_slack_ns,0.000137
 ibc_top,synth_cells,12695
 ibc_top,timed_endpoints,29647
-ibc_top,wire_length_um,439940
+ibc_top,wire_length_um,430770
