@@ -72,7 +72,7 @@ help:
 	echo "make layout|picture LEVEL=ibc_engine|ibc_top, make abstract for the engine's views"
 	echo "make test     unit tests and the testbench checks of both levels"
 	echo "make ci       every step of the continuous integration"
-	echo "make signoff  both levels to GDS and the whole sign-off"
+	echo "make signoff  both levels to GDS and the whole sign-off (SIGNOFF_FLAGS=--release for the release bars)"
 	echo "make scan-flush|xprop-netlist|mbist-netlist  simulations of the final netlists of both levels"
 
 .PHONY: require-level
@@ -341,6 +341,8 @@ xprop-netlist: netsim-inputs
 
 # the project's own checks of targets that sign-off does not measure
 SIGNOFF_OUT = build/signoff
+# SIGNOFF_FLAGS=--release runs the whole sign-off of both levels with the release bars
+SIGNOFF_FLAGS ?=
 FLAT_MODES ?= func mbist shift
 FLAT_CORNERS ?= slow fast
 
@@ -391,7 +393,7 @@ signoff:
 	$(SUBMAKE) layout LEVEL=ibc_top
 	status=0
 	for level in $(LEVELS); do
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level || status=1
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1
 	done
 	# power and IR again under one whole March
 	for level in $(LEVELS); do
