@@ -110,5 +110,6 @@ clock 9 trim,ibc_top,final report failed (clock trim: 1 group outside after 6 ro
 clock 10,ibc_top,final report (delay cells beside their root; trim stopped in round 2: row 0 channel late),,,,,,,runs/top_clock_tree.rst
 clock 11,ibc_top,final report (trim stopped in round 4: row 1 channel at 1.06 of its allowance),,,,,,,runs/top_clock_tree.rst
 clock 12,ibc_top,GDS (trim in place after 2 rounds; port registers 27.8/29.0/28.3 ps off; engines' registers 0.8/0.7/1.6 ps after the clk mean),-32.0 (OpenROAD),-1099 (OpenROAD),-9.6 FF (OpenROAD),0 edges short,0 (router),,runs/top_clock_tree.rst
+signoff clock 12,ibc_top,GDS (clocks: every port skew item passed; port registers 27.3/28.6/28.1 ps off; only the pending row failed),,,,,,,runs/top_clock_tree.rst
 eco 1,ibc_top,GDS (timing ECO on the routed database of release 1.0; 2 rounds of edits),+0.1 (sign-off),0 (sign-off),+0.2 SS (sign-off),0 edges short,not finished (stopped at 402 of 490 windows for the final layout),,runs/top_eco.rst
 eco 2,ibc_top,GDS (clock rework and timing ECO; 2 rounds of edits; layout 63e5d42),+0.1 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,,,runs/top_eco.rst

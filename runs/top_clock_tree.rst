@@ -720,6 +720,16 @@ sign-off did (-36.8 ps of setup and -25.2 ps of hold at SS).
      - 0 edges short, 0
      - 0 edges short, 0
 
+Sign-off's clocks check on clock 12 (``build/h_clock_so``) passed every item
+but the pending row, which asks to be removed::
+
+   pass port_skew/func/SS/clk: 0.027278 ns (at most 0.04705), u_east2.east_valid$_DFF_P_/CLK at 0.548, mean 0.5753; 0 of 2722 port registers over
+   pass port_skew/func/TT/clk: 0.028625 ns (at most 0.04705), u_reset.engine_rst_n[0]$_DFF_P_/CLK at 0.4724, mean 0.4438; 0 of 2722 port registers over
+   pass port_skew/func/FF/clk: 0.02811 ns (at most 0.04705), u_west6.engine_data[65]$_DFFE_PP_/CLK at 0.3935, mean 0.3654; 0 of 2722 port registers over
+   pass port_skew/func/SS/axi_clk: 0.033226 ns (at most 0.0941), u_regs.s_axi_rdata[8]$_DFFE_PP_/CLK at 0.6107, mean 0.5774; 0 of 55 port registers over
+   pass slew/func/TT: 58.709 ps (at most 60), u_west2.skid_data[66]$_DFFE_PP_/CLK; 0 of 4074 pins over
+   fail pending/*: nothing fails under the pending row ibc_top:clocks: remove the row
+
 The setup misses of clock 12 are all west station inputs (``u_west5`` 44,
 ``u_west6`` 42, ``u_west4`` 33), the hold misses at FF are AXI inputs into
 ``u_regs`` (``error_clear[3]``, ``enable[3]``, ``enable[4]``). A whole ``make
@@ -729,8 +739,8 @@ reports its inputs unchanged.
 What stays open
 ~~~~~~~~~~~~~~~
 
-* Not run: sign-off (clocks, slack and the rest) on clock 12, flat timing
-  across both levels, and the project's checks. The mean over both levels
+* Not run: sign-off beyond its clocks check on clock 12, flat timing across
+  both levels, and the project's checks. The mean over both levels
   above is reckoned from the engine's 5,669 registers at the engines' mean
   arrival, not timed.
 * The mean at the port registers fell by 82.6 ps at SS but the derate on a
