@@ -72,7 +72,7 @@ limit, and fails with its figures after four rounds of edits. The margins are
 sign-off to 0.01 ps over the 100 worst ends of every check (below), and the
 8 ps hold uncertainty is in the constraints that both read.
 
-Port buffers are now kept from timing repair (``flow/ibc_top/port_buffers.tcl``).
+Port buffers are now kept from timing repair (``flow/ibc_top/keep_port_buffers.tcl``).
 On release 1.0 repair had turned 1,640 of them into HB1 delay cells.
 
 Run eco 1: the layout of release 1.0
