@@ -742,8 +742,9 @@ which the top joins at every M7 strap of the same rail.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The figures below are those of sign-off's ``power`` and ``ir`` checks, static,
-with the switching activity of the top bench's ``workload`` run (functional)
+The figures below are those of sign-off's ``power`` and ``ir`` checks in the
+``make signoff`` run of release 1.1 from a clean checkout (``runs/release_1_1.rst``),
+static, with the switching activity of the top bench's ``workload`` run (functional)
 and of one whole March (MBIST). The SRAM macros are taken at 4.0 mW for each
 ``fakeram_256x128``, 1.5 mW for each ``fakeram7_128x64`` and 1.0 mW for each
 ``fakeregfile_64x64``, as the specification sets them, so every figure rests on
@@ -768,20 +769,22 @@ these estimates.
      - 0.67%
      - ``build/signoff/ibc_engine_mbist``
    * - ``ibc_top`` with its engines, functional
-     - 583.1 mW
-     - 1.49%, 10.4 mV at the supply node of ``u_eng7`` (121.0, 910.8)
+     - 583.4 mW
+     - 1.63%, 11.4 mV at the clock buffer ``clkbuf_1_2_0_clk_row_3_channel_out``
+       in the west channel (9.3, 484.1)
      - 1.67%, 11.7 mV at the supply node of ``u_eng0`` (121.0, 63.7)
      - top sign-off, ``build/signoff/ibc_top``
    * - ``ibc_top`` with its engines, MBIST
-     - 583.8 mW
-     - 1.49%, 10.4 mV, at ``u_eng7`` as above
+     - 584.1 mW
+     - 1.64%, 11.5 mV, at the same clock buffer
      - 1.67%, 11.7 mV, at ``u_eng0`` as above
      - ``build/signoff/ibc_top_mbist``
 
 The top's analysis draws each engine's whole current at one node, the middle
 of the engine's M6 pins, so the engine's own drop adds to the top's figure
 there. The sum of both levels is checked by ``scripts/check_ir_sum.py`` in
-``make project-checks`` against the 3% limit: 2.18% VDD and 2.34% VSS in both workloads, which passes.
+``make project-checks`` against the 3% limit: 2.32% VDD and 2.34% VSS in the
+functional workload and 2.34% on both rails under MBIST, which passes.
 
 .. image:: images/ibc_engine_ir.png
 
