@@ -59,7 +59,7 @@ clock 2,ibc_top,GDS (run 19 grid; port registers 102 ps off at SS by the router'
 clock 3,ibc_top,GDS (branch points off the gaps; 66 ps off at SS by the router's timer),-108.3 (global route),,+8.0 (global route),553 edges short,0,,runs/top_clock_tree.rst
 clock try 13,ibc_top,global route (taps in the gaps; all leaves fenced: stopped),-32.3 (clock tree),,,379 edges short,,,runs/top_clock_tree.rst
 clock try 14,ibc_top,global route (roots in the station fences: stopped),-30.3 (clock tree),,,365 edges short,,,runs/top_clock_tree.rst
-clock 4,ibc_top,GDS (port registers 62 ps off at SS in sign-off, 150 over 47 ps; 6 pins over the slew limit),-78.2 (sign-off),-1289 (sign-off),-41.2 FF (sign-off),368 edges short,0,,runs/top_clock_tree.rst
+clock 4,ibc_top,GDS (port registers 62 ps off at SS in sign-off; 150 over 47 ps; 6 pins over the slew limit),-78.2 (sign-off),-1289 (sign-off),-41.2 FF (sign-off),368 edges short,0,,runs/top_clock_tree.rst
 clock try 15,ibc_top,global route (AXI tree in two groups: stopped),-32.1 (clock tree),,,584 edges short,,,runs/top_clock_tree.rst
 clock 5,ibc_top,global route (engine views of 01:54; stopped: overflow),-235.7 (clock tree),,,1622 edges short,,,runs/top_clock_tree.rst
 clock try 16,ibc_top,clock tree (engine pins delayed to the latest station group; clock 5 placement),-249.8,,+3.4,,,,runs/top_clock_tree.rst
@@ -112,4 +112,6 @@ clock 11,ibc_top,final report (trim stopped in round 4: row 1 channel at 1.06 of
 clock 12,ibc_top,GDS (trim in place after 2 rounds; port registers 27.8/29.0/28.3 ps off; engines' registers 0.8/0.7/1.6 ps after the clk mean),-32.0 (OpenROAD),-1099 (OpenROAD),-9.6 FF (OpenROAD),0 edges short,0 (router),,runs/top_clock_tree.rst
 signoff clock 12,ibc_top,GDS (clocks: every port skew item passed; port registers 27.3/28.6/28.1 ps off; only the pending row failed),,,,,,,runs/top_clock_tree.rst
 eco 1,ibc_top,GDS (timing ECO on the routed database of release 1.0; 2 rounds of edits),+0.1 (sign-off),0 (sign-off),+0.2 SS (sign-off),0 edges short,not finished (stopped at 402 of 490 windows for the final layout),,runs/top_eco.rst
-eco 2,ibc_top,GDS (clock rework and timing ECO; 2 rounds of edits; layout 63e5d42),+0.1 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,,,runs/top_eco.rst
+eco 2,ibc_top,GDS (clock rework and timing ECO; 2 rounds of edits; layout 63e5d42),+0.1 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows at the default seed and 490 at seed 2),3603.1,runs/top_eco.rst
+release 1.1,ibc_engine,sign-off with the release bars (clean make signoff at 7afb18d; SIGNOFF PASS),+42.4 (sign-off),0 (sign-off),+9.7 FF (sign-off),0 edges short,0 outside the stock classes (56 windows),4862.5,runs/release_1_1.rst
+release 1.1,ibc_top,sign-off with the release bars (clean make signoff at 7afb18d; SIGNOFF PASS; flat timing and project checks pass),+0.1 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows; seed 2 also 0),3603.1,runs/release_1_1.rst

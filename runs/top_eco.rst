@@ -228,3 +228,9 @@ Before the clock rework and the ECO, flat timing gave -81.0 ps of setup at SS
 and -26.0 / -16.6 ps of hold at SS / FF. The engines' registers now fall 0.8 ps
 after the top's own mean at SS, where they fell 49.8 ps after it, so one
 reference serves both levels.
+
+The whole sign-off of this layout, with the release bars, ran in the clean
+``make signoff`` of release 1.1, which rebuilt the layout byte for byte
+(``runs/release_1_1.rst``). It gave SIGNOFF PASS, and its DRC, on 490 of the
+2,450 windows, found no marker outside the 15 rule classes that stock blocks
+break too. A second draw of 490 windows (``--seed 2``) found none either.

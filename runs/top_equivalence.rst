@@ -10,9 +10,9 @@ top's sign-off (``runs/top_signoff.rst``). Run B had left three rows open:
 ``rtl:registers`` on 30 registers of the MBIST controller.
 
 In functional mode (``scan_en`` and ``scan_mode`` at 0) the routed netlist
-equals the RTL. The 30 registers are undecided because their proof is hard,
-not because they differ, and the scan stitch is not at fault. It was left
-unchanged.
+equals the RTL. The 30 registers were left undecided, not shown to differ, and
+the scan stitch is not at fault. It was left unchanged. The last section
+gives the cause that the release 1.1 sign-off showed.
 
 Runs
 ----
@@ -324,7 +324,21 @@ loses nothing by it. The scan path itself stays with ``make scan-flush`` and
    PASS  rtl          6 of 6 items passed, 77 s
            note: compared only with scan_en = 0, scan_mode = 0, u_eng*/scan_in* = 0
 
-With the differences at the engine scan inputs gone, the rtl check settles the
-30 MBIST count registers on its random runs, as its documentation describes
-for points that its proof leaves undecided, and ``rtl:registers`` passes. The
-two tool rows and the row of the count registers leave ``signoff/pending``.
+With the differences at the engine scan inputs gone, ``rtl:registers``
+passes, and the two tool rows and the row of the count registers leave
+``signoff/pending``.
+
+The release 1.1 sign-off (``runs/release_1_1.rst``) shows how. Its rtl check
+on the routed top proves every register, the 30 count registers included, and
+needs no random run::
+
+   registers | 4010 of 4010 registers' next states proved equal to the RTL
+   outputs   | 571 of 571 outputs proved equal to the RTL
+   macros    | 1224 of 1224 macro inputs proved equal to the RTL
+
+So the 30 registers were undecided because of the differences at the engine
+scan inputs that the check reported beside them, not because of how their
+adders were built. The explanation in the sections above, that both sides
+group their carry-save trees in unlike orders, was an inference from the
+synthesis tries and does not hold. The synthesis tries stay recorded, with
+their results, as they were run.

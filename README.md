@@ -18,65 +18,71 @@ maps of both levels in `doc/images/`.
 
 ## Status
 
-The engine (`ibc_engine`) is **signed off**: the whole sign-off gives SIGNOFF
-PASS on its routed layout and the final RTL. The top (`ibc_top`), and so the
-design as a whole, is **not signed off**. What stays open is listed below and
-in `signoff/pending`, each with its figure.
+The design is **signed off** at release 1.1. One `make signoff` run with the
+release bars, from a clean clone of commit `7afb18d`, rebuilt both levels to
+GDS and gave SIGNOFF PASS for the engine (`ibc_engine`, 29 checks passed) and
+for the top with its eight engines (`ibc_top`, 30 checks passed). In the same
+run flat timing of the top with its engines passed in every mode at SS and FF,
+and every project check passed (`runs/release_1_1.rst`). Nothing is open, and
+`signoff/pending` has been removed.
 
-- setup at SS, -36.8 ps on 156 west-port ends, where the 5% derate acts on
-  about 650 ps of clock latency on both sides of each port path, and hold,
-  -25.2 ps at SS, -11.1 ps at TT and -8.0 ps at FF, since the clock trim after
-  routing moves the clocks after the last hold repair;
-- port registers from the mean clock arrival, up to 55.9 ps at SS against
-  47 ps (35 of 2,722 over), where layout run close 8 had passed at 38.6 ps;
-- two pins over the slew limit (347 and 346 ps), on scan and MBIST nets that
-  the router stretched around the clock root;
-- flat timing of the top with its engines: -81.0 ps setup at SS, hold -26.0 ps
-  at SS and -16.6 ps at FF;
-- DRC of the final top layout was not run for time; on a layout with the same
-  grid and engine views it passed;
-- 30 MBIST count registers that the equivalence of the final netlist with the
-  RTL leaves undecided (a proof too hard for the check; the project's own
-  equivalence and random runs agree), and 32 engine scan inputs that the
-  layout's stitch rewires, which the sign-off configuration cannot list (a
-  tool row; the scan flush stands in).
+Closed for release 1.1, each at its cause (records in `runs/top_eco.rst`,
+`runs/top_clock_tree.rst` and `runs/top_equivalence.rst`):
 
-Closed since the first full pass: the top's static IR drop (1.49% VDD, 1.67%
-VSS against 2%, from 7.4% and 6.7%), the IR sum of both levels, the grid's
-via spacing, the engine's M4 spacing fault at a bank's pins, the top's
-keep-outs, and, on the layout before the final one, port skew.
+- Top setup and hold. The misses of release 1.0 were hold padding sized
+  before the clock trim moved the clocks, and port paths that the trim timed
+  from the wrong reference register. A timing ECO after the trim now sets the
+  padding end by end on extracted wires, in every mode at SS, TT and FF, and
+  fails the layout when it does not converge.
+- Port skew. The trim times every group at SS, TT and FF, steps finer than
+  one buffer, judges each port register against the 47 ps window, and fails
+  the layout when a group stays outside.
+- Flat timing. The top's groups meet the engines' mean register arrival
+  from the engine's sign-off instead of the midpoint of its views, which lay
+  58 ps earlier, so one reference serves both levels.
+- The two slew pins, repaired by the ECO on release 1.0's layout, and absent
+  from this one.
+- Equivalence. The sign-off configuration holds the engine scan inputs in
+  the functional comparison, so equiv and rtl pass. With those inputs held,
+  the rtl check proves all 4,010 registers of the top, the 30 MBIST count
+  registers included, which it had left undecided beside the differences at
+  the engine scan inputs.
 
-**Release 1.0** is the hand-off of the design, flow and layouts at commit
-`8f82469`, with the checks and documents that follow it up to the commit tagged `v1.0`.
-It is **not signed off**: `signoff run --release` was not run, since its bars
-admit nothing open, and the items above stay open.
+**Release 1.1** is the commit tagged `v1.1`. Its layouts are those that the
+clean run rebuilt: the engine's final DEF (sha256 `20e3d01db962`) is that of
+release 1.0, and the top's (`6c4def8332f1`) is that of the flow at commit
+`63e5d42`, since no layout input has changed after it. Sign-off DRC of the top
+ran on 490 of its 2,450 windows with the default seed, and on another draw of
+490 with `--seed 2`, and found no marker outside the rule classes that stock
+blocks break too.
 
-Figures come from the layouts built at commit `8f82469` (RTL and flow), the
-benches and checks at commit `0ddeffa`, and the runs named in each row; `runs/` has the records and `runs/signoff.csv` the recorded figures.
-The RTL has been frozen since commit `d50550b`; the one change since, a second
-register stage in the MBIST status pipeline (commit `7d3e531`), was called for
-by the top's sign-off.
+Figures come from the clean `make signoff` run of commit `7afb18d` and the
+`make views` run that followed it, except where a row names another run; `runs/` has the records and
+`runs/signoff.csv` the recorded figures. The RTL has been frozen since commit
+`d50550b`, with one change since, a second register stage in the MBIST status
+pipeline (commit `7d3e531`), called for by the top's sign-off.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | block interval (cycles) | at most 2,048 | 1,853 | bench `workload`, both levels |
 | latency, header to result (cycles) | exactly 2,112 | 2,112 (engine 2,110) | top bench `workload` |
-| MBIST run (cycles) | at most 3,000 | 2,584, also on the final netlists | top bench `mbist`, `make mbist-netlist` |
+| MBIST run (cycles) | at most 3,000 | 2,584; at most 2,585 on the final netlists | top bench `mbist`, `make mbist-netlist` |
 | engine outline | 2:1 at 53% | 220.3 x 110.2 um, 53.3% | engine layout 11 (`runs/engine_layout.rst`) |
 | top die, gaps | at most 12 um | 241.9 x 978.5 um, gaps 10.8 um | `scripts/check_floorplan.py` on the routed top |
 | engine setup / hold | at least 0 | +42.4 ps SS / +9.7 ps FF | engine sign-off |
-| top setup / hold | at least 0 | -36.8 ps SS / -8.0 ps FF (hold -25.2 ps at SS) | top sign-off |
-| flat setup / hold, both levels | at least 0 | -81.0 ps SS / -16.6 ps FF (hold -26.0 ps at SS) | `scripts/flat_timing.tcl`, all modes, SS and FF |
-| port registers from the mean clock arrival | within 47 ps | 55.9 ps at SS, 35 of 2,722 over (close 8: 38.6 / 34.5 / 43.3 ps) | top sign-off `clocks` |
-| slew | at most 320 ps | 2 pins over, 347 and 346 ps | top sign-off `electrical` |
+| top setup / hold | at least 0 | +0.1 ps SS / +0.3 ps FF (hold +10.7 ps SS, +5.6 ps TT) | top sign-off |
+| flat setup / hold, both levels | at least 0 | +8.3 ps SS / +0.3 ps FF (hold +10.8 ps SS) | `scripts/flat_timing.tcl`, all modes, SS and FF |
+| port registers from the mean clock arrival | within 47 ps | 28.8 ps SS, 31.8 ps TT, 34.3 ps FF | top sign-off `clocks` |
+| slew | at most 320 ps | no pin over, worst 238.3 ps at SS | top sign-off `electrical` |
+| DRC | no class beyond a stock block's | none, engine on 56 of 276 windows, top on 490 of 2,450 | sign-off `drc` |
 | engine static IR drop | at most 1% | 0.69% VDD, 0.67% VSS, functional and MBIST | engine sign-off |
-| top static IR drop | at most 2% | 1.49% VDD, 1.67% VSS, in both workloads | top sign-off, functional and MBIST |
-| IR drop of both levels | at most 3% | 2.18% VDD, 2.34% VSS, both workloads | `scripts/check_ir_sum.py` |
-| power | | engine 71.5 mW; top with engines 583.1 mW (583.8 mW under MBIST) | sign-off `power`, bench activity |
-| SLVT share | at most 35% | 10.6% of 275,642 cells, both levels | `scripts/check_slvt.py`, routed netlists |
+| top static IR drop | at most 2% | 1.63% VDD, 1.67% VSS (MBIST 1.64%, 1.67%) | top sign-off, functional and MBIST |
+| IR drop of both levels | at most 3% | 2.32% VDD, 2.34% VSS (MBIST 2.34%, 2.34%) | `scripts/check_ir_sum.py` |
+| power | | engine 71.5 mW; top with engines 583.4 mW (584.1 mW under MBIST) | sign-off `power`, bench activity |
+| SLVT share | at most 35% | 11.3% of 276,639 cells, both levels | `scripts/check_slvt.py`, routed netlists |
 | collars | one gate on inputs, none on read data | pass, 10 of 10 macros | `scripts/check_collars.py`, routed engine |
 | SRAM read paths, functional mode | at least 0 | +668.0 ps setup, +39.9 ps hold at SS | engine sign-off (`runs/engine_signoff.rst`) |
-| scan chains | 32 pairs within 10% | 32 chains, 1,514 to 1,607 flops, 5.8%, flushed in simulation | `make scan-flush`, routed netlists |
+| scan chains | 32 pairs within 10% | 32 chains, 1,514 to 1,607 flops, 5.8%, flushed in simulation in 4,113 shift cycles | floorplan check and `make scan-flush`, routed netlists |
 | mutants caught | 26 of 30, 14 of 20 control | engine 28, 18; top 26, 18 | sign-off `mutants` |
 | coverage, lines and branches | 90% | engine 99.7%, 99.6%; top 99.8%, 99.4% | sign-off `coverage` |
 
@@ -85,15 +91,15 @@ by the top's sign-off.
 | level | estimate | synthesized | placed (sign-off `placed_cells`) |
 |---|---|---|---|
 | `ibc_engine` | about 25,000 | 26,602 | 31,301 |
-| `ibc_top`, engines aside | about 14,000 | 12,695 | 25,234 |
-| whole design, 80 SRAMs | about 214,000 | 225,511 | 275,642 |
+| `ibc_top`, engines aside | about 14,000 | 12,695 | 26,231 |
+| whole design, 80 SRAMs | about 214,000 | 225,511 | 276,639 |
 
 The engine's layout added 4,699 cells to its synthesized netlist, and the
-top's 12,539, in clock trees, hold and repair buffers, port buffers and the
-other cells that sign-off counts as placed (the split by class for the top is
-in `runs/top_clock_tree.rst`). The whole design comes to about 29% over the
-estimate of 214,000, from the eight engines (each 26,602 synthesized against
-about 25,000) and the cells that layout added at both levels.
+top's 13,536, in clock trees, hold and repair buffers, port buffers and the
+other cells that sign-off counts as placed. The whole design comes to about
+29% over the estimate of 214,000, from the eight engines (each 26,602
+synthesized against about 25,000) and the cells that layout added at both
+levels.
 
 ## Hand-off
 
@@ -117,7 +123,7 @@ It runs the unit tests of the model and of the own checks, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, synthesis of both levels,
 the engine's flow through detailed placement with its message checks,
 equivalence of the placed engine netlist and of the top netlist with the RTL,
-`signoff run --early` on both levels and the floorplan check. It passed on a clean clone with an empty HOME at commit `7f192b0` (11 steps, 26 minutes); the commits after it change only the README, records, the pending list and the verification record.
+`signoff run --early` on both levels and the floorplan check. It passed on a clean clone with an empty HOME at commit `c9eef15` (11 steps, 38 minutes with two steps at a time beside a DRC run); the commits after it change only the README and the run records.
 
 `make signoff` rebuilds every level from the checkout to GDS, runs the whole
 sign-off on both levels, power and IR again under a whole MBIST run, and then
@@ -145,7 +151,7 @@ step.
 | `constraints/` | constraints of each level for the modes `func`, `mbist` and `shift` |
 | `flow/`, `scripts/` | floorplan generators, layout settings and hooks, own checks |
 | `mk/` | make targets of the views, the clock latency check and the netlist simulations |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, design review, verification and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the programs of the flow |
