@@ -45,7 +45,7 @@ open::
    SIGNOFF PASS ibc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS ibc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Lines of the top's run (``build/signoff/ibc_top``)::
+Items of the top's run (``build/signoff/ibc_top``), shortened from its report::
 
    PASS  slack        54 of 54 items passed
          setup/func/SS: 0.000137 ns, w2_data[105] to u_west2.skid_data[105]
@@ -62,7 +62,7 @@ Lines of the top's run (``build/signoff/ibc_top``)::
                       580069 markers lie in 15 rules that stock blocks break too
    figures: cell_area_um2=3603.1 wire_length_um=4.3077e+05 power_mw=583.4
 
-The engine's figures are those of its earlier sign-off: setup +42.4 ps at SS,
+The engine's run gives the figures of its earlier sign-off: setup +42.4 ps at SS,
 hold +9.7 ps at FF, port registers within 11.8 ps of the mean, drop 0.69%
 VDD and 0.67% VSS, 71.5 mW.
 
