@@ -176,4 +176,6 @@ Continuous integration
 
 ``.ci/run`` passed on a clean clone of commit ``c9eef15`` with an empty HOME,
 11 of 11 steps in 38 minutes, with two steps at a time beside the DRC run
-above. It had passed in the same way on ``2e20121`` before the release run.
+above. It had passed in the same way on ``2e20121`` before the release run,
+and it passed again on ``fb9c8c2``, which adds this record and the README's
+status, in 25 minutes with its default three steps at a time.

@@ -123,7 +123,7 @@ It runs the unit tests of the model and of the own checks, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, synthesis of both levels,
 the engine's flow through detailed placement with its message checks,
 equivalence of the placed engine netlist and of the top netlist with the RTL,
-`signoff run --early` on both levels and the floorplan check. It passed on a clean clone with an empty HOME at commit `c9eef15` (11 steps, 38 minutes with two steps at a time beside a DRC run); the commits after it change only the README and the run records.
+`signoff run --early` on both levels and the floorplan check. It passed on a clean clone with an empty HOME at commit `fb9c8c2` (11 steps, 25 minutes); the commits after it change only this line and the run records.
 
 `make signoff` rebuilds every level from the checkout to GDS, runs the whole
 sign-off on both levels, power and IR again under a whole MBIST run, and then
