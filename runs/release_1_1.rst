@@ -1,8 +1,8 @@
 Release 1.1 from a clean checkout
 =================================
 
-``make signoff THREADS=11 SIGNOFF_FLAGS=--release`` ran from a clean clone of
-commit ``7afb18d`` with an empty HOME, in ``/var/cache/niteroi/clean/s5``. It
+``make signoff THREADS=11 SIGNOFF_FLAGS=--release`` ran in a clean clone of
+commit ``7afb18d`` with an empty HOME. It
 synthesized and laid out both levels to GDS, wrote the engine's views, and
 then ran the whole sign-off of each level with the release bars, power and IR
 again under one whole March, and the project's own checks. ``make views``

@@ -294,9 +294,9 @@ refused. The paired proof remains inconclusive.
 
 The top's equivalence target could not read the engine's Liberty while the
 engine's views exist, because the path is relative to the project root and
-the checker runs in its own folder. The runs above gave
-``BOX_LIBS=/var/cache/niteroi/build/ibc_engine/views/ibc_engine_slow.lib``
-on the make command line.
+the checker runs in its own folder. The runs above gave ``BOX_LIBS`` the
+absolute path of ``build/ibc_engine/views/ibc_engine_slow.lib`` on the make
+command line.
 
 Commit ``7d3e531`` adds the second stage of ``u_mbist_status_pipe``. From
 that commit on, the rtl check of layout run 19 fails on

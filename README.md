@@ -48,7 +48,7 @@ Closed for release 1.1, each at its cause (records in `runs/top_eco.rst`,
   registers included, which it had left undecided beside the differences at
   the engine scan inputs.
 
-**Release 1.1** is the commit tagged `v1.1`. Its layouts are those that the
+**Release 1.1** is commit `7f0b04e` (release 1.0 is commit `c25ed00`). Its layouts are those that the
 clean run rebuilt: the engine's final DEF (sha256 `20e3d01db962`) is that of
 release 1.0, and the top's (`6c4def8332f1`) is that of the flow at commit
 `63e5d42`, since no layout input has changed after it. Sign-off DRC of the top
