@@ -1,7 +1,3 @@
-# Post-route timing ECO. Each round times the routed database in OpenROAD on parasitics extracted
-# as sign-off extracts them, in every mode at SS, TT and FF, one session each. scripts/eco_plan.py
-# then sets the hold padding end by end, and the changed cells are legalized and their nets routed
-# again. The stage fails with its figures when timing is not met within its rounds.
 namespace eval eco {
   variable project_root [file normalize [file join [file dirname [info script]] .. ..]]
   variable folder [file join $::env(OBJECTS_DIR) eco]
