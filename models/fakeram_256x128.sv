@@ -13,15 +13,18 @@ module fakeram_256x128 (
 
   initial name = $sformatf("%m");
 
-  // read data is held while the macro is not read
-  always_ff @(posedge clk) begin
+  // read data is held while the macro is not read. A plain always, because the trace writes
+  // variables of the package that every macro shares.
+  always @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
+      ibc_fault_pkg::trace(name, 1'b1, int'(addr_in), wd_in);
     end
     if (ce_in && !we_in) begin
       word = mem[addr_in];
       if (ibc_fault_pkg::hits(name, int'(addr_in))) word[ibc_fault_pkg::bit_index] = ibc_fault_pkg::stuck_value;
       rd_out <= word;
+      ibc_fault_pkg::trace(name, 1'b0, int'(addr_in), word);
     end
   end
 

@@ -530,6 +530,192 @@ module ibc_engine_tb;
     fault_on = 1'b0;
   endfunction
 
+  // REC rows at the search banks. Level 0 is full resolution and level 1 averaged. Macro m of
+  // macro_path() is bank m mod 4 of level m / 4.
+  localparam int BANKS = 4;
+  localparam int FULL_DELAY = 2;
+  localparam int AVG_DELAY = 3;
+  localparam int READ_DELAY = 4;
+
+  // accesses up to 16 cycles after an MBIST run are taken as its own
+  localparam int MBIST_TAIL = 16;
+
+  logic [33:0]  rec_header = '0;
+  logic [127:0] even_row = '0;
+  bit           even_known = 1'b0;
+  bit           disturbed [8];
+  longint       last_mbist = -1;
+  longint       due_edge [2][8];
+  longint       due_beat [2][8];
+  int           due_row [2][8];
+  int           due_bank [2][8];
+  int           due_word [2][8];
+  logic [127:0] due_data [2][8];
+  bit           bank_known [2][BANKS][256];
+  logic [127:0] bank_value [2][BANKS][256];
+  longint       bank_from [2][BANKS][256];
+  int           macro_of [string];
+  int           writes_checked [2] = '{0, 0};
+  int           reads_checked = 0;
+
+  initial begin
+    foreach (disturbed[entry]) disturbed[entry] = 1'b0;
+    foreach (due_edge[level, entry]) due_edge[level][entry] = -1;
+    foreach (bank_known[level, bank, word]) bank_known[level][bank][word] = 1'b0;
+    ibc_fault_pkg::trace_on = 1'b1;
+  end
+
+  function automatic logic [63:0] pair_mean(logic [127:0] upper, logic [127:0] lower);
+    logic [63:0] mean;
+    for (int i = 0; i < 8; i++) begin
+      mean[8 * i +: 8] = 8'((10'(upper[16 * i +: 8]) + 10'(upper[16 * i + 8 +: 8])
+                            + 10'(lower[16 * i +: 8]) + 10'(lower[16 * i + 8 +: 8]) + 10'd2) >> 2);
+    end
+    return mean;
+  endfunction
+
+  function automatic int find_macro(string name);
+    for (int m = 0; m < 2 * BANKS; m++) begin
+      if (ibc_fault_pkg::named(name, macro_path(m))) return m;
+    end
+    return -1;
+  endfunction
+
+  // a reset or MBIST sampled between the beat and the due edge may drop the write
+  function automatic bit excused(int level, int entry);
+    for (longint at = due_beat[level][entry] + 1; at < due_edge[level][entry]; at++) begin
+      if (disturbed[at % 8]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string level_name(int level);
+    return (level == 0) ? "full" : "averaged";
+  endfunction
+
+  // expected writes of each REC beat, kept by the edge at which they are due
+  always @(posedge clk) begin
+    longint now;
+    int     row;
+    int     entry;
+    int     rec_slot;
+    int     rec_by;
+    now = cycle;
+    rec_slot = int'(rec_header[11:10]);
+    rec_by = int'(rec_header[16:15]);
+    disturbed[now % 8] <= !rst_n || bist_active;
+    if (bist_active) last_mbist <= now;
+    if (in_valid && in_ready && in_type == expected_type(position)) begin
+      if (position == 0) begin
+        rec_header <= in_data[33:0];
+        even_known <= 1'b0;
+      end else if (position > 16 && rec_header[9] && rec_header[12] == rec_header[2]) begin
+        row = position - 17;
+        entry = int'((now + FULL_DELAY) % 8);
+        due_edge[0][entry] <= now + FULL_DELAY;
+        due_beat[0][entry] <= now;
+        due_row[0][entry] <= row;
+        due_bank[0][entry] <= int'(rec_header[14:13]);
+        due_word[0][entry] <= 64 * rec_slot + 16 * rec_by + row;
+        due_data[0][entry] <= in_data;
+        if (row % 2 == 0) begin
+          even_row <= in_data;
+          even_known <= 1'b1;
+        end else if (even_known) begin
+          entry = int'((now + AVG_DELAY) % 8);
+          due_edge[1][entry] <= now + AVG_DELAY;
+          due_beat[1][entry] <= now;
+          due_row[1][entry] <= row;
+          due_bank[1][entry] <= int'(rec_header[14:13]);
+          due_word[1][entry] <= 32 * rec_slot + 8 * rec_by + row / 2;
+          due_data[1][entry] <= 128'(pair_mean(even_row, in_data));
+        end
+      end
+    end
+  end
+
+  // accesses of the edge just passed, taken from the SRAM models
+  always @(negedge clk) begin
+    longint       at;
+    bit           quiet;
+    bit           seen [2];
+    bit           write;
+    int           macro;
+    int           level;
+    int           bank;
+    int           word;
+    int           entry;
+    logic [127:0] data;
+    string        name;
+
+    at = cycle - 1;
+    entry = int'(at % 8);
+    quiet = monitor_on && at - last_mbist > MBIST_TAIL;
+    seen = '{1'b0, 1'b0};
+    if (ibc_fault_pkg::trace_lost) begin
+      fail("more SRAM accesses in one cycle than the trace holds");
+      ibc_fault_pkg::trace_lost = 1'b0;
+    end
+
+    for (int i = 0; i < ibc_fault_pkg::trace_count; i++) begin
+      name = ibc_fault_pkg::trace_name[i];
+      if (!macro_of.exists(name)) macro_of[name] = find_macro(name);
+      macro = macro_of[name];
+      if (macro < 0) begin
+        fail($sformatf("access at %s, which is no search bank", name));
+        continue;
+      end
+      level = macro / BANKS;
+      bank = macro % BANKS;
+      write = ibc_fault_pkg::trace_write[i];
+      word = ibc_fault_pkg::trace_word[i];
+      data = ibc_fault_pkg::trace_data[i];
+
+      if (write && due_edge[level][entry] == at && due_bank[level][entry] == bank) begin
+        seen[level] = 1'b1;
+        if (!excused(level, entry) && (word != due_word[level][entry] || data !== due_data[level][entry])) begin
+          fail($sformatf("REC row %0d taken at %0d: %s bank %0d word %h written with %h, expected word %h with %h",
+                         due_row[level][entry], due_beat[level][entry], level_name(level), bank, word, data,
+                         due_word[level][entry], due_data[level][entry]));
+        end
+        bank_known[level][bank][word] = 1'b0;
+      end else if (write) begin
+        if (quiet) begin
+          fail($sformatf("%s bank %0d word %h written with %h at %0d, when no REC row is due",
+                         level_name(level), bank, word, data, at));
+        end
+        bank_known[level][bank][word] = 1'b0;
+      end else if (quiet && bank_known[level][bank][word] && at >= bank_from[level][bank][word]) begin
+        reads_checked++;
+        if (data !== bank_value[level][bank][word]) begin
+          fail($sformatf("%s bank %0d word %h read at %0d returns %h, written %h",
+                         level_name(level), bank, word, at, data, bank_value[level][bank][word]));
+        end
+      end
+    end
+    ibc_fault_pkg::trace_count = 0;
+
+    // a row that reset and MBIST left alone must be written at its edge, and read back from n + 4
+    for (level = 0; level < 2; level++) begin
+      if (due_edge[level][entry] == at) begin
+        bank = due_bank[level][entry];
+        word = due_word[level][entry];
+        if (excused(level, entry)) begin
+          bank_known[level][bank][word] = 1'b0;
+        end else begin
+          if (!seen[level]) begin
+            fail($sformatf("REC row %0d taken at %0d: no write of %s bank %0d at %0d",
+                           due_row[level][entry], due_beat[level][entry], level_name(level), bank, at));
+          end
+          bank_known[level][bank][word] = 1'b1;
+          bank_value[level][bank][word] = due_data[level][entry];
+          bank_from[level][bank][word] = due_beat[level][entry] + READ_DELAY;
+          writes_checked[level]++;
+        end
+      end
+    end
+  end
+
   // sequencing runs a little after each clock edge, so that its assignments are sampled at the next edge
   task automatic tick();
     @(posedge clk);
@@ -802,6 +988,8 @@ module ibc_engine_tb;
     wait_cycles(4);
     monitor_on = 1'b0;
     wait_cycles(2);
+    $display("REC rows written: %0d full, %0d averaged, %0d reads back", writes_checked[0], writes_checked[1], reads_checked);
+    if (writes_checked[0] == 0 || writes_checked[1] == 0 || reads_checked == 0) fail("no REC row was written and read back");
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -31,8 +31,36 @@ package ibc_fault_pkg;
     return 1'b0;
   endfunction
 
+  function automatic bit named(string full, string part);
+    return path_has(plain(full), below_dut(plain(part)));
+  endfunction
+
   function automatic bit hits(string full, int word);
-    return enable && (address < 0 || word == address) && path_has(plain(full), below_dut(plain(path)));
+    return enable && (address < 0 || word == address) && named(full, path);
+  endfunction
+
+  // accesses at the search banks' ports, taken by a bench at the falling edge that follows them
+  localparam int TRACE_DEPTH = 32;
+
+  bit           trace_on = 1'b0;
+  bit           trace_lost = 1'b0;
+  int           trace_count = 0;
+  string        trace_name [TRACE_DEPTH];
+  bit           trace_write [TRACE_DEPTH];
+  int           trace_word [TRACE_DEPTH];
+  logic [127:0] trace_data [TRACE_DEPTH];
+
+  function automatic void trace(string name, bit write, int word, logic [127:0] data);
+    if (!trace_on) return;
+    if (trace_count == TRACE_DEPTH) begin
+      trace_lost = 1'b1;
+      return;
+    end
+    trace_name[trace_count] = name;
+    trace_write[trace_count] = write;
+    trace_word[trace_count] = word;
+    trace_data[trace_count] = data;
+    trace_count++;
   endfunction
 
 endpackage
