@@ -65,3 +65,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+[[fault]]
+patch = "tests/faults/late_average_write.patch"
+fails = "bench"
