@@ -213,6 +213,30 @@ the bench drives random operations on the ``bist_*`` pins, which the engine
 must ignore, and keeps them idle for at least two cycles before ``bist_active``
 rises.
 
+Every engine run also checks the write path of the REC rows against the edges
+of the Niteroi-IBC specification, section Write path and block sequencing. The
+models of the two search-bank macros report every access at their ports
+through ``ibc_fault_pkg``, and the bench tells the banks apart by their
+instance paths, as it does for the stuck bits. The bench derives the bank, the
+word and the data from the header and the beats, with the mapping of the
+specification's section Memory organisation. For each REC beat accepted at
+edge n whose header writes its rows (``rec_valid`` set and ``rec_row_tag``
+equal to ``row_tag``) it checks the following.
+
+* The full-resolution bank is written at edge n + 2 with the beat's data.
+* For the second row of a pair, the averaged bank is written at edge n + 3
+  with the eight rounded 2x2 means of the pair.
+* Every read of either word from edge n + 4 on returns that data, until the
+  word is written again.
+
+A functional write that no REC row explains fails. Accesses during an MBIST run
+and for 16 cycles after it are taken as MBIST's own, and only make the words
+that they write unknown. A reset or ``bist_active`` sampled after a beat and
+before its due edge may drop the write, so the word is then taken as unknown as
+well. A run that checks no write at either level, or no read back, fails. In
+the ``engine_workload`` run the bench checks 176 full-resolution writes, 88
+averaged writes and 9,798 reads.
+
 In both enable runs the block whose header was taken before the enable was
 cleared must deliver the model's result in its slot, and the held block must
 do the same after the enable is set again. At the engine, no header may be
@@ -258,13 +282,20 @@ Results
 
 The top's figures come from ``signoff run signoff/ibc_top.toml -j 3 --only
 design,bench,coverage`` in ``build/s3_bench_top``, on the RTL with two MBIST
-status stages (commit ``7d3e531``) and the bench of commit ``0cd1976``. The
-engine's RTL and bench are unchanged since the run that gave its figures, and
-its twelve runs passed again as the reference of the mutant run in
-``build/s3_mut_engine``. All twelve top runs took 71 s of simulation
-together on a busy machine (load about 12 on 15 cores), against 68 s before
-the new checks. The top is over its 40 s budget at that load. Its longest runs
-are ``cases`` (17 s) and ``mbist_fault`` (14 s).
+status stages (commit ``7d3e531``) and the bench of commit ``0cd1976``. All
+twelve top runs took 71 s of simulation together on a busy machine (load about
+12 on 15 cores), against 68 s before the new checks. The top is over its 40 s
+budget at that load. Its longest runs are ``cases`` (17 s) and ``mbist_fault``
+(14 s).
+
+The engine's RTL is unchanged since the run that gave its figures. With the
+REC write check (bench of commit ``5b4788a``) its twelve runs pass in
+``build/engine_bench`` (``signoff run signoff/ibc_engine.toml --only
+design,bench -j 4``) with 7 s of simulation together. They also pass on the
+synthesized and routed netlists of the current engine layout from all four
+starts (``--only gatesim``, ``build/engine_gatesim``). The twelve top runs pass
+again with the SRAM models that report their accesses (``build/top_bench``,
+56 s of simulation).
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +323,24 @@ port took a third beat after the held header at cycle 4,060. The check of
 stage, where the ``mbist`` run failed six times, first with::
 
    MBIST_STATUS accepted at cycle 5596 reads 00000002, the pins gave done 0 fail 0 two cycles before
+
+The REC write check was seen to fail on the fault
+``tests/faults/late_average_write.patch``, which registers the averaged write
+once more, so that a pair's mean reaches its bank at n + 4. It is listed as a
+fault of the engine's sign-off configuration. Applied by hand to a copy of the
+project, it failed all twelve engine runs with up to two reports for each
+averaged row that a run writes (176 for the 88 pairs of ``engine_workload``),
+first with::
+
+   BENCH FAIL cycle 1890: REC row 1 taken at 1886: no write of averaged bank 0 at 1889
+
+and then the same write one cycle later, which no REC row explains. Only the
+write check reported it. No result and no read failed, because the first
+search read follows the last REC beat by 6 cycles. ``signoff run
+signoff/ibc_engine.toml --only faults -j 4`` catches the fault in
+``build/engine_faults``. On scratch copies the check also failed on a mean
+without the rounding term, on a full-resolution word with ``rec_slot`` and
+``rec_by`` swapped, and on a model that inverts one bit of a read.
 
 Mutants
 -------
@@ -547,8 +596,9 @@ What is not checked
   accepted in or after the cycle of the clearing write keeps its bit, that an
   error 16 cycles before it is cleared, and that the kept bits follow the
   order of the errors.
-* The 6-cycle update of a REC row at both resolutions, since every search
-  starts after its block's last REC beat.
+* The edge at which a grid block's valid bit is set, which shows only in the
+  results. At the top, the REC write path is also checked only through the
+  results, because the top bench does not follow the SRAM models.
 * Beats taken by the west station while its engine holds REC beats off. The
   two-beat room of the slice is checked only at a disabled engine, in the
   ``enable`` run.
@@ -562,5 +612,5 @@ What is not checked
   not.
 
 Gate-level runs find the SRAM models by the RTL's instance paths. A netlist
-that renames ``g_full``, ``g_avg`` or ``g_macro`` will make the fault runs
-fail rather than pass.
+that renames ``g_full``, ``g_avg`` or ``g_macro`` will make the fault runs and
+the engine's write check fail rather than pass.
