@@ -350,7 +350,10 @@ The figures below were made with ``signoff run signoff/ibc_top.toml -j 3
 run signoff/ibc_engine.toml -j 3 --only coverage,mutants`` in
 ``build/s3_mut_engine`` at commit ``6052fb3``, whose engine RTL and bench are
 those of ``0cd1976``. A mutant counts as caught when a run fails or hangs.
-Mutants proved equivalent are replaced and not counted.
+Mutants proved equivalent are replaced and not counted. The engine's run was
+repeated with the REC write check in ``build/engine_mutants`` (``-j 4``, bench
+of commit ``5b4788a``). It drew the same mutants and gave the same figures and
+the same four survivors, and engine coverage did not change.
 
 .. list-table::
    :header-rows: 1
