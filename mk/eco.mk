@@ -23,3 +23,55 @@ eco-src:
 eco-synth: eco-src
 	files="$$($(SUBMAKE) -s -C $(ECO_SRC) rtl-files LEVEL=ibc_top)"
 	$(SUBMAKE) synth LEVEL=ibc_top OUT=$(ECO_OUT) RTL_FILES="$$(for file in $$files; do printf '%s ' $(ECO_SRC)/$$file; done)"
+
+# The ECO stage on the routed top of release 1.1: the edits of the new netlist, then the top's
+# final stage with its timing ECO, fill and GDS, in a copy of the top's results.
+ECO_FLOW_CONFIG := flow/ibc_top_eco1/config.mk
+ECO_WORK = $(abspath $(ECO_OUT))/layout
+ECO_RESULTS = $(ECO_WORK)/results/asap7/ibc_top/base
+ECO_OBJECTS = $(ECO_WORK)/objects/asap7/ibc_top/base
+BASE_RESULTS = $(abspath build/ibc_top)/layout/results/asap7/ibc_top/base
+ECO_LIBS = $(foreach vt,$(VT_FLAVOURS),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
+ECO_INPUTS = build/ibc_top/synth.v build/ibc_top/final.v build/ibc_engine/final.v build/ibc_top/final.odb $(ECO_OUT)/synth.v \
+	$(wildcard flow/ibc_top_eco1/* flow/ibc_top/*) scripts/eco_cone.py scripts/gate_netlist.py \
+	$(STAGE_SCRIPTS_ibc_top) $(BLOCK_VIEWS_ibc_top) scripts/export_layout.tcl scripts/eco_except.py tools/tools.mk
+
+.PHONY: eco-layout
+eco-layout: LEVEL := ibc_top
+eco-layout: FLOW_CONFIG := $(ECO_FLOW_CONFIG)
+eco-layout: eco-synth
+	$(SUBMAKE) layout LEVEL=ibc_top
+	$(call unchanged,$(ECO_OUT)/.layout.sha256 --settings '$(PLACE_SETTINGS) $(ECO_NAME)' \
+	  --out $(ECO_OUT)/final.def --out $(ECO_OUT)/final.gds --out $(ECO_OUT)/frozen_except.toml $(ECO_INPUTS))
+	rm -rf $(ECO_WORK) $(ECO_OUT)/final.* $(ECO_OUT)/edits.txt $(ECO_OUT)/cone.json
+	mkdir -p $(ECO_RESULTS)
+	cp $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.sdc $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	python3 scripts/eco_cone.py --old build/ibc_top/synth.v --new $(ECO_OUT)/synth.v --layout build/ibc_top/final.v \
+	  --block-lef build/ibc_engine/views/ibc_engine.lef --block-netlist build/ibc_engine/final.v $(addprefix --lib ,$(ECO_LIBS)) --prefix $(ECO_NAME) \
+	  --edits $(ECO_OUT)/edits.txt --summary $(ECO_OUT)/cone.json | tee $(ECO_OUT)/cone.log
+	echo "ECO $(ECO_NAME) on the routed top, logs in $(ECO_WORK)/logs"
+	ECO_EDITS=$(abspath $(ECO_OUT))/edits.txt timeout $(TIME_LIMIT) $(call flow_make,$(ECO_WORK)) \
+	  -o $(ECO_RESULTS)/6_1_fill.odb -o $(ECO_RESULTS)/6_1_fill.sdc \
+	  -o $(ECO_RESULTS)/5_route.sdc finish > $(ECO_OUT)/layout.log 2>&1 || { tail -30 $(ECO_OUT)/layout.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_OUT)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/final.gds
+	LAYOUT_DB=$(ECO_OUT)/final.odb LAYOUT_DEF=$(ECO_OUT)/final.def LAYOUT_NETLIST=$(ECO_OUT)/final.v \
+	  $(call route_script,scripts/export_layout.tcl) > $(ECO_OUT)/final.export.log 2>&1
+	python3 scripts/eco_except.py --removed $(ECO_OBJECTS)/eco1_removed.txt --timing $(ECO_OBJECTS)/eco \
+	  --start build/ibc_top/final.def > $(ECO_OUT)/frozen_except.toml
+	$(STAMP) commit $(ECO_OUT)/.layout.sha256
+
+.PHONY: eco
+eco: eco-layout
+
+# sign-off checks of the function on the patched copy, as for the levels
+.PHONY: eco-function
+eco-function: eco-src
+	$(SIGNOFF) run signoff/ibc_top_eco1.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(ECO_OUT)/signoff_function
+
+# the project's own checks on the ECO top with the release's engines
+.PHONY: eco-checks
+eco-checks:
+	$(SUBMAKE) project-checks TOP_LAYOUT=$(ECO_OUT) TOP_SIGNOFF=$(SIGNOFF_OUT)/ibc_top_eco1 NETSIM_OUT=build/netsim_$(ECO_NAME)

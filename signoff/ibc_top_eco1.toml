@@ -1,4 +1,4 @@
-include = ["signoff/ibc_top.limits.toml", "signoff/ibc_top.bumps.toml", "signoff/ibc_top.$power.power.toml"]
+include = ["signoff/ibc_top.limits.toml", "signoff/ibc_top.bumps.toml", "signoff/ibc_top.$power.power.toml", "signoff/ibc_top_eco1.except.toml"]
 design = "build/ibc_top_eco1/design.json"
 # the port audit of the clocks check takes over half an hour on 1,700 ports
 patience = 4
@@ -118,3 +118,27 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
          "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
          "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are word aligned, and every writable field lies in the low byte of its word"
+
+# ECO 1 starts from the routed top of release 1.1, rebuilt by make signoff from the same commit
+[frozen]
+start = "build/ibc_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "a functional ECO adds cells in free sites of the north channel and reroutes their nets; every port, pin shape, pin order, the die and the place of every cell of release 1.1 stay as they were"
+
+# the removed start cells that the committed except list names are those of this build
+[[rebuilt]]
+committed = "signoff/ibc_top_eco1.except.toml"
+built = "$layout/frozen_except.toml"
+
+# ECO 1's own targets
+# The cone of the new netlist holds 1,049 cells to copy (128 registers, 921 gates) after 54 gates of
+# the old netlist are reused. Repair may buffer each copied cell's output net once, and the timing ECO
+# may pad each of the 148 new or changed register ends once: at most 1,049 + 1,049 + 148 cells.
+[[goal]]
+figure = "cells_added"
+max = 2246
+
+# no start cell moves: every one is locked while the new cells are legalized
+[[goal]]
+figure = "cells_moved"
+max = 0
