@@ -199,7 +199,7 @@ test: pytest
 CI_JOBS ?= 3
 CI_CHAINS := synth:ibc_engine,place:ibc_engine,early:ibc_engine,floorplan-check:ibc_engine,equivalence-placed:ibc_engine \
 	synth:ibc_top,equivalence:ibc_top,early:ibc_top \
-	pytest function:ibc_engine function:ibc_top
+	function:ibc_top eco-function pytest function:ibc_engine
 
 .PHONY: equivalence-placed
 equivalence-placed:
@@ -302,13 +302,17 @@ NETSIM_ENGINE = $(NETSIM_INPUT)/ibc_engine.v
 NETSIM_TOP = $(NETSIM_INPUT)/ibc_top.v $(NETSIM_ENGINE)
 NETSIM_CELLS = $(NETSIM_OUT)/cells/cells_*.v
 
+# layout folder of the top under check: the top of the release, or an ECO's
+TOP_LAYOUT ?= build/ibc_top
+
 .PHONY: netsim-inputs
 netsim-inputs:
 	mkdir -p $(NETSIM_INPUT)
-	for level in $(LEVELS); do
-	  [ -f build/$$level/final.v ] || { echo "missing build/$$level/final.v"; exit 1; }
-	  cp build/$$level/final.v $(NETSIM_INPUT)/$$level.v
+	for netlist in build/ibc_engine/final.v $(TOP_LAYOUT)/final.v; do
+	  [ -f $$netlist ] || { echo "missing $$netlist"; exit 1; }
 	done
+	cp build/ibc_engine/final.v $(NETSIM_INPUT)/ibc_engine.v
+	cp $(TOP_LAYOUT)/final.v $(NETSIM_INPUT)/ibc_top.v
 	python3 scripts/sim_cells.py --out $(NETSIM_OUT)/cells $(STDCELL_MODELS)
 
 .PHONY: scan-flush
@@ -343,6 +347,7 @@ xprop-netlist: netsim-inputs
 SIGNOFF_OUT = build/signoff
 # SIGNOFF_FLAGS=--release runs the whole sign-off of both levels with the release bars
 SIGNOFF_FLAGS ?=
+TOP_SIGNOFF ?= $(SIGNOFF_OUT)/ibc_top
 FLAT_MODES ?= func mbist shift
 FLAT_CORNERS ?= slow fast
 
@@ -351,28 +356,28 @@ project-checks:
 	status=0
 	python3 scripts/check_floorplan.py --level ibc_engine --def build/ibc_engine/final.def \
 	  --config flow/ibc_engine/config.mk --require-scan || status=1
-	python3 scripts/check_floorplan.py --level ibc_top --def build/ibc_top/final.def \
+	python3 scripts/check_floorplan.py --level ibc_top --def $(TOP_LAYOUT)/final.def \
 	  --config flow/ibc_top/config.mk --lef build/ibc_engine/views/ibc_engine.lef \
 	  --block-def build/ibc_engine/final.def --require-scan || status=1
 	python3 scripts/check_collars.py --top ibc_engine build/ibc_engine/final.v || status=1
 	python3 scripts/check_scan_chains.py --top ibc_engine build/ibc_engine/final.v || status=1
-	python3 scripts/check_scan_chains.py --top ibc_top build/ibc_top/final.v build/ibc_engine/final.v || status=1
-	python3 scripts/check_slvt.py --top ibc_top build/ibc_top/final.v build/ibc_engine/final.v || status=1
+	python3 scripts/check_scan_chains.py --top ibc_top $(TOP_LAYOUT)/final.v build/ibc_engine/final.v || status=1
+	python3 scripts/check_slvt.py --top ibc_top $(TOP_LAYOUT)/final.v build/ibc_engine/final.v || status=1
 	python3 scripts/check_ir_sum.py \
-	  --func $(SIGNOFF_OUT)/ibc_engine/report.json $(SIGNOFF_OUT)/ibc_top/report.json \
-	  --mbist $(SIGNOFF_OUT)/ibc_engine_mbist/report.json $(SIGNOFF_OUT)/ibc_top_mbist/report.json || status=1
+	  --func $(SIGNOFF_OUT)/ibc_engine/report.json $(TOP_SIGNOFF)/report.json \
+	  --mbist $(SIGNOFF_OUT)/ibc_engine_mbist/report.json $(TOP_SIGNOFF)_mbist/report.json || status=1
 	$(SUBMAKE) scan-flush || status=1
 	$(SUBMAKE) xprop-netlist || status=1
 	$(SUBMAKE) mbist-netlist || status=1
-	mkdir -p $(SIGNOFF_OUT)/flat
+	mkdir -p $(TOP_SIGNOFF)_flat
 	for mode in $(FLAT_MODES); do
 	  for corner in $(FLAT_CORNERS); do
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/ibc_top/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_OUT)/ibc_top/parasitics \
+	    FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics \
 	    FLAT_BLOCK_NETLIST=$(SIGNOFF_OUT)/ibc_engine/layout/final.v FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/ibc_engine/parasitics \
-	      $(call route_script,scripts/flat_timing.tcl) > $(SIGNOFF_OUT)/flat/$${mode}_$$corner.log 2>&1 || status=1
-	    grep -E '^(pass|FAIL)  |^flat timing' $(SIGNOFF_OUT)/flat/$${mode}_$$corner.log || true
-	    grep -qE '^flat timing (passes|fails)' $(SIGNOFF_OUT)/flat/$${mode}_$$corner.log \
+	      $(call route_script,scripts/flat_timing.tcl) > $(TOP_SIGNOFF)_flat/$${mode}_$$corner.log 2>&1 || status=1
+	    grep -E '^(pass|FAIL)  |^flat timing' $(TOP_SIGNOFF)_flat/$${mode}_$$corner.log || true
+	    grep -qE '^flat timing (passes|fails)' $(TOP_SIGNOFF)_flat/$${mode}_$$corner.log \
 	      || { echo "FAIL  flat timing in mode $$mode at the $$corner corner gave no verdict"; status=1; }
 	  done
 	done
@@ -387,20 +392,25 @@ eco-compare:
 	[ -n "$(ECO_TABLES)" ] || { echo "$(LEVEL): no timing ECO tables under $(LAYOUT_WORK)"; exit 1; }
 	python3 scripts/eco_compare.py --stage $(ECO_TABLES) --signoff $(ECO_SIGNOFF)/timing --table $(OUT)/eco_compare.tsv
 
+# Both levels of the release, then ECO 1 of the top on the release's routed top
+SIGNOFF_CONFIGS := ibc_engine ibc_top ibc_top_eco1
+
 .PHONY: signoff
 signoff:
 	$(SUBMAKE) abstract LEVEL=ibc_engine
 	$(SUBMAKE) layout LEVEL=ibc_top
+	$(SUBMAKE) eco-layout
 	status=0
-	for level in $(LEVELS); do
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1
+	for config in $(SIGNOFF_CONFIGS); do
+	  $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$config || status=1
 	done
 	# power and IR again under one whole March
-	for level in $(LEVELS); do
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) -D power=mbist --only power,ir \
-	    --out $(SIGNOFF_OUT)/$${level}_mbist || status=1
+	for config in $(SIGNOFF_CONFIGS); do
+	  $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) -D power=mbist --only power,ir \
+	    --out $(SIGNOFF_OUT)/$${config}_mbist || status=1
 	done
 	$(SUBMAKE) project-checks || status=1
+	$(SUBMAKE) eco-checks || status=1
 	exit $$status
 
 # further targets, one file for each group
