@@ -958,6 +958,69 @@ along its M6 straps to reach the top's grid.
 The last two rows come from the runs of the record Top power grid, and both
 workloads give the same figures.
 
+Functional ECO 1: error counts
+------------------------------
+
+Release 1.2 adds the error counts ``ERROR_COUNT0`` to ``ERROR_COUNT7`` to the
+top after sign-off, as an ECO on the routed top of release 1.1. The RTL,
+constraints and flow of release 1.1 stay as they are, so ``make signoff``
+first rebuilds the release 1.1 database byte for byte and then runs the ECO
+stage on it. The engines, their layout and their views are those of release
+1.1.
+
+Netlist. The change to the RTL and the testbench is the patch
+``eco/error_count.patch``, which make applies to a copy of the checkout under
+``build/``. The copy is synthesized with the synthesis script and settings of
+the top. The ECO compares the input cone of every register, output and engine
+input of the new netlist with that of the netlist the layout was built from,
+with registers, ports and engine pins matched by name. Synthesis of the whole
+top rebuilds cones that the change does not touch, so a cone whose structure
+differs counts as changed only where random simulation of both netlists over
+262,144 vectors, with ones at five densities, gives another value. The new
+cones of the changed ends are copied into the routed netlist. A gate of the old
+netlist with the same structure over the same registers is reused, and the
+gates of the old cones left without a load are removed. Sign-off's equivalence
+checks then prove the patched layout against the new netlist and the patched
+RTL.
+
+Placement. Every new cell goes into the north channel, inside its fence. The
+counts sit beside the ``ERROR`` bits and the clear-level registers of their
+streams, and the new read multiplexer beside the read data registers of the
+register file, which lie in the same channel. The error events reach the
+counts on the nets that already carry them to the ``ERROR`` bits, from the
+last stage of each stream's event pipe in the channels between the engines,
+and the read data stays inside the north channel. New cells start at the mean
+position of their placed neighbours in the channel and are legalized with
+every cell of release 1.1 locked, so no start cell moves.
+
+Clock. Each count of 16 registers gets a leaf buffer of its own, a copy of the
+leaf buffer that clocks its stream's clear-level register, driven from the
+same net. Loading the existing leaves instead delayed them by up to 90 ps
+against the registers already on them.
+
+Scan. The new registers are scan flops from the start and join the chains
+that have a register of the top in the north channel, each group ahead of that
+register, so no lockup latch is needed. The chains stay within the 10% limit.
+
+Repair and routing. Only the new cells and the nets that the edits changed
+may be repaired, with every other cell and net held. The new nets are buffered
+on placement estimates, the changed nets are routed incrementally, and setup
+is then repaired on extracted wires, with an incremental route after each
+round. The timing ECO of the top (section Hold padding after routing) follows
+with its own margins, then fill and the GDS. The figures of the run are in the
+record ECO 1.
+
+Sign-off. The configuration ``signoff/ibc_top_eco1.toml`` includes the locked
+limits of the top and the same bump and power files, and judges the patched
+copy's RTL, testbench and netlist. Its ``[frozen]`` table starts from the
+release 1.1 final layout and keeps the ports, pin shapes, pin order, outline
+and placement, the properties that a functional ECO on a signed-off layout
+must leave alone. The netlist and logic are not kept because the function
+changes. The clock tree gains eight leaf buffers and 128 registers, and the
+base layers and wiring change where cells are added and nets are routed
+again. The start cells that the ECO removes are listed under ``except``, in a
+file that the ECO stage writes and sign-off compares with the committed copy.
+
 Budgets
 -------
 
