@@ -123,9 +123,10 @@ rising edge of ``clk``, and ``+axi_phase`` selects which of the two.
        engine 0 macro 9), in the eight search banks of engine 6, in one
        averaged bank or current-block macro of each engine alone (eight
        runs), in all 80 macros at once, and in every word of all 80 macros,
-       stuck at 0 and at 1, then a clean run. After the first run every
-       register of the log is written with zeros and ones, which must change
-       nothing.
+       stuck at 0 and at 1, then a clean run, whose status read is issued in
+       the first AXI cycle after the write response. After the first run
+       every register of the log is written with zeros and ones, which must
+       change nothing.
    * - ``+test=mbist_traffic +seed=6``
      - an MBIST run started in mid-traffic, with every port offering a header
        during the run, then a probe and two blocks on every stream
@@ -149,9 +150,22 @@ and from eight cycles after the start to the end of the run every
 ``mbist_traffic`` runs read ``MBIST_STATUS`` back to back throughout. Each
 read accepted at edge n must return the ``mbist_done`` and ``mbist_fail``
 that the bench sampled at edge n - 2 (the state at edge n - 3), and, once
-``mbist_done`` has been high, ``busy`` as the inverse of ``done``. After every
-start from ``MBIST_CTRL`` the first read of ``MBIST_STATUS`` after the write
-response must return ``busy``. Each fault run checks
+``mbist_done`` has been high, ``busy`` as the inverse of ``done``.
+
+The bench asks a read of ``MBIST_STATUS`` together with every start from
+``MBIST_CTRL`` and holds it until the write response. The master raises
+``ARVALID`` in the first AXI cycle after the B handshake, or as soon as its
+read channel is free, and the read must return ``busy`` alone (``0x1``). A
+run lasts at least 2,560 cycles, so the done of the new run cannot be seen
+that early. In the ``mbist_fault`` run every start from ``MBIST_CTRL``
+follows a run that ended with ``fail`` set, and the status poll is stopped
+before the last, clean start, so that its read is issued in the first cycle
+after the response. The run fails when that read left later. In the present
+RTL this read is accepted at the sixth ``clk`` edge after the starting write
+and returns the controller state of the third, the first edge at which the
+controller is busy, so the check has no cycle to spare.
+
+Each fault run checks
 ``MBIST_STATUS``, ``MBIST_FIRST_FAIL`` (engine, macro, address and March
 element), ``MBIST_FAIL_COUNT`` (three reads of each faulty word for a bit
 stuck at 1, two for one stuck at 0), the fail map bits 10 e + m, and the
@@ -284,6 +298,18 @@ are ``cases`` (17 s) and ``mbist_fault`` (14 s).
 
 The second status stage leaves ``mbist_cycles`` at 2,584, because the figure
 ends at the pin.
+
+The read of ``MBIST_STATUS`` in the first cycle after the write response of
+a start was added later. With it the top bench passed all twelve runs again
+(``signoff run signoff/ibc_top.toml --only design,bench -j 4`` in
+``build/top_bench``), in 50 s of simulation on a shared machine. The check was
+seen to fail on a scratch copy of the RTL whose MBIST controller takes the
+``MBIST_CTRL`` request one ``clk`` cycle later (one more stage in its request
+pipeline). The ``mbist_fault`` run then failed at all 13 starts from
+``MBIST_CTRL``, each returning the done and fail of the run before, first
+with::
+
+   MBIST_STATUS issued at cycle 3061 reads 00000006, the starting write was answered at 3061
 
 Every run of both benches passes. The ``enable`` checks were seen to fail on a
 copy of the engine that passes a header while disabled: with ``+seed=5`` the
@@ -555,11 +581,6 @@ What is not checked
 * Scan shift and the four-state check of outputs after reset, which have
   their own simulations.
 * The saturation of ``MBIST_FAIL_COUNT``, which no single stuck bit reaches.
-* A read of ``MBIST_STATUS`` issued in the first cycle after the write
-  response of a start. The bench's master issues its next read later, so
-  that case rests on the read latency, which is checked, and on the start
-  reaching the controller three cycles after the write is accepted, which is
-  not.
 
 Gate-level runs find the SRAM models by the RTL's instance paths. A netlist
 that renames ``g_full``, ``g_avg`` or ``g_macro`` will make the fault runs

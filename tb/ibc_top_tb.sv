@@ -625,6 +625,7 @@ module ibc_top_tb;
   logic [3:0]  write_strobe [16];
   longint      write_accepted [16];
   logic [1:0]  write_answer [16];
+  longint      write_responded [16];
   bit          response_due = 1'b0;
   int          write_waited = 0;
   int          read_asked = 0;
@@ -634,6 +635,8 @@ module ibc_top_tb;
   longint      read_accepted [16];
   logic [31:0] read_value [16];
   logic [1:0]  read_answer [16];
+  int          read_after [16];
+  longint      read_issued [16];
   bit          data_due = 1'b0;
   int          read_waited = 0;
   bit          bready_hold = 1'b0;
@@ -644,6 +647,11 @@ module ibc_top_tb;
 
   assign s_axi_bready = !bready_hold;
   assign s_axi_rready = 1'b1;
+
+  // a read chained to a write leaves at the edge of that write's response at the earliest
+  function automatic bit response_seen(int ticket);
+    return ticket < 0 || ticket < write_answered || (ticket == write_answered && s_axi_bvalid && s_axi_bready);
+  endfunction
 
   function automatic bit core_domain(logic [11:0] address);
     return address >= MBIST_CTRL && address < 12'h060;
@@ -710,6 +718,7 @@ module ibc_top_tb;
       if (s_axi_bvalid && s_axi_bready) begin
         if (write_answered >= write_sent) fail("write response without a write");
         write_answer[write_answered % 16] <= s_axi_bresp;
+        write_responded[write_answered % 16] <= now;
         write_answered <= write_answered + 1;
       end
 
@@ -725,10 +734,11 @@ module ibc_top_tb;
           if (axi_monitor_on && axi_awake >= 4 && read_waited >= 1) fail($sformatf("read of %h not accepted although no data waits", s_axi_araddr));
           read_waited <= read_waited + 1;
         end
-      end else if (read_sent < read_asked) begin
+      end else if (read_sent < read_asked && response_seen(read_after[read_sent % 16])) begin
         read_waited <= 0;
         s_axi_araddr <= read_address[read_sent % 16];
         s_axi_arvalid <= 1'b1;
+        read_issued[read_sent % 16] <= now;
       end
 
       // read data
@@ -785,7 +795,15 @@ module ibc_top_tb;
     int ticket;
     ticket = read_asked;
     read_address[ticket % 16] = address;
+    read_after[ticket % 16] = -1;
     read_asked = ticket + 1;
+    return ticket;
+  endfunction
+
+  function automatic int ask_read_after(logic [11:0] address, int write_ticket);
+    int ticket;
+    ticket = ask_read(address);
+    read_after[ticket % 16] = write_ticket;
     return ticket;
   endfunction
 
@@ -974,9 +992,15 @@ module ibc_top_tb;
     tick();
   endtask
 
+  bit status_after_response = 1'b0;
+
   task automatic mbist_run(input bit by_pin, output longint cycles);
     longint      started;
     logic [31:0] data;
+    logic [1:0]  response;
+    longint      accepted;
+    int          write_ticket;
+    int          read_ticket;
     if (by_pin) begin
       started = cycle;
       mbist_started = started;
@@ -987,10 +1011,19 @@ module ibc_top_tb;
     end else begin
       mbist_started = cycle;
       mbist_expected = 1'b1;
-      write_register(MBIST_CTRL, 32'd1);
+
+      // the status read leaves with the write response, or as soon as the read channel is free
+      write_ticket = ask_write(MBIST_CTRL, 32'd1, 4'hF);
+      read_ticket = ask_read_after(MBIST_STATUS, write_ticket);
+      wait_write(write_ticket, response, write_accept);
+      if (response !== OKAY) fail($sformatf("starting write to MBIST_CTRL answered %b", response));
       started = write_accept;
-      read_register(MBIST_STATUS, data);
-      if (data !== 32'd1) fail($sformatf("MBIST_STATUS reads %h after the response of the starting write", data));
+      wait_read(read_ticket, data, response, accepted);
+      status_after_response = read_issued[read_ticket % 16] == write_responded[write_ticket % 16];
+      if (data !== 32'd1) begin
+        fail($sformatf("MBIST_STATUS issued at cycle %0d reads %h, the starting write was answered at %0d",
+                       read_issued[read_ticket % 16], data, write_responded[write_ticket % 16]));
+      end
     end
     wait_mbist(started, 1'b1, cycles);
   endtask
@@ -1449,9 +1482,13 @@ module ibc_top_tb;
     fault_run(".u_ram", 8'hFF, 10'h3FF, -1, 41, 1'b0, 1'b0);
     fault_run(".u_ram", 8'hFF, 10'h3FF, -1, 17, 1'b1, 1'b0);
 
-    mbist_run(1'b0, cycles);
-    check_mbist(1'b0, 32'd0, 32'd0, 80'd0);
+    // With the read channel free, the status read of the next start leaves in the first cycle after
+    // its write response. The run before it failed, and its verdict must not be returned.
     stop_status_poll();
+    while (read_answered < read_asked) tick();
+    mbist_run(1'b0, cycles);
+    if (!status_after_response) fail("MBIST_STATUS read not issued in the first cycle after the starting write response");
+    check_mbist(1'b0, 32'd0, 32'd0, 80'd0);
   endtask
 
   task automatic test_mbist_traffic();
