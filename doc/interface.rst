@@ -38,8 +38,8 @@ Core reset alone (``rst_n`` low, ``s_axi_aresetn`` high):
 * Every engine drops the blocks it holds, its results pending and its valid
   map. The west ports hold ``wk_ready`` low and the east ports produce no
   result until the reset has ended at the engine's own reset stage.
-* The MBIST controller, its results, the protocol error bits and the block
-  counters return to zero.
+* The MBIST controller, its results, the protocol error bits, the block
+  counters and the error counts return to zero.
 * The AXI slave keeps working. It accepts no transfer to a core-domain
   register (``AWREADY`` or ``ARREADY`` stays low for such an address) until
   the core reset has ended at the last engine stage. ``STATUS.core_reset``
@@ -229,10 +229,10 @@ lies outside the current CTU and the three CTUs to its left.
 
 Protocol errors. The port expects a HDR beat, then 16 SRC beats, then 16 REC
 beats. A beat of an illegal type, or of a legal type other than the one
-expected, is accepted, discarded and reported as a protocol error
-(``ERROR`` register). The expected position does not change, so the stream
-resumes when the missing beats arrive. A stream that has lost its position is
-recovered by the core reset.
+expected, is accepted, discarded and reported as a protocol error (``ERROR``
+and ``ERROR_COUNTk`` registers). The expected position does not change, so the
+stream resumes when the missing beats arrive. A stream that has lost its
+position is recovered by the core reset.
 
 Search
 ------
@@ -408,10 +408,17 @@ unchanged.
      - core
      - RO
      - 0
+   * - 0x060 + 4k
+     - ``ERROR_COUNT0`` to ``ERROR_COUNT7``
+     - core
+     - RO
+     - 0
 
 AXI-domain registers take their reset values at the AXI reset and
 core-domain registers at the core reset. Every other address answers
-``SLVERR``.
+``SLVERR``. ``ERROR_COUNT0`` to ``ERROR_COUNT7`` exist from release 1.2, the
+top with functional ECO 1. In release 1.1 their addresses answer ``SLVERR``
+like every other unmapped address.
 
 .. list-table::
    :header-rows: 1
@@ -505,11 +512,51 @@ core-domain registers at the core reset. Every other address answers
      - 31:0
      - ``count``
      - results delivered on east port k, wrapping
+   * - ``ERROR_COUNTk``
+     - 15:0
+     - ``count``
+     - protocol errors of stream k since the last clear, saturating at
+       ``0xFFFF``
 
 Core-domain registers count core events in every ``clk`` cycle, and AXI
 reads their held values, so no event is lost at either ``axi_clk`` phase. A
 protocol error in the same cycle as a write of 1 to its ``ERROR`` bit leaves
 the bit set.
+
+Error counts. ``ERROR_COUNTk`` counts every protocol error of stream k, each
+one that sets ``ERROR`` bit k or finds it set, and holds at ``0xFFFF``. A
+write of 1 to ``ERROR`` bit k clears the count together with the bit, and a
+write of 0 changes neither. The core reset clears the counts, while the AXI
+reset and an MBIST start keep them.
+
+An error and a clearing write take effect at rising edges of ``clk`` as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event, at edge n
+     - effect on ``ERROR`` bit k and ``ERROR_COUNTk``
+   * - error beat accepted at west port k
+     - counted at edge n + 4
+   * - write of 1 to ``ERROR`` bit k accepted
+     - cleared at edge n + 1
+   * - read of ``ERROR`` or ``ERROR_COUNTk`` accepted
+     - returns the value held before edge n
+
+An error and a clear are in the same cycle when both take effect at the same
+edge, that is when the error beat is accepted at the west port three cycles
+before the write is accepted. The count then reads 1 and the bit stays set.
+An error beat accepted four cycles before the write is counted and then
+cleared, and one accepted two cycles before it is counted after the clear. A
+read accepted at the edge at which an error is counted returns the count from
+before that error, so an error beat accepted at edge n is seen by reads
+accepted at edge n + 5 and later.
+
+The four cycles hold while the engine takes each beat in the cycle after the
+west port, as it does at the header and source positions of a block while it
+is enabled. A beat that waits in the west station, behind REC beats held off
+or at a disabled engine, is counted correspondingly later.
 
 MBIST
 -----
@@ -527,7 +574,7 @@ every engine drops the blocks it holds and its pending results, the west
 stations drop any beat they hold, and all west ports hold ``wk_ready`` low
 until the run ends. No result leaves during the run. Afterwards every valid
 map is clear, so the encoder must restart each stream with a ``first_row``
-header. The block counts keep their values.
+header. The block counts and the error counts keep their values.
 
 ``mbist_done`` and ``MBIST_STATUS.done`` fall at a start and rise when the
 run ends. ``mbist_fail`` and ``MBIST_STATUS.fail`` give the run's verdict and
