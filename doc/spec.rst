@@ -388,6 +388,47 @@ values. A core-domain register accepts no transfer while the core reset is
 asserted up to its last engine stage. The register map is in the Niteroi-IBC
 interface, section AXI4-Lite slave.
 
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - held in
+     - clock
+   * - ``ID``, ``CONFIG``, ``ENABLE``, ``STATUS``
+     - ``ibc_top_regs``
+     - ``axi_clk``
+   * - ``MBIST_CTRL`` (start request)
+     - ``ibc_top_regs``
+     - ``axi_clk``
+   * - ``MBIST_STATUS`` to ``MBIST_FAIL_MAP2``
+     - ``ibc_top_mbist``, read through two stages
+     - ``clk``
+   * - ``ERROR``, ``BLOCK_COUNT0`` to ``BLOCK_COUNT7``
+     - ``ibc_top_status``
+     - ``clk``
+   * - ``ERROR_COUNT0`` to ``ERROR_COUNT7``, from release 1.2
+     - ``ibc_top_status``
+     - ``clk``
+
+``ibc_top_status`` holds one slice for each engine. The engine's
+``stat_error`` and the east port's ``ek_valid`` reach it through two register
+stages of ``ibc_top_event_pipe``, together with the engine's reset stage, so
+the slice leaves reset when the first event of its engine can arrive. An
+error beat taken at the west port passes the west station, the engine's input
+register and the two event stages, and is counted at the fourth ``clk`` edge.
+
+A write of ``ERROR`` sets ``error_clear`` in ``ibc_top_regs`` for one
+``axi_clk`` cycle, which the slice sees on two ``clk`` edges. The slice acts
+on the first of them only, one edge after the write is accepted. At that edge
+bit k of ``ERROR`` takes the error of the same edge, and ``ERROR_COUNTk``
+loads 1 when an error arrives and 0 otherwise. At every other edge an error
+sets the bit and adds 1 to the count below ``0xFFFF``. The 16-bit counts add
+128 flops to the top, and the read multiplexer of ``ibc_top_regs`` selects them
+for addresses 0x060 to 0x07C, which it decodes as core domain.
+
 Clocking
 --------
 
