@@ -20,6 +20,14 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# The bench check takes at most twelve runs, so the second workload phase and the count runs at
+# phase 0 move here, where coverage and mutants still run them.
+[[extra_bench]]
+top = "ibc_top_tb"
+files = ["$src/tb/ibc_fault_pkg.sv", "$src/tb/ibc_top_tb.sv"]
+plusargs = ["+test=workload +axi_phase=1",
+            "+test=error_count+error_clear+error_saturate+count_core_reset+count_axi_reset+count_mbist +seed=12"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ibc_top_func.sdc"]
@@ -118,3 +126,4 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
          "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
          "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are word aligned, and every writable field lies in the low byte of its word"
+
