@@ -20,6 +20,14 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# The bench check takes at most twelve runs, so the second workload phase and the count runs at
+# phase 0 move here, where coverage and mutants still run them.
+[[extra_bench]]
+top = "ibc_top_tb"
+files = ["$src/tb/ibc_fault_pkg.sv", "$src/tb/ibc_top_tb.sv"]
+plusargs = ["+test=workload +axi_phase=1",
+            "+test=error_count+error_clear+error_saturate+count_core_reset+count_axi_reset+count_mbist +seed=12"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ibc_top_func.sdc"]
@@ -142,3 +150,12 @@ max = 2246
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# planted in the patched copy of the checkout, which make eco-src must have built
+[[fault]]
+patch = "tests/faults/error_count_wraps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_clear_drops.patch"
+fails = "bench"
