@@ -43,7 +43,7 @@ eco-layout: eco-synth
 	$(SUBMAKE) layout LEVEL=ibc_top
 	$(call unchanged,$(ECO_OUT)/.layout.sha256 --settings '$(PLACE_SETTINGS) $(ECO_NAME)' \
 	  --out $(ECO_OUT)/final.def --out $(ECO_OUT)/final.gds --out $(ECO_OUT)/frozen_except.toml $(ECO_INPUTS))
-	rm -rf $(ECO_WORK) $(ECO_OUT)/final.* $(ECO_OUT)/edits.txt $(ECO_OUT)/cone.json
+	rm -rf $(ECO_WORK) $(ECO_OUT)/final.* $(ECO_OUT)/edits.txt $(ECO_OUT)/cone.json $(ECO_OUT)/frozen_except.toml
 	mkdir -p $(ECO_RESULTS)
 	cp $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.sdc $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.odb

@@ -214,9 +214,12 @@ foreach inst $functional_added {
 }
 
 # Clock. Each group of new registers gets a leaf buffer of its own, a copy of the leaf buffer of
-# the fan-in register that chose it, driven from the same net. Loading the existing leaves instead
-# slowed them by up to 90 ps at the first try, against the registers already on them.
+# the fan-in register that chose it, and the copies of one parent net hang on one new branch
+# buffer there. Loading the existing leaves slowed them by up to 90 ps at the first try, and eight
+# copies on the parent net raised the slew at its other leaves' registers from 55.9 to 60.5 ps at
+# TT, over the 60 ps limit.
 set functional_clock_buffers 0
+set functional_branches [dict create]
 set functional_clock_chunks {}
 dict for {leaf members} $functional_clock_groups {
   # registers in the order of their bit, so that each leaf takes whole words
@@ -236,7 +239,20 @@ foreach {leaf members} $functional_clock_chunks {
   if {$driver eq "" || ![regexp {^(BUF|CKBUF|CKINV|INV)} [[$driver getMaster] getName]]} {
     error "functional eco: the leaf $leaf has no buffer to copy"
   }
-  set input [[$driver findITerm A] getNet]
+  set parent [[$driver findITerm A] getNet]
+  if {![dict exists $functional_branches [$parent getName]]} {
+    set branch [odb::dbInst_create $functional_block [$driver getMaster] $::env(ECO_NAME)_clkbranch[expr {[dict size $functional_branches] + 1}]]
+    set branch_net [odb::dbNet_create $functional_block [$branch getName]_net]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $parent
+    [$branch findITerm Y] connect $branch_net
+    $functional_region addInst $branch
+    dict set functional_branches [$parent getName] [list $branch $branch_net {}]
+    lappend functional_added $branch
+    dict set functional_touched [$parent getName] 1
+    dict set functional_touched [$branch_net getName] 1
+  }
+  lassign [dict get $functional_branches [$parent getName]] branch input
   set name $::env(ECO_NAME)_clkbuf[incr functional_clock_buffers]
   set buffer [odb::dbInst_create $functional_block [$driver getMaster] $name]
   set net [odb::dbNet_create $functional_block ${name}_net]
@@ -257,9 +273,18 @@ foreach {leaf members} $functional_clock_chunks {
     [expr {int([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   $buffer setPlacementStatus PLACED
   lappend functional_added $buffer
-  dict set functional_touched [$input getName] 1
   dict set functional_touched [$net getName] 1
+  dict set functional_branches [$parent getName] [list $branch $input [concat [lindex [dict get $functional_branches [$parent getName]] 2] [list $buffer]]]
   puts "functional eco: $name drives [llength $members] registers, a copy of [$driver getName] on [$input getName]"
+}
+dict for {parent entry} $functional_branches {
+  lassign $entry branch input buffers
+  set xs [lmap buffer $buffers {lindex [$buffer getLocation] 0}]
+  set ys [lmap buffer $buffers {lindex [$buffer getLocation] 1}]
+  $branch setLocation [expr {int([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {int([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $branch setPlacementStatus PLACED
+  puts "functional eco: [$branch getName] on $parent drives [llength $buffers] new leaf buffers"
 }
 
 # scan: the new registers join the chains that have a top register in the region, in groups
