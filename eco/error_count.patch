@@ -126,7 +126,7 @@ index 4e88322..e366132 100644
            block_count[k] <= block_count[k] + 32'd1;
          end
 diff --git a/tb/ibc_top_tb.sv b/tb/ibc_top_tb.sv
-index df7f737..f2cf8d5 100644
+index df7f737..a8284fa 100644
 --- a/tb/ibc_top_tb.sv
 +++ b/tb/ibc_top_tb.sv
 @@ -23,6 +23,8 @@ module ibc_top_tb;
@@ -327,7 +327,7 @@ index df7f737..f2cf8d5 100644
      foreach (unmapped[i]) begin
        wait_read(ask_read(unmapped[i]), data, response, accepted);
        if (response !== SLVERR || data !== 32'd0) fail($sformatf("read of unmapped %h answered %b with %h", unmapped[i], response, data));
-@@ -1688,6 +1796,366 @@ module ibc_top_tb;
+@@ -1688,6 +1796,372 @@ module ibc_top_tb;
      check_counts(1'b1);
    endtask
  
@@ -481,10 +481,13 @@ index df7f737..f2cf8d5 100644
 +  endtask
 +
 +  // Port k sends a burst of illegal beats starting k + first_offset cycles from the one that meets
-+  // the clearing write, which is placed from the accept latency of an earlier write.
++  // the clearing write, which is placed from the accept latency of an earlier write. The write is
++  // asked 16 cycles late, an even number so that the AXI phase is kept, since the first bursts
++  // start before the write would otherwise be asked.
 +  task automatic clear_sweep(input longint latency, input int burst, input int first_offset);
 +    longint start;
 +    longint meet;
++    longint last [STREAMS];
 +    int     expected;
 +    int     offset;
 +    bit     hit [3];
@@ -492,8 +495,9 @@ index df7f737..f2cf8d5 100644
 +    flood_all(4);
 +    expect_error_counts();
 +    sync_axi();
-+    start = cycle;
++    start = cycle + 16;
 +    for (int k = 0; k < STREAMS; k++) flood_port(k, burst, start + latency - 3 + first_offset + k - 1);
++    wait_cycles(16);
 +    write_register(ERROR, 32'hFF);
 +    wait_floods(100);
 +
@@ -507,6 +511,8 @@ index df7f737..f2cf8d5 100644
 +        if (offset >= 0) expected++;
 +        if (offset >= -1 && offset <= 1) hit[offset + 1] = 1'b1;
 +      end
++      last[k] = error_cycle[k][(error_total[k] - 1) % 8];
++      if (last[k] != last[0] + k) fail($sformatf("sweep burst of port %0d ended at cycle %0d, port 0 at %0d", k, last[k], last[0]));
 +      count_base[k] = error_total[k] - expected;
 +      expect_register(ERROR_COUNT0 + 12'(4 * k), 32'(expected));
 +    end
@@ -694,7 +700,7 @@ index df7f737..f2cf8d5 100644
    // watchdog
    longint watchdog = 200000;
  
-@@ -1700,11 +2168,7 @@ module ibc_top_tb;
+@@ -1700,11 +2174,7 @@ module ibc_top_tb;
      end
    end
  
@@ -707,7 +713,7 @@ index df7f737..f2cf8d5 100644
      case (test_name)
        "workload": test_traffic("workload", 1'b1);
        "random": begin
-@@ -1719,8 +2183,32 @@ module ibc_top_tb;
+@@ -1719,8 +2189,32 @@ module ibc_top_tb;
        "mbist_traffic": test_mbist_traffic();
        "core_reset": test_core_reset();
        "axi_reset": test_axi_reset();
