@@ -157,9 +157,24 @@ signoff/ibc_top.toml --only drc --seed 2 -j 8`` ran on the same layout into
            note: the deck ran on 490 of the die's 2450 windows; --seed draws others
            note: 584881 markers lie in 15 rules that stock blocks break too, and are not judged
 
-With the default draw (580,069 markers in the same 15 rules) that makes two of
-the five draws needed to reach every window at least once in expectation; the
-windows outside both draws were not checked.
+Seeds 3 and 4 ran later on the same layout, rebuilt byte for byte from commit
+``afd64f6``, each with its own output folder and ``-j 4``, and passed too
+(582,557 and 582,545 markers in the same 15 rules, 7,113 s and 7,950 s).
+``make drc-windows`` counts the distinct windows of the four draws from their
+window clips (the seed 2 folder renamed to ``build/drc_seed2``):
+
+.. code-block:: text
+
+   build/signoff/ibc_top/drc: 490 windows, 490 not in an earlier draw
+   build/drc_seed2/drc: 490 windows, 276 not in an earlier draw
+   build/drc_seed3/drc: 490 windows, 240 not in an earlier draw
+   build/drc_seed4/drc: 490 windows, 199 not in an earlier draw
+   1205 distinct windows of 2450 (49.2%) in 4 draws
+
+The draws overlap, so 1,245 windows, just over half of the die, have not been
+checked. A fifth draw (``--seed 5``) was started and stopped to free cores for
+the sign-off of ECO 1, and has not run. Its folder, with clips but no finished
+deck, made ``make drc-windows`` fail as it should, and was removed.
 
 Views
 -----

@@ -115,3 +115,12 @@ eco 1,ibc_top,GDS (timing ECO on the routed database of release 1.0; 2 rounds of
 eco 2,ibc_top,GDS (clock rework and timing ECO; 2 rounds of edits; layout 63e5d42),+0.1 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows at the default seed and 490 at seed 2),3603.1,runs/top_eco.rst
 release 1.1,ibc_engine,sign-off with the release bars (clean make signoff at 7afb18d; SIGNOFF PASS),+42.4 (sign-off),0 (sign-off),+9.7 FF (sign-off),0 edges short,0 outside the stock classes (56 windows),4862.5,runs/release_1_1.rst
 release 1.1,ibc_top,sign-off with the release bars (clean make signoff at 7afb18d; SIGNOFF PASS; flat timing and project checks pass),+0.1 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows; seed 2 also 0),3603.1,runs/release_1_1.rst
+eco1 try 1,ibc_top,timing ECO round 0 (stopped; cones as synthesized),-271.9 (stage tables),,-16.4 FF (stage tables),,0 (router),,runs/eco1.rst
+eco1 try 2,ibc_top,timing ECO round 0 (stopped; repair at placement),-72.6 (stage tables),,-21.0 FF (stage tables),,,,runs/eco1.rst
+eco1 try 3,ibc_top,timing ECO round 0 (stopped; new clock leaves),-109.6 (stage tables),,-2.3 FF (stage tables),,,,runs/eco1.rst
+eco1 try 4,ibc_top,setup repair rounds (stopped; slew and setup repair after the route),-152.1 (in-session timer),,,,,,runs/eco1.rst
+eco1 try 5,ibc_top,final report (failed: extraction refused the layout),+0.2 (stage tables),,+0.3 FF (stage tables),,3862 (router),,runs/eco1.rst
+eco1 try 6,ibc_top,first route (stopped; padding of four sites),,,,,12006 (router),,runs/eco1.rst
+eco1 try 7,ibc_top,timing ECO round 2 (stopped; repair margin 5 ps),-1.0 (stage tables),,+0.3 FF (stage tables),,0 (router),,runs/eco1.rst
+eco1 try 8,ibc_top,GDS and sign-off (clocks failed: clock-pin slew 60.5 ps at TT),+0.6 (stage tables),,+0.3 FF (stage tables),,0 (router),,runs/eco1.rst
+eco1,ibc_top,GDS and sign-off (SIGNOFF FAIL: clocks slew at TT 60.8 ps on 10 pins; record needs a row; 31 passed; commit eeabbec),+0.3 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows),3715.8,runs/eco1.rst

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Count the distinct layout windows that several sign-off DRC draws covered.
 
-Each draw leaves one GDS clip a window in its drc folder. Two draws of one
+Each draw leaves one GDS clip a window in its drc folder, with the deck's log
+and report beside it. Two draws of one
 window cut the same clip from the same GDS, so a window is known by the box
 of each layer of its clip.
 """
@@ -43,6 +44,14 @@ def main(argv=None):
             return 1
         keys = set()
         for clip in clips:
+            stem = clip[:-len(".gds")]
+            finished = os.path.exists(stem + ".lyrdb") and os.path.exists(stem + ".log")
+            if finished:
+                with open(stem + ".log", errors="replace") as stream:
+                    finished = "DECK FINISHED" in stream.read()
+            if not finished:
+                print(f"FAIL  {clip}: the deck did not finish on this window")
+                return 1
             key = window_key(clip)
             if key is None:
                 print(f"FAIL  no shape inside the window of {clip}")

@@ -18,13 +18,29 @@ maps of both levels in `doc/images/`.
 
 ## Status
 
+Release 1.2 is in progress and **not signed off**. It adds the per-stream
+error counts `ERROR_COUNT0` to `ERROR_COUNT7` (Niteroi-IBC interface, section
+AXI4-Lite slave) as functional ECO 1 on the routed top of release 1.1: the RTL
+and bench change is `eco/error_count.patch`, `make eco` builds the ECO top
+from the rebuilt release 1.1 database, and `signoff/ibc_top_eco1.toml` judges
+it (method in the specification, section Functional ECO 1; figures in
+`runs/eco1.rst`). On the ECO top of commit `eeabbec`, sign-off passed every
+check but one, with setup +0.3 ps at SS, hold +0.3 ps at FF, frozen ports,
+pins, pin order, outline and placement, equivalence with the new netlist and
+the patched RTL, and DRC clean on 490 windows. The open item is in
+`signoff/pending`: 10 register clock pins of the north channel reach 60.8 ps
+at TT, over the 60 ps limit of clock-pin slew. Release 1.2 has not yet been
+recorded from a clean `make signoff`, which now builds and signs off both the
+release 1.1 top and the ECO top. The engines and their views are those of
+release 1.1, and release 1.1 stays signed off.
+
 The design is **signed off** at release 1.1. One `make signoff` run with the
 release bars, from a clean clone of commit `7afb18d`, rebuilt both levels to
 GDS and gave SIGNOFF PASS for the engine (`ibc_engine`, 29 checks passed) and
 for the top with its eight engines (`ibc_top`, 30 checks passed). In the same
 run flat timing of the top with its engines passed in every mode at SS and FF,
-and every project check passed (`runs/release_1_1.rst`). Nothing is open, and
-`signoff/pending` has been removed.
+and every project check passed (`runs/release_1_1.rst`). Nothing of release
+1.1 is open.
 
 Closed for release 1.1, each at its cause (records in `runs/top_eco.rst`,
 `runs/top_clock_tree.rst` and `runs/top_equivalence.rst`):
@@ -54,42 +70,46 @@ release 1.0, and the top's (`6c4def8332f1`) is that of the flow at commit
 `63e5d42`, since no layout input has changed after it. Sign-off DRC of the top
 ran on 490 of its 2,450 windows with the default seed, and on another draw of
 490 with `--seed 2`, and found no marker outside the rule classes that stock
-blocks break too.
+blocks break too. Seeds 3 and 4 on the same layout were clean as well, and the
+four draws cover 1,205 distinct windows of the 2,450 (`make drc-windows`).
 
 Figures come from the clean `make signoff` run of commit `7afb18d` and the
-`make views` run that followed it, except where a row names another run; `runs/` has the records and
+`make views` run that followed it, except where a row names another run. The
+ECO 1 column comes from the sign-off and project checks of the ECO top at
+commit `eeabbec`, run in the working build and not from a clean `make
+signoff` (`runs/eco1.rst`); `runs/` has the records and
 `runs/signoff.csv` the recorded figures. The RTL has been frozen since commit
 `d50550b`, with one change since, a second register stage in the MBIST status
 pipeline (commit `7d3e531`), called for by the top's sign-off.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| block interval (cycles) | at most 2,048 | 1,853 | bench `workload`, both levels |
-| latency, header to result (cycles) | exactly 2,112 | 2,112 (engine 2,110) | top bench `workload` |
-| MBIST run (cycles) | at most 3,000 | 2,584; at most 2,585 on the final netlists | top bench `mbist`, `make mbist-netlist` |
-| engine outline | 2:1 at 53% | 220.3 x 110.2 um, 53.3% | engine layout 11 (`runs/engine_layout.rst`) |
-| top die, gaps | at most 12 um | 241.9 x 978.5 um, gaps 10.8 um | `scripts/check_floorplan.py` on the routed top |
-| engine setup / hold | at least 0 | +42.4 ps SS / +9.7 ps FF | engine sign-off |
-| top setup / hold | at least 0 | +0.1 ps SS / +0.3 ps FF (hold +10.7 ps SS, +5.6 ps TT) | top sign-off |
-| flat setup / hold, both levels | at least 0 | +8.3 ps SS / +0.3 ps FF (hold +10.8 ps SS) | `scripts/flat_timing.tcl`, all modes, SS and FF |
-| port registers from the mean clock arrival | within 47 ps | 28.8 ps SS, 31.8 ps TT, 34.3 ps FF | top sign-off `clocks` |
-| slew | at most 320 ps | no pin over, worst 238.3 ps at SS | top sign-off `electrical` |
-| DRC | no class beyond a stock block's | none, engine on 56 of 276 windows, top on 490 of 2,450 | sign-off `drc` |
-| engine static IR drop | at most 1% | 0.69% VDD, 0.67% VSS, functional and MBIST | engine sign-off |
-| top static IR drop | at most 2% | 1.63% VDD, 1.67% VSS (MBIST 1.64%, 1.67%) | top sign-off, functional and MBIST |
-| IR drop of both levels | at most 3% | 2.32% VDD, 2.34% VSS (MBIST 2.34%, 2.34%) | `scripts/check_ir_sum.py` |
-| power | | engine 71.5 mW; top with engines 583.4 mW (584.1 mW under MBIST) | sign-off `power`, bench activity |
-| SLVT share | at most 35% | 11.3% of 276,639 cells, both levels | `scripts/check_slvt.py`, routed netlists |
-| collars | one gate on inputs, none on read data | pass, 10 of 10 macros | `scripts/check_collars.py`, routed engine |
-| SRAM read paths, functional mode | at least 0 | +668.0 ps setup, +39.9 ps hold at SS | engine sign-off (`runs/engine_signoff.rst`) |
-| scan chains | 32 pairs within 10% | 32 chains, 1,514 to 1,607 flops, 5.8%, flushed in simulation in 4,113 shift cycles | floorplan check and `make scan-flush`, routed netlists |
-| mutants caught | 26 of 30, 14 of 20 control | engine 28, 18; top 26, 18 | sign-off `mutants` |
-| coverage, lines and branches | 90% | engine 99.7%, 99.6%; top 99.8%, 99.4% | sign-off `coverage` |
+| target | limit | measured, release 1.1 | ECO 1 top, commit `eeabbec` | run |
+|---|---|---|---|---|
+| block interval (cycles) | at most 2,048 | 1,853 | 1,853 | bench `workload`, both levels |
+| latency, header to result (cycles) | exactly 2,112 | 2,112 (engine 2,110) | 2,112 | top bench `workload` |
+| MBIST run (cycles) | at most 3,000 | 2,584; at most 2,585 on the final netlists | 2,584; at most 2,585 on the final netlists | top bench `mbist`, `make mbist-netlist` |
+| engine outline | 2:1 at 53% | 220.3 x 110.2 um, 53.3% | engines of release 1.1 | engine layout 11 (`runs/engine_layout.rst`) |
+| top die, gaps | at most 12 um | 241.9 x 978.5 um, gaps 10.8 um | the same | `scripts/check_floorplan.py` on the routed top |
+| engine setup / hold | at least 0 | +42.4 ps SS / +9.7 ps FF | engines of release 1.1 | engine sign-off |
+| top setup / hold | at least 0 | +0.1 ps SS / +0.3 ps FF (hold +10.7 ps SS, +5.6 ps TT) | +0.3 ps SS / +0.3 ps FF (hold +10.7 ps SS, +5.6 ps TT) | top sign-off |
+| flat setup / hold, both levels | at least 0 | +8.3 ps SS / +0.3 ps FF (hold +10.8 ps SS) | +12.8 ps SS / +0.3 ps FF (hold +10.8 ps SS) | `scripts/flat_timing.tcl`, all modes, SS and FF |
+| port registers from the mean clock arrival | within 47 ps | 28.8 ps SS, 31.8 ps TT, 34.3 ps FF | 39.6 ps SS, 41.3 ps TT, 43.3 ps FF | top sign-off `clocks` |
+| slew | at most 320 ps | no pin over, worst 238.3 ps at SS | no pin over, worst 270.6 ps at SS; clock pins 60.8 ps at TT, over the 60 ps of sign-off `clocks` (open) | top sign-off `electrical` |
+| DRC | no class beyond a stock block's | none, engine on 56 of 276 windows, top on 490 of 2,450 | none, on 490 of 2,450 windows | sign-off `drc` |
+| engine static IR drop | at most 1% | 0.69% VDD, 0.67% VSS, functional and MBIST | engines of release 1.1 | engine sign-off |
+| top static IR drop | at most 2% | 1.63% VDD, 1.67% VSS (MBIST 1.64%, 1.67%) | 1.63% VDD, 1.67% VSS (MBIST 1.64%, 1.67%) | top sign-off, functional and MBIST |
+| IR drop of both levels | at most 3% | 2.32% VDD, 2.34% VSS (MBIST 2.34%, 2.34%) | 2.32% VDD, 2.34% VSS (MBIST 2.34%, 2.34%) | `scripts/check_ir_sum.py` |
+| power |  | engine 71.5 mW; top with engines 583.4 mW (584.1 mW under MBIST) | top with engines 583.7 mW | sign-off `power`, bench activity |
+| SLVT share | at most 35% | 11.3% of 276,639 cells, both levels | 11.4% of 277,610 cells, both levels | `scripts/check_slvt.py`, routed netlists |
+| collars | one gate on inputs, none on read data | pass, 10 of 10 macros | engines of release 1.1 | `scripts/check_collars.py`, routed engine |
+| SRAM read paths, functional mode | at least 0 | +668.0 ps setup, +39.9 ps hold at SS | engines of release 1.1 | engine sign-off (`runs/engine_signoff.rst`) |
+| scan chains | 32 pairs within 10% | 32 chains, 1,514 to 1,607 flops, 5.8%, flushed in simulation in 4,113 shift cycles | 32 chains, 1,514 to 1,650 flops, 8.2%, flushed in 4,221 shift cycles | floorplan check and `make scan-flush`, routed netlists |
+| mutants caught | 26 of 30, 14 of 20 control | engine 28, 18; top 26, 18 | top 27, 18 (26, 18 in continuous integration on the final bench) | sign-off `mutants` |
+| coverage, lines and branches | 90% | engine 99.7%, 99.6%; top 99.8%, 99.4% | top 99.8%, 99.4% | sign-off `coverage` |
 
 ### Cells
 
 | level | estimate | synthesized | placed (sign-off `placed_cells`) |
-|---|---|---|---|
+|---|---|---|---|---|
 | `ibc_engine` | about 25,000 | 26,602 | 31,301 |
 | `ibc_top`, engines aside | about 14,000 | 12,695 | 26,231 |
 | whole design, 80 SRAMs | about 214,000 | 225,511 | 276,639 |
@@ -125,9 +145,10 @@ the engine's flow through detailed placement with its message checks,
 equivalence of the placed engine netlist and of the top netlist with the RTL,
 `signoff run --early` on both levels and the floorplan check. It passed on a clean clone with an empty HOME at commit `fb9c8c2` (11 steps, 25 minutes); the commits after it change only this line and the run records.
 
-`make signoff` rebuilds every level from the checkout to GDS, runs the whole
-sign-off on both levels, power and IR again under a whole MBIST run, and then
-the project's own checks (`make project-checks`): final floorplans, collars,
+`make signoff` rebuilds every level from the checkout to GDS, then ECO 1 on
+the rebuilt top (`make eco`), runs the whole sign-off of the engine, the top
+and the ECO top, power and IR again under a whole MBIST run, and then the
+project's own checks on both tops (`make project-checks`, `make eco-checks`): final floorplans, collars,
 scan chains traced and flushed in simulation, the SLVT share, the IR drop of
 both levels together, a four-state simulation and the March of both final
 netlists, and flat timing of the top with its engines in every mode at SS and
