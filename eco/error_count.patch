@@ -126,7 +126,7 @@ index 4e88322..e366132 100644
            block_count[k] <= block_count[k] + 32'd1;
          end
 diff --git a/tb/ibc_top_tb.sv b/tb/ibc_top_tb.sv
-index df7f737..a8284fa 100644
+index df7f737..c32a809 100644
 --- a/tb/ibc_top_tb.sv
 +++ b/tb/ibc_top_tb.sv
 @@ -23,6 +23,8 @@ module ibc_top_tb;
@@ -327,7 +327,7 @@ index df7f737..a8284fa 100644
      foreach (unmapped[i]) begin
        wait_read(ask_read(unmapped[i]), data, response, accepted);
        if (response !== SLVERR || data !== 32'd0) fail($sformatf("read of unmapped %h answered %b with %h", unmapped[i], response, data));
-@@ -1688,6 +1796,372 @@ module ibc_top_tb;
+@@ -1688,6 +1796,417 @@ module ibc_top_tb;
      check_counts(1'b1);
    endtask
  
@@ -480,11 +480,11 @@ index df7f737..a8284fa 100644
 +    end
 +  endtask
 +
-+  // Port k sends a burst of illegal beats starting k + first_offset cycles from the one that meets
-+  // the clearing write, which is placed from the accept latency of an earlier write. The write is
-+  // asked 16 cycles late, an even number so that the AXI phase is kept, since the first bursts
-+  // start before the write would otherwise be asked.
-+  task automatic clear_sweep(input longint latency, input int burst, input int first_offset);
++  // Port k sends a burst of illegal beats starting offsets[k] cycles from the one that meets the
++  // clearing write, which is placed from the accept latency of an earlier write. The write is asked
++  // 16 cycles late, an even number so that the AXI phase is kept, since the first bursts start
++  // before the write would otherwise be asked.
++  task automatic clear_sweep(input longint latency, input int burst, input int offsets [STREAMS]);
 +    longint start;
 +    longint meet;
 +    longint last [STREAMS];
@@ -496,7 +496,7 @@ index df7f737..a8284fa 100644
 +    expect_error_counts();
 +    sync_axi();
 +    start = cycle + 16;
-+    for (int k = 0; k < STREAMS; k++) flood_port(k, burst, start + latency - 3 + first_offset + k - 1);
++    for (int k = 0; k < STREAMS; k++) flood_port(k, burst, start + latency - 3 + offsets[k] - 1);
 +    wait_cycles(16);
 +    write_register(ERROR, 32'hFF);
 +    wait_floods(100);
@@ -512,7 +512,9 @@ index df7f737..a8284fa 100644
 +        if (offset >= -1 && offset <= 1) hit[offset + 1] = 1'b1;
 +      end
 +      last[k] = error_cycle[k][(error_total[k] - 1) % 8];
-+      if (last[k] != last[0] + k) fail($sformatf("sweep burst of port %0d ended at cycle %0d, port 0 at %0d", k, last[k], last[0]));
++      if (last[k] - last[0] != offsets[k] - offsets[0]) begin
++        fail($sformatf("sweep burst of port %0d ended at cycle %0d, port 0 at %0d", k, last[k], last[0]));
++      end
 +      count_base[k] = error_total[k] - expected;
 +      expect_register(ERROR_COUNT0 + 12'(4 * k), 32'(expected));
 +    end
@@ -521,17 +523,60 @@ index df7f737..a8284fa 100644
 +    clear_error_counts(8'hFF);
 +  endtask
 +
++  // An error beat taken at edge W is counted at W + 4, so a read accepted at W + 4 must not see it
++  // and one at W + 5 must. Reads are accepted at AXI edges only, hence one case for each parity.
++  task automatic read_order(input longint latency, input int k);
++    longint      start;
++    longint      taken;
++    logic [31:0] data;
++    int          earlier;
++    for (int lag = ERROR_LATENCY; lag <= ERROR_LATENCY + 1; lag++) begin
++      earlier = errors_since(k);
++      sync_axi();
++      start = cycle + 16;
++      flood_port(k, 1, start + latency - lag - 1);
++      wait_cycles(16);
++      read_register(ERROR_COUNT0 + 12'(4 * k), data);
++      wait_floods(100);
++      taken = error_cycle[k][(error_total[k] - 1) % 8];
++      if (read_accept - taken != lag) fail($sformatf("port %0d: error beat at cycle %0d, read at %0d, planned %0d apart", k, taken, read_accept, lag));
++      if (data !== 32'(earlier + ((read_accept - taken > ERROR_LATENCY) ? 1 : 0))) begin
++        fail($sformatf("ERROR_COUNT%0d read at cycle %0d, %0d cycles after an error beat, reads %0d with %0d before it",
++                       k, read_accept, read_accept - taken, data, earlier));
++      end
++    end
++  endtask
++
 +  task automatic test_error_clear();
 +    longint start;
 +    longint latency;
++    int     offsets [STREAMS];
++    logic [31:0] data;
++
 +    count_exact = 1'b1;
 +    clear_error_counts(8'hFF);
 +    sync_axi();
 +    start = cycle;
 +    write_register(ERROR, 32'd0);
 +    latency = write_accept - start;
-+    clear_sweep(latency, 1, -4);
-+    clear_sweep(latency, 3, -6);
++
++    // one port after another around the clear, then every port one cycle before, in and after it
++    for (int k = 0; k < STREAMS; k++) offsets[k] = k - 4;
++    clear_sweep(latency, 1, offsets);
++    for (int k = 0; k < STREAMS; k++) offsets[k] = k - 6;
++    clear_sweep(latency, 3, offsets);
++    for (int turn = 0; turn < 3; turn++) begin
++      for (int k = 0; k < STREAMS; k++) offsets[k] = (k + turn) % 3 - 1;
++      clear_sweep(latency, 1, offsets);
++    end
++    expect_error_counts();
++
++    // a read in the cycle in which an error is counted
++    sync_axi();
++    start = cycle;
++    read_register(ERROR, data);
++    latency = read_accept - start;
++    for (int k = 0; k < STREAMS; k++) read_order(latency, k);
 +    expect_error_counts();
 +  endtask
 +
@@ -700,7 +745,7 @@ index df7f737..a8284fa 100644
    // watchdog
    longint watchdog = 200000;
  
-@@ -1700,11 +2174,7 @@ module ibc_top_tb;
+@@ -1700,11 +2219,7 @@ module ibc_top_tb;
      end
    end
  
@@ -713,7 +758,7 @@ index df7f737..a8284fa 100644
      case (test_name)
        "workload": test_traffic("workload", 1'b1);
        "random": begin
-@@ -1719,8 +2189,32 @@ module ibc_top_tb;
+@@ -1719,8 +2234,32 @@ module ibc_top_tb;
        "mbist_traffic": test_mbist_traffic();
        "core_reset": test_core_reset();
        "axi_reset": test_axi_reset();
