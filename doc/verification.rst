@@ -184,6 +184,242 @@ leaves reset, and must be accepted by R + 24. After the AXI reset, a read must
 be accepted no earlier than the second and no later than the seventh AXI cycle
 after the release.
 
+Error counts of release 1.2
+---------------------------
+
+Release 1.2 is the release 1.1 top with functional ECO 1, which adds
+``ERROR_COUNT0`` to ``ERROR_COUNT7``. Its RTL and its bench are the patch that
+``make eco-src`` applies to a copy of the checkout in
+``build/ibc_top_eco1/src``, and ``signoff/ibc_top_eco1.toml`` judges that
+copy. The bench is the top bench above with the additions below.
+
+The bench keeps a model of ``ERROR`` and every ``ERROR_COUNTk`` from the
+Niteroi-IBC interface, section AXI4-Lite slave. An error beat taken at west
+port k at edge W is counted at edge W + 4, a write of 1 to ``ERROR`` bit k
+accepted at edge A clears at A + 1, a clear and an error at the same edge
+leave 1, and the count holds at 65,535. A read accepted at edge n must return
+the model from before edge n. This exact check applies while the engines take
+every beat as it comes. In traffic, where beats can wait in the west station,
+a read must instead lie between the previous read of the same count and the
+model. Bits 31:16 must read 0 in every read. Besides the case files, the new
+tests send illegal beats back to back (types 0 and 4 to 7) on any port.
+
+Two release 1.1 checks change with the register map. The ``enable`` run reads
+and writes 0x080 instead of 0x060 as an unmapped address, and the master
+treats 0x060 to 0x07C as core domain during a core reset. Nothing else in the
+release 1.1 runs changes, the ``errors`` runs included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - test
+     - checks
+   * - ``error_count``
+     - every count reads 0 after reset, 0x080 answers ``SLVERR``, then each
+       port loses the header of a block (types 0, 2, 3 and 4 to 7), so that
+       all 33 beats are discarded, followed by the probe. Every count must
+       read 33. Writes to the counts, a write of 0 to ``ERROR``, one without
+       strobe and one of the upper bits change nothing, and a clear of bits
+       0x5A clears exactly those counts. Last, the ``errors`` case runs with
+       gaps and the counts are read throughout, and at the end every count
+       must equal the case's protocol errors for its stream.
+   * - ``error_clear``
+     - a write of 0 to ``ERROR`` gives the accept latency of a write, then
+       two sweeps follow a count of 4 on every port. In the first, port k
+       sends one illegal beat k - 4 cycles from the one that meets the
+       clearing write, in the second a burst of three from k - 6. The
+       clearing write is asked 16 cycles after the reference edge, so that
+       the earliest bursts can start before it. The expected counts and
+       ``ERROR`` bits follow from the cycles in which the beats were taken.
+       An error in the same cycle must leave the count at 1. Each sweep must
+       hold beats one cycle before, in and one cycle after the cycle of the
+       clear, and the bursts must end as far apart as planned. Three more
+       sweeps place port k at offset (k + t) mod 3 - 1 for t = 0 to 2, so
+       that every port meets the clear in its cycle and on either side.
+       Last, for every port, a read of its count is accepted four and then
+       five cycles after an error beat, and must return the count without
+       and then with that error.
+   * - ``error_saturate``
+     - port k sends 65,532 + k illegal beats back to back, then one more.
+       Ports 0 to 2 must read 65,533 to 65,535, and ports 3 to 7 0xFFFF. A
+       clear of ports 0 to 3 from the limit and two more errors give 2 there
+       and leave 0xFFFF on ports 4 to 7.
+   * - ``count_core_reset``
+     - seven errors on every port, then the ``errors`` case with gaps, cut by
+       a core reset in mid-traffic. Reads of all eight counts and a write of
+       ``ERROR_COUNT5`` wait through the reset. The first read must be
+       accepted between R + 10 and R + 24, and every count must read 0. A
+       probe and two blocks follow, then one to eight errors by port and
+       eight short resets, each with a read and a write of a count waiting.
+   * - ``count_axi_reset``
+     - counts of 2 to 9, then the AXI reset alone with three illegal beats on
+       every port during it. After the reset every count must hold its value
+       plus the three, ``ERROR`` must keep its bits, and the first read must
+       be accepted 4 to 16 cycles after the release.
+   * - ``count_mbist``
+     - 5 + 3k errors on port k, then the counts are read during a run
+       started at ``mbist_start``. Illegal beats offered during the run may
+       only be taken after it, and then count. A run started at ``MBIST_CTRL`` follows, and every count
+       must keep its value.
+
+The bench check takes at most twelve runs. The release 1.2 design
+description therefore keeps eleven release 1.1 runs and gives the twelfth to
+one run that chains the six tests. ``+test`` takes several names joined by
+``+``, which run in turn, each with its own watchdog. The release 1.1 run
+``+test=workload +axi_phase=1`` and the chain at AXI phase 0 move to an extra
+bench of the sign-off configuration. Coverage and mutants run the extra bench,
+but the bench check and a release do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - where
+     - plusargs
+   * - design description
+     - the release 1.1 runs less ``+test=workload +axi_phase=1``, and
+       ``+test=error_count+error_clear+error_saturate+count_core_reset+count_axi_reset+count_mbist
+       +axi_phase=1 +seed=11``
+   * - extra bench
+     - ``+test=workload +axi_phase=1``, and the same chain with ``+seed=12``
+
+The 65,535 errors of ``error_saturate`` take 65,540 cycles, about 2.7 s of
+simulation alone, so saturation stays in the chain, which took 9.4 s in the
+sign-off run below.
+
+The release 1.2 bench passed ``signoff run signoff/ibc_top_eco1.toml --only
+design,bench,coverage -j 4`` in ``build/eco_bench``, on the patch of commit
+``2279c09``. Design passed 14 of 14 items and bench 16 of 16, with all twelve
+runs. Coverage over these runs and the extra bench, whose two runs passed
+too, reached 99.8% of lines (1,107 of 1,109) and 99.4% of branches (356 of
+358). The two points left are those of release 1.1 (see Coverage). The twelve
+runs took 79 s of simulation in all on a shared machine (load about 16 on 15
+cores), against 50 s for the release 1.1 runs at a lower load, so the bench
+stays over its 40 s budget.
+
+Every new check was seen to fail. The two planted faults of the sign-off
+configuration (``tests/faults/``) were applied by hand to the patched copy and
+judged with ``--only bench`` (``build/fault_wraps``, ``build/fault_clear``),
+and the copy was rebuilt with ``make eco-src`` after each. Applied from the
+project root with ``patch -p1``, the patches are refused where ``build`` is a
+link to a folder outside the checkout, so they were applied with ``patch -p2
+-d build``. ``signoff run signoff/ibc_top_eco1.toml --only faults -j 4``
+(``build/eco_faults``) passed 2 of 2 items, the chain catching each fault. The
+table gives its lines. The other bad inputs were scratch copies of the patched
+RTL or bench, run through the bench check with only the test named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - bad input
+     - run
+     - first failure
+   * - fault: the count wraps past 0xFFFF
+     - chain, 58 checks
+     - ``ERROR_COUNT4 accepted at cycle 78675 reads 0, expected 65535``
+   * - fault: a clear drops the error of its own cycle
+     - chain, 24 checks
+     - ``ERROR_COUNT4 accepted at cycle 11573 reads 0, expected 1``
+   * - the core reset does not clear the counts
+     - ``count_core_reset``
+     - ``ERROR_COUNT0 accepted at cycle 2753 reads 9, expected 0``
+   * - ``error_clear`` reset to ones in the AXI block
+     - ``count_axi_reset``
+     - ``ERROR_COUNT0 accepted at cycle 312 reads 3, expected 5``
+   * - the status slices are reset during MBIST
+     - ``count_mbist``
+     - ``ERROR_COUNT0 accepted at cycle 506 reads 0, expected 5``
+   * - reads and writes of the counts pass during the core reset
+     - ``count_core_reset``
+     - ``access to ERROR_COUNTk accepted during the core reset``
+   * - every error adds 2
+     - ``error_count``
+     - ``ERROR_COUNT0 accepted at cycle 2514 reads 66, expected 33``, and in
+       traffic ``ERROR_COUNT0 accepted at cycle 3060 reads 4, between 0 and 2
+       expected``
+   * - the ``ERROR`` bit drops the error of the clear's own cycle
+     - ``error_clear``, both sweeps
+     - ``ERROR accepted at cycle 404 reads 000000e0, expected f0``
+   * - bench: the bursts placed 23 cycles late
+     - ``error_clear``
+     - ``no error beat at -1 cycles from the clearing write at 324``
+   * - bench: the bursts placed from the edge before the 16-cycle delay
+     - ``error_clear``
+     - ``sweep burst of port 1 ended at cycle 304, port 0 at 304``
+   * - engine 3's events pass one stage of the event pipe instead of two
+     - ``error_clear``
+     - ``ERROR_COUNT3 accepted at cycle 946 reads 0, expected 1`` (rotated
+       sweep), and ``ERROR_COUNT3 read at cycle 1496, 4 cycles after an error
+       beat, reads 1 with 0 before it``
+
+``signoff run signoff/ibc_top_eco1.toml --only mutants -j 4`` in
+``build/eco_mutants``, on commit ``2279c09``, caught 27 of 30 mutants over all
+modules (two proved equivalent and replaced) and 18 of 20 in control logic
+(one equivalent), against bars of 26 and 14. The draw holds three mutants in
+logic that the ECO touches or that the counts depend on, and all are caught:
+the core-domain decode of ``read_allowed``, which now includes the counts,
+stuck at 0 (by ``core_reset``), the update of ``ERROR`` in ``ibc_top_status``
+inverted (by ``errors``), and the index of the last stage of engine 3's event
+pipe inverted, which counts that engine's events one cycle early and fails
+the rotated clear sweep of the chain. No mutant falls in the count registers
+themselves. The five survivors are release 1.1 survivors that the Mutants
+section explains: bit 26 of the reset value of full bank 3's write data
+(engine 6), the functional select of an averaged-bank write-data bit (engine
+5), ``cur_raddr`` not reset (engine 7), ``fine_cx_1`` neither reset nor held
+(engine 3) and the reset value of ``block_row`` (engine 6). The release 1.1
+survivor in the last result-event stage of engine 3 is not in this draw.
+
+The clear sweep took three versions, each with the same draw of mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules
+     - control logic
+     - event pipe of engine 3
+   * - ``8670d70``, write asked at the reference edge
+     - 27 of 30
+     - 18 of 20
+     - caught
+   * - ``4c4a6ef``, write 16 cycles later, bursts spaced
+     - 26 of 30
+     - 18 of 20
+     - survived
+   * - ``2279c09``, rotated sweeps and read order
+     - 27 of 30
+     - 18 of 20
+     - caught
+
+In the first version the bursts of the lowest ports (0 to 3 in the first
+sweep, 0 to 5 in the second) were due before the write was asked, and all
+started at once. Each sweep still met the clear in and beside its cycle, but
+on fewer ports than planned. The variant with the ``ERROR`` bit showed it,
+since it failed only the first sweep. The second version asks the write 16
+cycles later and checks the spacing of the bursts. Its mutant run
+(``build/eco_mutants_v2``) let the event-pipe mutant survive, which the
+compressed bursts had caught by chance, because no sweep put port 3 in the
+cycle of the clear. The third version adds the rotated sweeps and the read
+order, which fail on a scratch copy with the same fault (table above) and
+catch the mutant. The folder of the first version's mutant run was replaced
+by the later runs. The faults by hand and the first five scratch variants
+ran on the first version, on which the faults failed the chain with 58 and 16
+checks. The variant with the ``ERROR`` bit was repeated, and the two bench
+variants ran, on the second version. The count checks that they hit are
+unchanged since. The sign-off runs above (design, bench, coverage, mutants
+and faults) are those of the third version.
+
+Not checked with the counts:
+
+* The exact cycle in which a beat that waited in the west station is
+  counted. In traffic only the bounds are checked.
+* An error beat held in a west station when an MBIST run or a core reset
+  starts, which the station drops. The tests offer no beat then.
+* A clearing write of ``ERROR`` offered but not accepted when the AXI reset
+  comes.
+
 Engine runs
 -----------
 
