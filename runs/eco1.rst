@@ -240,15 +240,19 @@ leaves. They stay inside the 47 ps window.
 
 The bench, coverage, mutants, gatesim and faults checks of this run judged the
 patched bench of commit ``b78b978``. The bench of the final patch
-(``4c4a6ef``, a clearing sweep 16 cycles later) passed bench, coverage and
-mutants in continuous integration, where the draw caught 26 of 30 and 18 of
-20, with six survivors, five in the engines and one in ``ibc_top_event_pipe``
-(bit 0 of the event pipe's output, the result event of stream 3). No better
-test for that survivor has been written yet. Gatesim and the faults have not
-been run again on that patch.
+(``2279c09``, with the clear sweeps rotated over every port and the count read
+four and five cycles after an error beat) passed bench, coverage (99.8% of
+lines, 99.4% of branches), mutants (27 of 30 and 18 of 20, the five survivors
+of release 1.1 in the engines, none in the new logic) and faults (2 of 2) in
+runs of those checks alone, and bench, coverage and mutants again in
+continuous integration. Gatesim has not been run again on that patch. The
+Niteroi-IBC verification document describes the runs.
 
 The record check needs a row of ``runs/signoff.csv`` for the new
-configuration, written by a run with ``--record``.
+configuration. ``--only size,placement,routing,slack,power,bench,record
+--record`` then wrote its 12 figures there (``N/A  record  12 figures were
+written to runs/signoff.csv, not compared``); the record check has not run
+again since.
 
 Open
 ----

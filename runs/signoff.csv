@@ -30,3 +30,15 @@ ibc_top,setup_slack_ns,0.000137
 ibc_top,synth_cells,12695
 ibc_top,timed_endpoints,29647
 ibc_top,wire_length_um,430770
+ibc_top_eco1,bench_block_cycles,1853
+ibc_top_eco1,bench_latency_cycles,2112
+ibc_top_eco1,bench_mbist_cycles,2584
+ibc_top_eco1,cell_area_um2,3715.79
+ibc_top_eco1,core_area_um2,234082
+ibc_top_eco1,die_area_um2,236714
+ibc_top_eco1,hold_slack_ns,0.00032
+ibc_top_eco1,period_ns,0.941
+ibc_top_eco1,power_mw,583.702
+ibc_top_eco1,setup_slack_ns,0.000299
+ibc_top_eco1,synth_cells,13418
+ibc_top_eco1,wire_length_um,440468
