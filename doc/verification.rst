@@ -856,11 +856,12 @@ the top segments, since every engine chain holds 1,419 or 1,420 flops.
 What is not checked
 -------------------
 
-* The cycle in which a protocol error and a clearing write of ``ERROR`` meet.
-  The interface fixes neither latency, so the bench checks only that an error
+* In the bench of release 1.1, the cycle in which a protocol error and a
+  clearing write of ``ERROR`` meet. That bench checks only that an error
   accepted in or after the cycle of the clearing write keeps its bit, that an
   error 16 cycles before it is cleared, and that the kept bits follow the
-  order of the errors.
+  order of the errors. The interface now gives both latencies, and the bench
+  of release 1.2 checks the meeting to the cycle.
 * The edge at which a grid block's valid bit is set, which shows only in the
   results. At the top, the REC write path is also checked only through the
   results, because the top bench does not follow the SRAM models.
