@@ -24,12 +24,14 @@ AXI4-Lite slave) as functional ECO 1 on the routed top of release 1.1: the RTL
 and bench change is `eco/error_count.patch`, `make eco` builds the ECO top
 from the rebuilt release 1.1 database, and `signoff/ibc_top_eco1.toml` judges
 it (method in the specification, section Functional ECO 1; figures in
-`runs/eco1.rst`). On the ECO top of commit `eeabbec`, sign-off passed every
-check but one, with setup +0.3 ps at SS, hold +0.3 ps at FF, frozen ports,
-pins, pin order, outline and placement, equivalence with the new netlist and
-the patched RTL, and DRC clean on 490 windows. The open item is in
-`signoff/pending`: 10 register clock pins of the north channel reach 60.8 ps
-at TT, over the 60 ps limit of clock-pin slew. Release 1.2 has not yet been
+`runs/eco1.rst`). On the ECO top of commit `eeabbec`, sign-off passed 31
+checks, with setup +0.3 ps at SS, hold +0.3 ps at FF, frozen ports, pins, pin
+order, outline and placement, equivalence with the new netlist and the
+patched RTL, and DRC clean on 490 windows, and every project check passed on
+it. Two checks failed. The record check had no recorded figures of the new
+configuration yet, and a later `--record` run has written them. The open item
+is in `signoff/pending`: 10 register clock pins of the north channel reach
+60.8 ps at TT, over the 60 ps limit of clock-pin slew. Release 1.2 has not yet been
 recorded from a clean `make signoff`, which now builds and signs off both the
 release 1.1 top and the ECO top. The engines and their views are those of
 release 1.1, and release 1.1 stays signed off.
