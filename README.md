@@ -145,7 +145,12 @@ It runs the unit tests of the model and of the own checks, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, synthesis of both levels,
 the engine's flow through detailed placement with its message checks,
 equivalence of the placed engine netlist and of the top netlist with the RTL,
-`signoff run --early` on both levels and the floorplan check. It passed on a clean clone with an empty HOME at commit `fb9c8c2` (11 steps, 25 minutes); the commits after it change only this line and the run records.
+`signoff run --early` on both levels and the floorplan check, and the same
+function checks of the ECO configuration on the patched copy (`make
+eco-function`), mutants included. It passed on a clean clone with an empty
+HOME at commit `c70e5cf` (12 steps, 38 minutes, of which the ECO's function
+checks took 29); the commits after it change only documents, run records and
+this line.
 
 `make signoff` rebuilds every level from the checkout to GDS, then ECO 1 on
 the rebuilt top (`make eco`), runs the whole sign-off of the engine, the top
