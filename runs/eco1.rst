@@ -7,6 +7,9 @@ release (sha256 ``6c4def8332f1``). The stage takes 9 minutes, and two runs
 from the same inputs gave the same final DEF. The figures below are those of
 the last run, at the flow of this record (final DEF sha256 ``46bcbe51cc6c``).
 The method is in the Niteroi-IBC specification, section Functional ECO 1.
+``make picture LEVEL=ibc_top OUT=build/ibc_top_eco1
+PICTURE=doc/images/ibc_top_eco1.png`` drew the routed ECO top from its final
+DEF; the new cells fill the north channel at the top of the picture.
 
 Netlist cone
 ------------
