@@ -34,7 +34,7 @@ BASE_RESULTS = $(abspath build/ibc_top)/layout/results/asap7/ibc_top/base
 ECO_LIBS = $(foreach vt,$(VT_FLAVOURS),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
 ECO_INPUTS = build/ibc_top/synth.v build/ibc_top/final.v build/ibc_engine/final.v build/ibc_top/final.odb $(ECO_OUT)/synth.v \
 	$(wildcard flow/ibc_top_eco1/* flow/ibc_top/*) scripts/eco_cone.py scripts/gate_netlist.py \
-	$(STAGE_SCRIPTS_ibc_top) $(BLOCK_VIEWS_ibc_top) scripts/export_layout.tcl scripts/eco_except.py tools/tools.mk
+	$(STAGE_SCRIPTS_ibc_top) $(BLOCK_VIEWS_ibc_top) scripts/export_layout.tcl scripts/eco_except.py scripts/eco_clock_slew.tcl tools/tools.mk
 
 .PHONY: eco-layout
 eco-layout: LEVEL := ibc_top

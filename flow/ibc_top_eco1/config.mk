@@ -15,5 +15,8 @@ export ECO_NAME = eco1
 export ECO_CLOCK_FANOUT = 16
 # sites left free on each side of a new cell when it is legalized
 export ECO_PADDING = 2
+# Clock-pin slew at TT, in ps, above which a leaf driver takes a faster flavour: 2 ps under
+# sign-off's 60 ps, for the timing ECO's routing that follows.
+export ECO_CLOCK_SLEW = 58
 # the top's placement density, which the final stage does not see under its own name
 export ECO_PLACE_DENSITY = $(PLACE_DENSITY)

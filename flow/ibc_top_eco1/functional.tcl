@@ -531,6 +531,55 @@ for {set round 0} {$round < $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   filler_placement $functional_fillers
   global_connect
 }
+# Register clock pins over a slew at TT, by the cell that drives each, on extracted wires.
+proc functional_clock_slew {here} {
+  upvar 1 functional_views views functional_timer timer
+  set script [file join [file dirname $timer] eco_clock_slew.tcl]
+  file mkdir $here
+  write_def $here/layout.def
+  set common [list ECO_LAYOUT=$here/layout.def ECO_SPEF=$here/layout.spef ECO_PLATFORM_DIR=$::env(PLATFORM_DIR) \
+    ECO_BLOCK_VIEWS=$views ECO_THREADS=1]
+  if {[catch {exec env {*}$common ECO_EXTRACT=1 openroad -exit -no_splash [file normalize $timer] >& $here/extract.log}]} {
+    error "functional eco: extraction in $here failed, see $here/extract.log"
+  }
+  if {[catch {exec env {*}$common ECO_CLOCK_SLEW=$::env(ECO_CLOCK_SLEW) ECO_OUT=$here/drivers.txt \
+      openroad -exit -no_splash [file normalize $script] >& $here/slew.log}] || ![file exists $here/drivers.txt]} {
+    error "functional eco: clock-pin slew in $here failed, see $here/slew.log"
+  }
+  puts "functional eco: [lindex [split [string trim [exec grep {^clock-pin slew} $here/slew.log]] \n] end]"
+  set channel [open $here/drivers.txt]
+  set drivers [split [string trim [read $channel]] \n]
+  close $channel
+  file delete $here/layout.spef
+  return $drivers
+}
+
+# The route round the new cells lengthened untouched clock leaves of the north channel
+# (clknet_leaf_12 from 10.5 to 12.4 fF at the first tries), so that their registers saw 60.8 ps at
+# TT. A leaf driver over the margin takes the next faster flavour of its own cell, which has the
+# same footprint and pins, so no cell moves and no wire changes.
+set functional_swapped {}
+for {set round 0} {1} {incr round} {
+  set drivers [functional_clock_slew [file join $::env(OBJECTS_DIR) eco1_clock_slew_$round]]
+  if {[llength $drivers] == 0} {
+    break
+  }
+  if {$round == 2} {
+    error "functional eco: clock drivers still over $::env(ECO_CLOCK_SLEW) ps at TT after two swaps: $drivers"
+  }
+  foreach driver $drivers {
+    lassign $driver name master slew pin
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+      error "functional eco: no faster flavour of $master for $name ($slew ps at $pin)"
+    }
+    set faster $stem[dict get {R L L SL} $flavour]
+    replace_cell $name $faster
+    lappend functional_swapped $name
+    puts "functional eco: $name from $master to $faster, $slew ps at $pin"
+  }
+}
+puts "functional eco: [llength $functional_swapped] clock drivers took a faster flavour"
+
 puts "functional eco: free area of $::env(ECO_REGION) (filler and decap cells): $functional_free_before um2 before,\
   [functional_free_area $functional_box] um2 after"
 write_db [file join $::env(OBJECTS_DIR) eco1_functional.odb]
