@@ -3,9 +3,11 @@ ECO 1: error counts on the routed top
 
 ``make eco`` built ECO 1 from the routed top of release 1.1, rebuilt first by
 ``make layout LEVEL=ibc_top`` with its final DEF byte for byte that of the
-release (sha256 ``6c4def8332f1``). The stage takes 9 minutes, and two runs
-from the same inputs gave the same final DEF. The figures below are those of
-the last run, at the flow of this record (final DEF sha256 ``46bcbe51cc6c``).
+release (sha256 ``6c4def8332f1``). The stage takes 14 minutes. Two runs of
+the flow of commit ``eeabbec`` from the same inputs gave the same final DEF.
+The figures below are those of the last run, at the flow of commit
+``792c47a`` (final DEF sha256 ``7d2170253d26``), except where a figure names
+the earlier layout.
 The method is in the Niteroi-IBC specification, section Functional ECO 1.
 ``make picture LEVEL=ibc_top OUT=build/ibc_top_eco1
 PICTURE=doc/images/ibc_top_eco1.png`` drew the routed ECO top from its final
@@ -89,6 +91,22 @@ routed again in the first incremental route.
 The eight leaf buffers hang on one new branch buffer, ``eco1_clkbranch1``, on
 the north channel's clock net ``clk_row_7_north_out``.
 
+After the route, the stage times register clock pins at TT on extracted wires
+in a session of that corner alone (``scripts/eco_clock_slew.tcl``), as
+sign-off judges them. A leaf driver whose registers see more than 58 ps takes
+the next faster flavour of its own cell, which has the same footprint and
+pins, so no cell moves and no wire changes. One driver was over:
+
+.. code-block:: text
+
+   functional eco: clock-pin slew at TT: worst 60.79 ps, 1 drivers over 58 ps
+   functional eco: clkbuf_leaf_12_clk_row_7_north_out from BUFx6f_ASAP7_75t_R to BUFx6f_ASAP7_75t_L, 60.79 ps at u_status.block_count[109]$_DFFE_PP_/CLK
+   functional eco: clock-pin slew at TT: worst 56.84 ps, 0 drivers over 58 ps
+   functional eco: 0 clock drivers over 58 ps at TT after the timing ECO
+
+The faster leaf brings its 17 registers 7.5 ps earlier at TT. The timing ECO
+that follows judges every end with that arrival.
+
 Timing
 ------
 
@@ -105,14 +123,18 @@ port paths, and cleared them by taking hold padding off.
      - hold at SS, TT, FF
      - edits
    * - 0
-     - -6.8 ps, 31 ends (``u_west4.engine_data[17]`` from ``w4_data[17]``)
+     - -6.8 ps, 30 ends (``u_west4.engine_data[17]`` from ``w4_data[17]``)
      - +10.7, +5.6, +0.3 ps
-     - 12 removals, 19 resizes, 2 drivers
+     - 12 removals, 18 resizes, 2 drivers
    * - 1
-     - -6.8 ps, 6 ends
+     - -6.7 ps, 6 ends
      - +10.7, +5.6, +0.3 ps
-     - 6 removals
+     - 5 removals, 1 resize
    * - 2
+     - -0.2 ps, 1 end
+     - +10.7, +5.6, +0.3 ps
+     - 1 removal
+   * - 3
      - +0.3 ps
      - +10.7, +5.6, +0.3 ps
      - none
@@ -170,14 +192,42 @@ Each attempt ran the whole stage from the release 1.1 database.
        (slew at a sibling leaf buffer's input 34.3 to 39.0 ps): one branch
        buffer on the parent net for all eight
    * - branch buffer
-     - routed clean, timing met (this record)
+     - routed clean, timing met, sign-off DEF ``46bcbe51cc6c``; clocks
+       failed on 10 register clock pins at TT, worst 60.8 ps at
+       ``u_status.block_count[109]``
+     - the incremental route took the untouched leaf net
+       ``clknet_leaf_12_clk_row_7_north_out`` round the new cells (10.5 to
+       12.4 fF): the leaf driver's faster flavour, same footprint
+   * - faster leaf flavour
+     - routed clean, timing met, clock-pin slew 56.8 ps (this record)
      -
 
 Sign-off
 --------
 
-``signoff run signoff/ibc_top_eco1.toml -j 11`` on this layout (commit
-``eeabbec``, in the working build rather than a clean clone) passed 31 checks
+On the layout of commit ``792c47a``, in the working build,
+``signoff run signoff/ibc_top_eco1.toml -j 11 --only
+size,placement,routing,slack,power,bench,clocks,frozen,record --record``
+passed every check that it ran. Its clocks check failed only because the
+pending row of the slew miss had nothing left under it, and the row was then
+removed::
+
+   PASS  slack        54 of 54 items passed, 133 s
+   PASS  frozen       6 of 6 items passed, 154 s
+   PASS  bench        16 of 16 items passed, 340 s
+   FAIL  clocks       24 of 25 items passed, 682 s
+           fail pending/slew/*/TT: nothing fails under the pending row ibc_top_eco1:clocks:slew/*/TT: remove the row
+   PASS  routing      6 of 6 items passed, 836 s
+   N/A   record       12 figures were written to runs/signoff.csv, not compared
+
+Clock-pin slew at TT is now 56.8 ps at ``u_status.block_count[109]``, with
+0 of 4,202 pins over 60 ps. Setup at SS is +0.35 ps, hold +10.7, +5.6 and
++0.3 ps at SS, TT and FF, and port skew of clk 39.7, 41.4 and 43.3 ps. The
+other checks were not run on this layout in the working build. The full
+sign-off of the layout before it follows.
+
+``signoff run signoff/ibc_top_eco1.toml -j 11`` on the layout of commit
+``eeabbec`` (in the working build rather than a clean clone) passed 31 checks
 and failed two::
 
    PASS  frozen       6 of 6 items passed
@@ -260,13 +310,8 @@ again since.
 Open
 ----
 
-* Clock-pin slew at TT (``signoff/pending``). The new leaf buffers first loaded
-  the parent net ``clk_row_7_north_out``, whose slew at a sibling leaf
-  buffer's input rose from 34.3 to 39.0 ps. A branch buffer for the eight new
-  leaves restored it (34.4 ps), but the incremental route took the untouched
-  leaf net ``clknet_leaf_12_clk_row_7_north_out`` round the new cells, from
-  10.5 to 12.4 fF, and its registers now see 60.8 ps. One attempt of three
-  has been made at the cause.
+* The full sign-off of the layout of commit ``792c47a``, with its DRC, LVS,
+  gatesim and faults, runs in the clean ``make signoff`` of release 1.2.
 * Release 1.2 has not been recorded from a clean ``make signoff``.
 * The scan chains spread 8.2%, against 5.8%, because only chains 28 to 30 have
   a register in the north channel. Joining the shorter chains nearby would

@@ -39,6 +39,6 @@ ibc_top_eco1,die_area_um2,236714
 ibc_top_eco1,hold_slack_ns,0.00032
 ibc_top_eco1,period_ns,0.941
 ibc_top_eco1,power_mw,583.702
-ibc_top_eco1,setup_slack_ns,0.000299
+ibc_top_eco1,setup_slack_ns,0.000346
 ibc_top_eco1,synth_cells,13418
 ibc_top_eco1,wire_length_um,440468

@@ -28,11 +28,14 @@ it (method in the specification, section Functional ECO 1; figures in
 checks, with setup +0.3 ps at SS, hold +0.3 ps at FF, frozen ports, pins, pin
 order, outline and placement, equivalence with the new netlist and the
 patched RTL, and DRC clean on 490 windows, and every project check passed on
-it. Two checks failed. The record check had no recorded figures of the new
-configuration yet, and a later `--record` run has written them. The open item
-is in `signoff/pending`: 10 register clock pins of the north channel reach
-60.8 ps at TT, over the 60 ps limit of clock-pin slew. Release 1.2 has not yet been
-recorded from a clean `make signoff`, which now builds and signs off both the
+it. Two checks failed there: the record check, which had no recorded figures
+of the new configuration yet, and clock-pin slew, with 10 register clock pins
+of the north channel at 60.8 ps at TT against the 60 ps limit. The stage of
+commit `792c47a` gives the one leaf driver of those pins a faster flavour of
+the same cell. On that layout the figure checks, clocks (56.8 ps), frozen and
+bench passed in the working build, the record was written, and
+`signoff/pending` is empty. Release 1.2 has not yet been recorded from a clean
+`make signoff`, which builds and signs off both the
 release 1.1 top and the ECO top. The engines and their views are those of
 release 1.1, and release 1.1 stays signed off.
 
@@ -95,7 +98,7 @@ pipeline (commit `7d3e531`), called for by the top's sign-off.
 | top setup / hold | at least 0 | +0.1 ps SS / +0.3 ps FF (hold +10.7 ps SS, +5.6 ps TT) | +0.3 ps SS / +0.3 ps FF (hold +10.7 ps SS, +5.6 ps TT) | top sign-off |
 | flat setup / hold, both levels | at least 0 | +8.3 ps SS / +0.3 ps FF (hold +10.8 ps SS) | +12.8 ps SS / +0.3 ps FF (hold +10.8 ps SS) | `scripts/flat_timing.tcl`, all modes, SS and FF |
 | port registers from the mean clock arrival | within 47 ps | 28.8 ps SS, 31.8 ps TT, 34.3 ps FF | 39.6 ps SS, 41.3 ps TT, 43.3 ps FF | top sign-off `clocks` |
-| slew | at most 320 ps | no pin over, worst 238.3 ps at SS | no pin over, worst 270.6 ps at SS; clock pins 60.8 ps at TT, over the 60 ps of sign-off `clocks` (open) | top sign-off `electrical` |
+| slew | at most 320 ps | no pin over, worst 238.3 ps at SS | no pin over, worst 270.6 ps at SS; clock pins 60.8 ps at TT, over the 60 ps of sign-off `clocks`, and 56.8 ps on the layout of commit `792c47a` | top sign-off `electrical` |
 | DRC | no class beyond a stock block's | none, engine on 56 of 276 windows, top on 490 of 2,450 | none, on 490 of 2,450 windows | sign-off `drc` |
 | engine static IR drop | at most 1% | 0.69% VDD, 0.67% VSS, functional and MBIST | engines of release 1.1 | engine sign-off |
 | top static IR drop | at most 2% | 1.63% VDD, 1.67% VSS (MBIST 1.64%, 1.67%) | 1.63% VDD, 1.67% VSS (MBIST 1.64%, 1.67%) | top sign-off, functional and MBIST |
