@@ -1031,13 +1031,21 @@ register file, which lie in the same channel. The error events reach the
 counts on the nets that already carry them to the ``ERROR`` bits, from the
 last stage of each stream's event pipe in the channels between the engines,
 and the read data stays inside the north channel. New cells start at the mean
-position of their placed neighbours in the channel and are legalized with
-every cell of release 1.1 locked, so no start cell moves.
+position of their placed neighbours in the channel, are spread by global
+placement of the new cells alone and legalized with two free sites on each
+side, with every cell of release 1.1 locked throughout, so no start cell
+moves.
 
 Clock. Each count of 16 registers gets a leaf buffer of its own, a copy of the
-leaf buffer that clocks its stream's clear-level register, driven from the
-same net. Loading the existing leaves instead delayed them by up to 90 ps
-against the registers already on them.
+leaf buffer that clocks its stream's clear-level register. The eight copies
+hang on one new branch buffer on that leaf buffer's input net, so the other
+leaves of the net keep their input slew. Loading the existing leaves instead
+delayed them by up to 90 ps against the registers already on them. After the
+route, register clock pins are timed at TT on extracted wires, and a leaf
+driver whose registers see more than 58 ps, 2 ps under sign-off's limit of
+60 ps, takes the next faster threshold flavour of its own cell. The flavours
+share footprint and pins, so the change moves no cell and no wire, and the
+timing ECO that follows judges the earlier arrival.
 
 Scan. The new registers are scan flops from the start and join the chains
 that have a register of the top in the north channel, each group ahead of that
