@@ -75,3 +75,13 @@ eco-function: eco-src
 .PHONY: eco-checks
 eco-checks:
 	$(SUBMAKE) project-checks TOP_LAYOUT=$(ECO_OUT) TOP_SIGNOFF=$(SIGNOFF_OUT)/ibc_top_eco1 NETSIM_OUT=build/netsim_$(ECO_NAME)
+
+# hand-off views of the ECO top, beside those of release 1.1, from its routed layout
+ECO_VIEWS_OUT := build/views/$(ECO_NAME)
+
+.PHONY: eco-views
+eco-views:
+	$(SUBMAKE) eco-layout
+	$(SUBMAKE) level-views LEVEL=ibc_top OUT=$(ECO_OUT) VIEWS_OUT=$(ECO_VIEWS_OUT)
+	python3 scripts/check_views.py --level ibc_top --views $(ECO_VIEWS_OUT)/ibc_top --allow signoff/ibc_top_eco1.toml \
+	  --block ibc_engine --instances 8 --block-views $(VIEWS_OUT)/ibc_engine

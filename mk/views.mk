@@ -1,4 +1,4 @@
-# hand-off views of both levels, from the routed layouts
+# hand-off views of both levels and of the ECO top, from the routed layouts
 VIEWS_OUT ?= build/views
 VIEW_THREADS ?= $(THREADS)
 VIEW_MODES := func mbist shift
@@ -22,6 +22,7 @@ views:
 
 	$(SUBMAKE) layout LEVEL=ibc_top
 	$(SUBMAKE) views-from-layouts
+	$(SUBMAKE) eco-views
 
 # views of the layouts as they stand, whatever their stamps say
 .PHONY: views-from-layouts

@@ -151,9 +151,9 @@ equivalence of the placed engine netlist and of the top netlist with the RTL,
 `signoff run --early` on both levels and the floorplan check, and the same
 function checks of the ECO configuration on the patched copy (`make
 eco-function`), mutants included. It passed on a clean clone with an empty
-HOME at commit `c70e5cf` (12 steps, 38 minutes, of which the ECO's function
-checks took 29); the commits after it change only documents, run records and
-this line.
+HOME at commit `b190d6d` (12 steps, 35 minutes, of which the ECO's function
+checks took 32); the commits after it change only the views target, documents,
+run records and this line.
 
 `make signoff` rebuilds every level from the checkout to GDS, then ECO 1 on
 the rebuilt top (`make eco`), runs the whole sign-off of the engine, the top
@@ -162,7 +162,8 @@ project's own checks on both tops (`make project-checks`, `make eco-checks`): fi
 scan chains traced and flushed in simulation, the SLVT share, the IR drop of
 both levels together, a four-state simulation and the March of both final
 netlists, and flat timing of the top with its engines in every mode at SS and
-FF. It is not part of CI. `make views` builds the hand-off views.
+FF. It is not part of CI. `make views` builds the hand-off views of both
+levels and of the ECO top (`build/views/eco1`).
 
 The project needs the machine's `signoff` command (the project's sign-off,
 of which only SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7
