@@ -36,9 +36,13 @@ ibc_top_eco1,bench_mbist_cycles,2584
 ibc_top_eco1,cell_area_um2,3715.79
 ibc_top_eco1,core_area_um2,234082
 ibc_top_eco1,die_area_um2,236714
+ibc_top_eco1,excepted_endpoints,18
+ibc_top_eco1,exceptions,10
 ibc_top_eco1,hold_slack_ns,0.00032
+ibc_top_eco1,max_delays_ns,0.941
 ibc_top_eco1,period_ns,0.941
 ibc_top_eco1,power_mw,583.702
 ibc_top_eco1,setup_slack_ns,0.000346
 ibc_top_eco1,synth_cells,13418
+ibc_top_eco1,timed_endpoints,30415
 ibc_top_eco1,wire_length_um,440468
