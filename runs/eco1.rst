@@ -310,12 +310,14 @@ again since.
 Open
 ----
 
-* The full sign-off of the layout of commit ``792c47a``, with its DRC, LVS,
-  gatesim and faults, runs in the clean ``make signoff`` of release 1.2.
-* Release 1.2 has not been recorded from a clean ``make signoff``.
 * The scan chains spread 8.2%, against 5.8%, because only chains 28 to 30 have
   a register in the north channel. Joining the shorter chains nearby would
   restore the balance.
+* The ECO top has one DRC draw of 490 of its 2,450 windows.
+
+The full sign-off of the layout of commit ``792c47a``, with its DRC, LVS,
+gatesim and faults, ran in the clean ``make signoff`` of release 1.2 and gave
+SIGNOFF PASS with 33 checks passed (``runs/release_1_2.rst``).
 
 Project checks
 --------------
@@ -340,3 +342,7 @@ FF in the func and mbist modes, against +8.3, +10.8 and +0.3 ps for release
 1.1. The netlist simulations ran with the SRAM models of this commit, whose
 search banks now report their port accesses to the engine bench; the same
 simulations of release 1.1's netlists passed with them too.
+
+In the release 1.2 run, on the layout of commit ``792c47a``, the same checks
+passed with flat setup +11.0 ps at SS and the other figures above unchanged
+(``runs/release_1_2.rst``).

@@ -125,3 +125,6 @@ eco1 try 7,ibc_top,timing ECO round 2 (stopped; repair margin 5 ps),-1.0 (stage 
 eco1 try 8,ibc_top,GDS and sign-off (clocks failed: clock-pin slew 60.5 ps at TT),+0.6 (stage tables),,+0.3 FF (stage tables),,0 (router),,runs/eco1.rst
 eco1,ibc_top,GDS and sign-off (SIGNOFF FAIL: clocks slew at TT 60.8 ps on 10 pins; record needs a row; 31 passed; commit eeabbec),+0.3 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows),3715.8,runs/eco1.rst
 eco1 try 9,ibc_top,GDS and sign-off checks of figures and clocks (clock-pin slew 56.8 ps at TT; faster flavour of one leaf driver; commit 792c47a),+0.35 (sign-off),0 (sign-off),+0.3 FF (sign-off),,0 (router),3715.8,runs/eco1.rst
+release 1.2,ibc_engine,sign-off with the release bars (clean make signoff at 93c3695; SIGNOFF PASS),+42.4 (sign-off),0 (sign-off),+9.7 FF (sign-off),0 edges short,0 outside the stock classes (56 windows),4862.5,runs/release_1_2.rst
+release 1.2,ibc_top,sign-off with the release bars (clean make signoff at 93c3695; SIGNOFF PASS; flat timing and project checks pass),+0.1 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows; 5 draws cover 1361),3603.1,runs/release_1_2.rst
+release 1.2,ibc_top_eco1,ECO 1 sign-off with the release bars (clean make signoff at 93c3695; SIGNOFF PASS; flat timing and project checks pass),+0.3 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows),3715.8,runs/release_1_2.rst

@@ -18,34 +18,39 @@ maps of both levels in `doc/images/`.
 
 ## Status
 
-Release 1.2 is in progress and **not signed off**. It adds the per-stream
-error counts `ERROR_COUNT0` to `ERROR_COUNT7` (Niteroi-IBC interface, section
-AXI4-Lite slave) as functional ECO 1 on the routed top of release 1.1: the RTL
-and bench change is `eco/error_count.patch`, `make eco` builds the ECO top
-from the rebuilt release 1.1 database, and `signoff/ibc_top_eco1.toml` judges
-it (method in the specification, section Functional ECO 1; figures in
-`runs/eco1.rst`). On the ECO top of commit `eeabbec`, sign-off passed 31
-checks, with setup +0.3 ps at SS, hold +0.3 ps at FF, frozen ports, pins, pin
-order, outline and placement, equivalence with the new netlist and the
-patched RTL, and DRC clean on 490 windows, and every project check passed on
-it. Two checks failed there: the record check, which had no recorded figures
-of the new configuration yet, and clock-pin slew, with 10 register clock pins
-of the north channel at 60.8 ps at TT against the 60 ps limit. The stage of
-commit `792c47a` gives the one leaf driver of those pins a faster flavour of
-the same cell. On that layout the figure checks, clocks (56.8 ps), frozen and
-bench passed in the working build, the record was written, and
-`signoff/pending` is empty. Release 1.2 has not yet been recorded from a clean
-`make signoff`, which builds and signs off both the
-release 1.1 top and the ECO top. The engines and their views are those of
-release 1.1, and release 1.1 stays signed off.
+The design is **signed off** at release 1.2, the commit that adds its record. One `make
+signoff` run with the release bars, from a clean clone of commit `93c3695`,
+rebuilt both levels of release 1.1 to GDS byte for byte, built functional ECO 1
+on the rebuilt top, and gave SIGNOFF PASS for the engine (`ibc_engine`), the
+release 1.1 top (`ibc_top`) and the ECO top (`ibc_top_eco1`, 33 checks
+passed). Flat timing and every project check passed on both tops
+(`runs/release_1_2.rst`). The engine's and the release 1.1 top's sign-off ran
+once more in the same clone with the locked limits in place, since the first
+runs had found none to compare with, and gave SIGNOFF PASS with 30 checks
+each and the same figures.
 
-The design is **signed off** at release 1.1. One `make signoff` run with the
-release bars, from a clean clone of commit `7afb18d`, rebuilt both levels to
-GDS and gave SIGNOFF PASS for the engine (`ibc_engine`, 29 checks passed) and
-for the top with its eight engines (`ibc_top`, 30 checks passed). In the same
-run flat timing of the top with its engines passed in every mode at SS and FF,
-and every project check passed (`runs/release_1_1.rst`). Nothing of release
-1.1 is open.
+Release 1.2 adds the per-stream error counts `ERROR_COUNT0` to
+`ERROR_COUNT7` (Niteroi-IBC interface, section AXI4-Lite slave) as functional
+ECO 1 on the routed top of release 1.1. The RTL and bench change is
+`eco/error_count.patch`, `make eco` builds the ECO top from the rebuilt
+release 1.1 database, and `signoff/ibc_top_eco1.toml` judges it (method in the
+specification, section Functional ECO 1, figures in `runs/eco1.rst`). The
+engines and their views are those of release 1.1, whose top stays signed off
+beside the ECO top.
+
+Open, with no limit missed:
+
+- Sign-off DRC of the top draws 490 of its 2,450 windows a run. Five draws on
+  the release 1.1 top (seeds 1 to 5) cover 1,361 distinct windows, and the
+  other 1,089 have not been checked. The ECO top has one draw.
+- The scan chains of the ECO top spread 8.2% (limit 10%), against 5.8% at
+  release 1.1, because only chains 28 to 30 take the new registers of the
+  north channel.
+- Mutants that no run sees: two of the engine's 30 and two of its 20 control
+  mutants, four and two of the top's, three and two of the ECO top's
+  (Niteroi-IBC verification, section Mutants).
+- The engine's rtl check rests 46 of its 18,254 compare points on random
+  cycles and proves the rest.
 
 Closed for release 1.1, each at its cause (records in `runs/top_eco.rst`,
 `runs/top_clock_tree.rst` and `runs/top_equivalence.rst`):
@@ -75,19 +80,20 @@ release 1.0, and the top's (`6c4def8332f1`) is that of the flow at commit
 `63e5d42`, since no layout input has changed after it. Sign-off DRC of the top
 ran on 490 of its 2,450 windows with the default seed, and on another draw of
 490 with `--seed 2`, and found no marker outside the rule classes that stock
-blocks break too. Seeds 3 and 4 on the same layout were clean as well, and the
-four draws cover 1,205 distinct windows of the 2,450 (`make drc-windows`).
+blocks break too. Seeds 3, 4 and 5 on the same layout were clean as well, and
+the five draws cover 1,361 distinct windows of the 2,450 (`make drc-windows`).
 
-Figures come from the clean `make signoff` run of commit `7afb18d` and the
-`make views` run that followed it, except where a row names another run. The
-ECO 1 column comes from the sign-off and project checks of the ECO top at
-commit `eeabbec`, run in the working build and not from a clean `make
-signoff` (`runs/eco1.rst`); `runs/` has the records and
-`runs/signoff.csv` the recorded figures. The RTL has been frozen since commit
-`d50550b`, with one change since, a second register stage in the MBIST status
-pipeline (commit `7d3e531`), called for by the top's sign-off.
+Figures come from the clean `make signoff` run of commit `93c3695` and the
+`make views` run that followed it in the same clone, except where a row names
+another run (`runs/release_1_2.rst`). The release 1.1 top's figures of that run
+equal those of release 1.1, since its layout is the same byte for byte.
+`runs/` has the records and `runs/signoff.csv` the recorded figures. The RTL
+has been frozen since commit `d50550b`, with one change since, a second
+register stage in the MBIST status pipeline (commit `7d3e531`), called for by
+the top's sign-off, and it is locked as it stands at release 1.1. ECO 1
+changes only a patched copy.
 
-| target | limit | measured, release 1.1 | ECO 1 top, commit `eeabbec` | run |
+| target | limit | measured, release 1.1 top | ECO 1 top | run |
 |---|---|---|---|---|
 | block interval (cycles) | at most 2,048 | 1,853 | 1,853 | bench `workload`, both levels |
 | latency, header to result (cycles) | exactly 2,112 | 2,112 (engine 2,110) | 2,112 | top bench `workload` |
@@ -96,14 +102,14 @@ pipeline (commit `7d3e531`), called for by the top's sign-off.
 | top die, gaps | at most 12 um | 241.9 x 978.5 um, gaps 10.8 um | the same | `scripts/check_floorplan.py` on the routed top |
 | engine setup / hold | at least 0 | +42.4 ps SS / +9.7 ps FF | engines of release 1.1 | engine sign-off |
 | top setup / hold | at least 0 | +0.1 ps SS / +0.3 ps FF (hold +10.7 ps SS, +5.6 ps TT) | +0.3 ps SS / +0.3 ps FF (hold +10.7 ps SS, +5.6 ps TT) | top sign-off |
-| flat setup / hold, both levels | at least 0 | +8.3 ps SS / +0.3 ps FF (hold +10.8 ps SS) | +12.8 ps SS / +0.3 ps FF (hold +10.8 ps SS) | `scripts/flat_timing.tcl`, all modes, SS and FF |
-| port registers from the mean clock arrival | within 47 ps | 28.8 ps SS, 31.8 ps TT, 34.3 ps FF | 39.6 ps SS, 41.3 ps TT, 43.3 ps FF | top sign-off `clocks` |
-| slew | at most 320 ps | no pin over, worst 238.3 ps at SS | no pin over, worst 270.6 ps at SS; clock pins 60.8 ps at TT, over the 60 ps of sign-off `clocks`, and 56.8 ps on the layout of commit `792c47a` | top sign-off `electrical` |
-| DRC | no class beyond a stock block's | none, engine on 56 of 276 windows, top on 490 of 2,450 | none, on 490 of 2,450 windows | sign-off `drc` |
+| flat setup / hold, both levels | at least 0 | +8.3 ps SS / +0.3 ps FF (hold +10.8 ps SS) | +11.0 ps SS / +0.3 ps FF (hold +10.8 ps SS) | `scripts/flat_timing.tcl`, all modes, SS and FF |
+| port registers from the mean clock arrival | within 47 ps | 28.8 ps SS, 31.8 ps TT, 34.3 ps FF | 39.7 ps SS, 41.4 ps TT, 43.3 ps FF | top sign-off `clocks` |
+| slew | at most 320 ps; clock pins 60 ps at TT | no pin over, worst 238.3 ps at SS; clock pins 55.9 ps | no pin over, worst 270.6 ps at SS; clock pins 56.8 ps | top sign-off `electrical`, `clocks` |
+| DRC | no class beyond a stock block's | none, engine on 56 of 276 windows, top on 490 of 2,450 a draw (five draws, 1,361 windows) | none, on 490 of 2,450 windows | sign-off `drc` |
 | engine static IR drop | at most 1% | 0.69% VDD, 0.67% VSS, functional and MBIST | engines of release 1.1 | engine sign-off |
 | top static IR drop | at most 2% | 1.63% VDD, 1.67% VSS (MBIST 1.64%, 1.67%) | 1.63% VDD, 1.67% VSS (MBIST 1.64%, 1.67%) | top sign-off, functional and MBIST |
 | IR drop of both levels | at most 3% | 2.32% VDD, 2.34% VSS (MBIST 2.34%, 2.34%) | 2.32% VDD, 2.34% VSS (MBIST 2.34%, 2.34%) | `scripts/check_ir_sum.py` |
-| power |  | engine 71.5 mW; top with engines 583.4 mW (584.1 mW under MBIST) | top with engines 583.7 mW | sign-off `power`, bench activity |
+| power |  | engine 71.5 mW (67.3 mW under MBIST); top with engines 583.4 mW (584.1 mW under MBIST) | top with engines 583.7 mW (584.4 mW under MBIST) | sign-off `power`, bench activity |
 | SLVT share | at most 35% | 11.3% of 276,639 cells, both levels | 11.4% of 277,610 cells, both levels | `scripts/check_slvt.py`, routed netlists |
 | collars | one gate on inputs, none on read data | pass, 10 of 10 macros | engines of release 1.1 | `scripts/check_collars.py`, routed engine |
 | SRAM read paths, functional mode | at least 0 | +668.0 ps setup, +39.9 ps hold at SS | engines of release 1.1 | engine sign-off (`runs/engine_signoff.rst`) |
@@ -151,9 +157,9 @@ equivalence of the placed engine netlist and of the top netlist with the RTL,
 `signoff run --early` on both levels and the floorplan check, and the same
 function checks of the ECO configuration on the patched copy (`make
 eco-function`), mutants included. It passed on a clean clone with an empty
-HOME at commit `b190d6d` (12 steps, 35 minutes, of which the ECO's function
-checks took 32); the commits after it change only the views target, documents,
-run records and this line.
+HOME at commit `93c3695` (12 steps, 36 minutes with one step at a time, of
+which the ECO's function checks took 16); the commits after it change only
+documents, run records and this line.
 
 `make signoff` rebuilds every level from the checkout to GDS, then ECO 1 on
 the rebuilt top (`make eco`), runs the whole sign-off of the engine, the top
