@@ -231,4 +231,6 @@ Continuous integration
 
 ``.ci/run`` passed on a clean clone of commit ``93c3695`` with an empty HOME,
 12 of 12 steps in 36 minutes, one step at a time beside this run. The ECO's
-function checks (``make eco-function``) took 16 of them.
+function checks (``make eco-function``) took 16 of them. It passed again on
+commit ``f9310a4``, which adds this record and the README's status and is
+release 1.2, in 18 minutes with its default three steps at a time.

@@ -18,7 +18,7 @@ maps of both levels in `doc/images/`.
 
 ## Status
 
-The design is **signed off** at release 1.2, the commit that adds its record. One `make
+The design is **signed off** at release 1.2, commit `f9310a4`. One `make
 signoff` run with the release bars, from a clean clone of commit `93c3695`,
 rebuilt both levels of release 1.1 to GDS byte for byte, built functional ECO 1
 on the rebuilt top, and gave SIGNOFF PASS for the engine (`ibc_engine`), the
@@ -157,9 +157,9 @@ equivalence of the placed engine netlist and of the top netlist with the RTL,
 `signoff run --early` on both levels and the floorplan check, and the same
 function checks of the ECO configuration on the patched copy (`make
 eco-function`), mutants included. It passed on a clean clone with an empty
-HOME at commit `93c3695` (12 steps, 36 minutes with one step at a time, of
-which the ECO's function checks took 16); the commits after it change only
-documents, run records and this line.
+HOME at commit `f9310a4`, release 1.2 (12 steps, 18 minutes with three steps
+at a time, of which the ECO's function checks took 17); the commits after it
+change only documents, run records and this line.
 
 `make signoff` rebuilds every level from the checkout to GDS, then ECO 1 on
 the rebuilt top (`make eco`), runs the whole sign-off of the engine, the top
