@@ -192,8 +192,8 @@ DRC draws
 ---------
 
 A fifth draw on the release 1.1 top, ``signoff run signoff/ibc_top.toml --only
-drc --seed 5 -j 4`` on the same layout (final DEF ``6c4def8332f1``), ran in a
-folder of its own and passed::
+drc --seed 5 -j 4``, ran before this release run in a folder of its own, on
+the release 1.1 layout (final DEF ``6c4def8332f1``), and passed::
 
    PASS  drc          3 of 3 items passed, 8387 s
            note: 584147 markers lie in 15 rules that stock blocks break too, and are not judged
@@ -211,10 +211,24 @@ window clips:
    1361 distinct windows of 2450 (55.6%) in 5 draws
 
 This run's default draw covers the same 490 windows as the first line, so
-1,089 windows of the release 1.1 top remain unchecked. The ECO top has one
-draw, that of this run (490 windows, default seed). The new registers and
-their cones lie in the north channel, whose windows a second draw of the ECO
-top should include.
+1,089 windows of the release 1.1 top remain unchecked.
+
+A second draw on the ECO top, ``signoff run signoff/ibc_top_eco1.toml --only
+drc --seed 2 -j 3``, ran after the release run in the same clone
+(``build/drc_eco1_seed2``) and passed::
+
+   PASS  drc          3 of 3 items passed, 5070 s
+           note: the deck ran on 490 of the die's 2450 windows; --seed draws others
+           note: 585068 markers lie in 15 rules that stock blocks break too, and are not judged
+
+.. code-block:: text
+
+   build/signoff/ibc_top_eco1/drc: 490 windows, 490 not in an earlier draw
+   build/drc_eco1_seed2/drc: 490 windows, 289 not in an earlier draw
+   779 distinct windows of 2450 (31.8%) in 2 draws
+
+The two draws of the ECO top cover 779 windows, and 1,671 have not been
+checked on it.
 
 Views
 -----

@@ -128,3 +128,4 @@ eco1 try 9,ibc_top,GDS and sign-off checks of figures and clocks (clock-pin slew
 release 1.2,ibc_engine,sign-off with the release bars (clean make signoff at 93c3695; SIGNOFF PASS),+42.4 (sign-off),0 (sign-off),+9.7 FF (sign-off),0 edges short,0 outside the stock classes (56 windows),4862.5,runs/release_1_2.rst
 release 1.2,ibc_top,sign-off with the release bars (clean make signoff at 93c3695; SIGNOFF PASS; flat timing and project checks pass),+0.1 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows; 5 draws cover 1361),3603.1,runs/release_1_2.rst
 release 1.2,ibc_top_eco1,ECO 1 sign-off with the release bars (clean make signoff at 93c3695; SIGNOFF PASS; flat timing and project checks pass),+0.3 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows),3715.8,runs/release_1_2.rst
+eco1 drc seed 2,ibc_top_eco1,sign-off DRC alone with --seed 2 on the ECO top of the release 1.2 run (pass; two draws cover 779 windows),,,,,0 outside the stock classes (490 windows),,runs/release_1_2.rst

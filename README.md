@@ -42,7 +42,8 @@ Open, with no limit missed:
 
 - Sign-off DRC of the top draws 490 of its 2,450 windows a run. Five draws on
   the release 1.1 top (seeds 1 to 5) cover 1,361 distinct windows, and the
-  other 1,089 have not been checked. The ECO top has one draw.
+  other 1,089 have not been checked. Two draws on the ECO top (seeds 1 and
+  2) cover 779 windows.
 - The scan chains of the ECO top spread 8.2% (limit 10%), against 5.8% at
   release 1.1, because only chains 28 to 30 take the new registers of the
   north channel.
@@ -105,7 +106,7 @@ changes only a patched copy.
 | flat setup / hold, both levels | at least 0 | +8.3 ps SS / +0.3 ps FF (hold +10.8 ps SS) | +11.0 ps SS / +0.3 ps FF (hold +10.8 ps SS) | `scripts/flat_timing.tcl`, all modes, SS and FF |
 | port registers from the mean clock arrival | within 47 ps | 28.8 ps SS, 31.8 ps TT, 34.3 ps FF | 39.7 ps SS, 41.4 ps TT, 43.3 ps FF | top sign-off `clocks` |
 | slew | at most 320 ps; clock pins 60 ps at TT | no pin over, worst 238.3 ps at SS; clock pins 55.9 ps | no pin over, worst 270.6 ps at SS; clock pins 56.8 ps | top sign-off `electrical`, `clocks` |
-| DRC | no class beyond a stock block's | none, engine on 56 of 276 windows, top on 490 of 2,450 a draw (five draws, 1,361 windows) | none, on 490 of 2,450 windows | sign-off `drc` |
+| DRC | no class beyond a stock block's | none, engine on 56 of 276 windows, top on 490 of 2,450 a draw (five draws, 1,361 windows) | none, on 490 of 2,450 windows a draw (two draws, 779 windows) | sign-off `drc` |
 | engine static IR drop | at most 1% | 0.69% VDD, 0.67% VSS, functional and MBIST | engines of release 1.1 | engine sign-off |
 | top static IR drop | at most 2% | 1.63% VDD, 1.67% VSS (MBIST 1.64%, 1.67%) | 1.63% VDD, 1.67% VSS (MBIST 1.64%, 1.67%) | top sign-off, functional and MBIST |
 | IR drop of both levels | at most 3% | 2.32% VDD, 2.34% VSS (MBIST 2.34%, 2.34%) | 2.32% VDD, 2.34% VSS (MBIST 2.34%, 2.34%) | `scripts/check_ir_sum.py` |
