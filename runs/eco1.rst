@@ -313,8 +313,8 @@ Open
 * The scan chains spread 8.2%, against 5.8%, because only chains 28 to 30 have
   a register in the north channel. Joining the shorter chains nearby would
   restore the balance.
-* Two DRC draws of the ECO top (seeds 1 and 2) cover 779 of its 2,450
-  windows, and found no marker outside the stock classes
+* Two DRC draws of the ECO top (the default seed and seed 2) cover 779 of
+  its 2,450 windows, and found no marker outside the stock classes
   (``runs/release_1_2.rst``).
 
 The full sign-off of the layout of commit ``792c47a``, with its DRC, LVS,

@@ -41,9 +41,9 @@ beside the ECO top.
 Open, with no limit missed:
 
 - Sign-off DRC of the top draws 490 of its 2,450 windows a run. Five draws on
-  the release 1.1 top (seeds 1 to 5) cover 1,361 distinct windows, and the
-  other 1,089 have not been checked. Two draws on the ECO top (seeds 1 and
-  2) cover 779 windows.
+  the release 1.1 top (the default seed and seeds 2 to 5) cover 1,361
+  distinct windows, and the other 1,089 have not been checked. Two draws on
+  the ECO top (the default seed and seed 2) cover 779 windows.
 - The scan chains of the ECO top spread 8.2% (limit 10%), against 5.8% at
   release 1.1, because only chains 28 to 30 take the new registers of the
   north channel.
