@@ -110,8 +110,9 @@ PLACE_SETTINGS = $(LEVEL) $(VT_FLAVOURS) $(LAYOUT_DONT_USE) $(LAYOUT_THREADS)
 BLOCK_VIEWS_ibc_top = $(wildcard build/ibc_engine/views/*)
 FLOORPLAN_SCRIPTS_ibc_engine := scripts/floorplan_engine.py
 FLOORPLAN_SCRIPTS_ibc_top := scripts/floorplan_engine.py scripts/floorplan_top.py
-# scripts that the top's final stage runs beside the router
-STAGE_SCRIPTS_ibc_top := scripts/clock_latency.tcl scripts/eco_timing.tcl scripts/eco_plan.py scripts/check_floorplan.py
+# scripts that the top's final stage runs beside the router, and the constraints of the modes that its timing ECO reads
+STAGE_SCRIPTS_ibc_top := scripts/clock_latency.tcl scripts/eco_timing.tcl scripts/eco_plan.py scripts/check_floorplan.py \
+	constraints/ibc_top_mbist.sdc constraints/ibc_top_shift.sdc
 FLOW_INPUTS = $(wildcard flow/$(LEVEL)/* flow/common/*) $(FLOORPLAN_SCRIPTS_$(LEVEL)) $(STAGE_SCRIPTS_$(LEVEL)) \
 	$(BLOCK_VIEWS_$(LEVEL))
 
@@ -351,6 +352,11 @@ TOP_SIGNOFF ?= $(SIGNOFF_OUT)/ibc_top
 FLAT_MODES ?= func mbist shift
 FLAT_CORNERS ?= slow fast
 
+# Constraints of a mode of a level: a shell function. A functional ECO may bring its own for shift.
+SHIFT_SDC ?=
+define_mode_sdc = mode_sdc() { if [ "$$1" = shift ] && [ -n "$(SHIFT_SDC)" ]; then echo $(SHIFT_SDC); \
+	else echo constraints/$(1)_$$1.sdc; fi; }
+
 .PHONY: project-checks
 project-checks:
 	status=0
@@ -370,9 +376,10 @@ project-checks:
 	$(SUBMAKE) xprop-netlist || status=1
 	$(SUBMAKE) mbist-netlist || status=1
 	mkdir -p $(TOP_SIGNOFF)_flat
+	$(call define_mode_sdc,ibc_top)
 	for mode in $(FLAT_MODES); do
 	  for corner in $(FLAT_CORNERS); do
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$(mode_sdc $$mode) \
 	    FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics \
 	    FLAT_BLOCK_NETLIST=$(SIGNOFF_OUT)/ibc_engine/layout/final.v FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/ibc_engine/parasitics \
 	      $(call route_script,scripts/flat_timing.tcl) > $(TOP_SIGNOFF)_flat/$${mode}_$$corner.log 2>&1 || status=1
@@ -392,14 +399,14 @@ eco-compare:
 	[ -n "$(ECO_TABLES)" ] || { echo "$(LEVEL): no timing ECO tables under $(LAYOUT_WORK)"; exit 1; }
 	python3 scripts/eco_compare.py --stage $(ECO_TABLES) --signoff $(ECO_SIGNOFF)/timing --table $(OUT)/eco_compare.tsv
 
-# Both levels of the release, then ECO 1 of the top on the release's routed top
-SIGNOFF_CONFIGS := ibc_engine ibc_top ibc_top_eco1
+# Both levels of the release, then ECO 1 of the top on the release's routed top and ECO 2 on that of ECO 1
+SIGNOFF_CONFIGS := ibc_engine ibc_top ibc_top_eco1 ibc_top_eco2
 
 .PHONY: signoff
 signoff:
 	$(SUBMAKE) abstract LEVEL=ibc_engine
 	$(SUBMAKE) layout LEVEL=ibc_top
-	$(SUBMAKE) eco-layout
+	$(SUBMAKE) eco-layout ECO=eco2
 	status=0
 	for config in $(SIGNOFF_CONFIGS); do
 	  $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$config || status=1
@@ -410,7 +417,8 @@ signoff:
 	    --out $(SIGNOFF_OUT)/$${config}_mbist || status=1
 	done
 	$(SUBMAKE) project-checks || status=1
-	$(SUBMAKE) eco-checks || status=1
+	$(SUBMAKE) eco-checks ECO=eco1 || status=1
+	$(SUBMAKE) eco-checks ECO=eco2 || status=1
 	exit $$status
 
 # further targets, one file for each group

@@ -1,4 +1,4 @@
-# hand-off views of both levels and of the ECO top, from the routed layouts
+# hand-off views of both levels and of the ECO tops, from the routed layouts
 VIEWS_OUT ?= build/views
 VIEW_THREADS ?= $(THREADS)
 VIEW_MODES := func mbist shift
@@ -22,7 +22,8 @@ views:
 
 	$(SUBMAKE) layout LEVEL=ibc_top
 	$(SUBMAKE) views-from-layouts
-	$(SUBMAKE) eco-views
+	$(SUBMAKE) eco-views ECO=eco1
+	$(SUBMAKE) eco-views ECO=eco2
 
 # views of the layouts as they stand, whatever their stamps say
 .PHONY: views-from-layouts
@@ -39,7 +40,7 @@ views-from-layouts:
 
 LAYOUT_FINAL = $(call results,$(LAYOUT_WORK))
 LEVEL_VIEW_INPUTS = $(addprefix $(OUT)/final.,odb gds def v) $(LAYOUT_FINAL)/6_final.sdc \
-	$(wildcard constraints/$(LEVEL)_*.sdc) $(VIEW_SLOW_LIBS_$(LEVEL)) $(VIEW_FAST_LIBS_$(LEVEL)) \
+	$(wildcard constraints/$(LEVEL)_*.sdc) $(SHIFT_SDC) $(VIEW_SLOW_LIBS_$(LEVEL)) $(VIEW_FAST_LIBS_$(LEVEL)) \
 	$(wildcard $(ENGINE_VIEWS)/*) scripts/extract_spef.tcl scripts/write_mode_sdc.tcl scripts/pin_order.py \
 	mk/views.mk tools/tools.mk
 
@@ -66,11 +67,12 @@ level-views: require-level
 	done
 
 	# constraints of each mode, with the port budgets tied to a register of the routed tree
+	$(call define_mode_sdc,$(LEVEL))
 	for mode in $(VIEW_MODES); do
 	  VIEW_THREADS=$(VIEW_THREADS) LAYOUT_DB=$(OUT)/final.odb \
 	  SLOW_LIBS='$(VIEW_SLOW_LIBS_$(LEVEL))' FAST_LIBS='$(VIEW_FAST_LIBS_$(LEVEL))' \
 	  SLOW_SPEF=$(VIEW_DIR)/$(LEVEL)_slow.spef FAST_SPEF=$(VIEW_DIR)/$(LEVEL)_fast.spef \
-	  MODE_SDC=constraints/$(LEVEL)_$$mode.sdc VIEW_SDC=$(VIEW_DIR)/$(LEVEL)_$$mode.sdc \
+	  MODE_SDC=$$(mode_sdc $$mode) VIEW_SDC=$(VIEW_DIR)/$(LEVEL)_$$mode.sdc \
 	    $(call route_script,scripts/write_mode_sdc.tcl) > $(VIEW_WORK)/sdc_$$mode.log 2>&1 \
 	    || { tail -5 $(VIEW_WORK)/sdc_$$mode.log; exit 1; }
 	done

@@ -239,6 +239,13 @@ def plan(cells, ends, slew, netlist, setup_margin, hold_margin, out):
                 break
         if chosen is None:
             held.append((pin, min(slacks.values()), room))
+            # A miss that no one cell covers takes the largest that fits the setup room, and the
+            # next round adds to it.
+            for new in ("HB4xp67", "HB3xp67", "HB2xp67", "HB1xp67"):
+                delay = table["slow"].get((new, "R"))
+                if delay is not None and delay[0] <= room:
+                    edits.append(f"insert {pin} {new}_ASAP7_75t_R")
+                    break
             continue
         edits.append(f"insert {pin} {chosen}_ASAP7_75t_R")
 

@@ -66,3 +66,16 @@ def test_unparsed_line_fails(tmp_path):
     result, _ = run_plan(folder)
     assert result.returncode != 0
     assert "unparsed line" in result.stdout + result.stderr
+
+
+def test_hold_miss_beyond_one_cell_takes_the_largest_that_fits(tmp_path):
+    # 50 ps at FF is more than any one delay cell gives there, and the 100 ps of setup at the end
+    # leave room for an HB3 but not an HB4
+    folder = case(tmp_path, setup=100.0)
+    for corner, slack in (("slow", -10.0), ("typical", -30.0), ("fast", -50.0)):
+        with open(folder / f"func_{corner}.tsv", "a") as handle:
+            handle.write(f"end\thold\treg/D\t{slack:.2f}\tw_in\n")
+    result, edits = run_plan(folder)
+    assert result.returncode == 0, result.stdout
+    assert edits == ["insert reg/D HB3xp67_ASAP7_75t_R"]
+    assert "short  hold reg/D -50.0 ps, 99.9 ps of setup room" in result.stdout

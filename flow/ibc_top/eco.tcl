@@ -49,6 +49,11 @@ proc eco::measure {round} {
   set jobs {}
   foreach mode $modes {
     set sdc [file join $project_root constraints ibc_top_$mode.sdc]
+    # a functional ECO may time a mode with constraints of its own
+    set own ECO_SDC_[string toupper $mode]
+    if {[info exists ::env($own)]} {
+      set sdc [file join $project_root $::env($own)]
+    }
     foreach corner {slow typical fast} {
       lappend jobs "env [join $common { }] ECO_MODE=$mode ECO_CORNER=$corner ECO_SDC=$sdc\
         ECO_OUT=$here/${mode}_$corner.tsv openroad -exit -no_splash $script > $here/${mode}_$corner.log 2>&1 &"

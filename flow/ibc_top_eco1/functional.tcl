@@ -1,9 +1,22 @@
 set functional_block [ord::get_db_block]
-set functional_region [$functional_block findRegion $::env(ECO_REGION)]
-if {$functional_region eq "NULL"} {
-  error "functional eco: no region $::env(ECO_REGION)"
+if {$::env(ECO_REGION) eq ""} {
+  # without a region the new cells take free sites beside their neighbours, anywhere on the die
+  set functional_region NULL
+  set functional_box [$functional_block getDieArea]
+} else {
+  set functional_region [$functional_block findRegion $::env(ECO_REGION)]
+  if {$functional_region eq "NULL"} {
+    error "functional eco: no region $::env(ECO_REGION)"
+  }
+  set functional_box [lindex [$functional_region getBoundaries] 0]
 }
-set functional_box [lindex [$functional_region getBoundaries] 0]
+
+proc functional_join {inst} {
+  upvar 1 functional_region region
+  if {$region ne "NULL"} {
+    $region addInst $inst
+  }
+}
 
 # Names of the netlist keep their brackets; the database escapes those of flattened instances.
 proc functional_find {kind name} {
@@ -81,7 +94,7 @@ foreach edit $functional_edits {
         error "functional eco: no master $master_name"
       }
       set inst [odb::dbInst_create $functional_block $master [string map {[ \\[ ] \\]} $name]]
-      $functional_region addInst $inst
+      functional_join $inst
       lappend functional_added $inst
       if {[regexp {^SDF} $master_name]} {
         lappend functional_flops $inst
@@ -121,6 +134,11 @@ foreach edit $functional_edits {
       error "functional eco: unknown edit $edit"
     }
   }
+}
+
+# edits that this ECO writes as a script of its own
+if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
+  source $::env(ECO_EDITS_TCL)
 }
 
 # dead gates of the old cones
@@ -166,7 +184,7 @@ foreach name [dict keys $functional_touched] {
 global_connect
 puts "functional eco: [llength $functional_added] cells added ([llength $functional_flops] registers),\
   [llength $functional_removed] removed, $functional_reconnected pins reconnected, $functional_nets_removed nets removed"
-set channel [open [file join $::env(OBJECTS_DIR) eco1_removed.txt] w]
+set channel [open [file join $::env(OBJECTS_DIR) $::env(ECO_NAME)_removed.txt] w]
 puts $channel [join $functional_removed \n]
 close $channel
 
@@ -246,7 +264,7 @@ foreach {leaf members} $functional_clock_chunks {
     $branch_net setSigType CLOCK
     [$branch findITerm A] connect $parent
     [$branch findITerm Y] connect $branch_net
-    $functional_region addInst $branch
+    functional_join $branch
     dict set functional_branches [$parent getName] [list $branch $branch_net {}]
     lappend functional_added $branch
     dict set functional_touched [$parent getName] 1
@@ -259,7 +277,7 @@ foreach {leaf members} $functional_clock_chunks {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
-  $functional_region addInst $buffer
+  functional_join $buffer
   set xs {}
   set ys {}
   foreach member $members {
@@ -348,7 +366,7 @@ global_placement -skip_initial_place -incremental -density $::env(ECO_PLACE_DENS
 foreach inst $functional_locked {
   $inst setPlacementStatus PLACED
 }
-write_db [file join $::env(OBJECTS_DIR) eco1_placed.odb]
+write_db [file join $::env(OBJECTS_DIR) $::env(ECO_NAME)_placed.odb]
 
 # Repair of the new logic alone: every start cell and every net that the edits left alone is
 # kept, so that only the new cones and the nets they load change.
@@ -378,6 +396,9 @@ proc functional_repair {script} {
   foreach net $held {
     $net setDoNotTouch 0
   }
+  # repair may rebuild a new cone, and the cells that it replaces are gone
+  upvar 1 functional_added added
+  set added [lmap inst $added {expr {[catch {$inst getName}] ? [continue] : $inst}}]
 }
 
 # Synthesis left the new nets unbuffered (slews up to 1.3 ns at the first try).
@@ -446,7 +467,7 @@ foreach name [dict keys $functional_touched] {
 }
 puts "functional eco: [dict size $functional_touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -verbose 1
 filler_placement $functional_fillers
 global_connect
 
@@ -455,7 +476,7 @@ global_connect
 set functional_views [file dirname [lindex $::env(ADDITIONAL_LEFS) 0]]
 set functional_timer [file join [file dirname [file dirname [file normalize [info script]]]] .. scripts eco_timing.tcl]
 for {set round 0} {$round < $::env(ECO_REPAIR_ROUNDS)} {incr round} {
-  set here [file join $::env(OBJECTS_DIR) eco1_repair_$round]
+  set here [file join $::env(OBJECTS_DIR) $::env(ECO_NAME)_repair_$round]
   file mkdir $here
   write_def $here/layout.def
   if {[catch {exec env ECO_LAYOUT=$here/layout.def ECO_SPEF=$here/layout.spef ECO_PLATFORM_DIR=$::env(PLATFORM_DIR) \
@@ -527,7 +548,7 @@ for {set round 0} {$round < $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -verbose 1
   filler_placement $functional_fillers
   global_connect
 }
@@ -560,7 +581,7 @@ proc functional_clock_slew {here} {
 # same footprint and pins, so no cell moves and no wire changes.
 set functional_swapped {}
 for {set round 0} {1} {incr round} {
-  set drivers [functional_clock_slew [file join $::env(OBJECTS_DIR) eco1_clock_slew_$round]]
+  set drivers [functional_clock_slew [file join $::env(OBJECTS_DIR) $::env(ECO_NAME)_clock_slew_$round]]
   if {[llength $drivers] == 0} {
     break
   }
@@ -582,4 +603,4 @@ puts "functional eco: [llength $functional_swapped] clock drivers took a faster 
 
 puts "functional eco: free area of $::env(ECO_REGION) (filler and decap cells): $functional_free_before um2 before,\
   [functional_free_area $functional_box] um2 after"
-write_db [file join $::env(OBJECTS_DIR) eco1_functional.odb]
+write_db [file join $::env(OBJECTS_DIR) $::env(ECO_NAME)_functional.odb]
