@@ -10,6 +10,9 @@ ECO_PATCHES_eco1 := eco/error_count.patch
 ECO_PATCHES_eco2 := $(ECO_PATCHES_eco1) eco/core_reset_hold.patch
 ECO_BASE_eco1 := build/ibc_top
 ECO_BASE_eco2 := build/ibc_top_eco1
+# The layout of ECO 1 keeps the gate names of release 1.1's netlist, not those of ECO 1's, so a
+# gate of ECO 1's netlist cannot be found in it by name, and ECO 2 copies every gate of its cones.
+ECO_CONE_FLAGS_eco2 := --no-reuse
 ECO_BASE_TARGET_eco1 := layout LEVEL=ibc_top
 ECO_BASE_TARGET_eco2 := eco-layout ECO=eco1
 # ECO 2 times scan_en in shift, which the constraints of release 1.1 and ECO 1 hold constant
@@ -67,7 +70,7 @@ eco-layout: eco-synth
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	python3 scripts/eco_cone.py --old $(ECO_BASE)/synth.v --new $(ECO_OUT)/synth.v --layout $(ECO_BASE)/final.v \
-	  --block-lef build/ibc_engine/views/ibc_engine.lef --block-netlist build/ibc_engine/final.v $(addprefix --lib ,$(ECO_LIBS)) --prefix $(ECO_NAME) \
+	  --block-lef build/ibc_engine/views/ibc_engine.lef --block-netlist build/ibc_engine/final.v $(addprefix --lib ,$(ECO_LIBS)) --prefix $(ECO_NAME) $(ECO_CONE_FLAGS_$(ECO_NAME)) \
 	  --edits $(ECO_OUT)/edits.txt --summary $(ECO_OUT)/cone.json | tee $(ECO_OUT)/cone.log
 	echo "ECO $(ECO_NAME) on the routed top, logs in $(ECO_WORK)/logs"
 	ECO_EDITS=$(abspath $(ECO_OUT))/edits.txt timeout $(TIME_LIMIT) $(call flow_make,$(ECO_WORK)) \

@@ -253,8 +253,9 @@ def sink_pins(netlist):
 
 
 class Edits:
-    def __init__(self, prefix, old, new, layout):
+    def __init__(self, prefix, old, new, layout, reuse_gates=True):
         self.prefix = prefix
+        self.reuse_gates = reuse_gates
         self.old = old
         self.new = new
         self.layout = layout
@@ -291,6 +292,8 @@ class Edits:
 
     def reuse(self, bit):
         """The routed net of an old gate with the same structure, if the layout still has it."""
+        if not self.reuse_gates:
+            return None
         found = self.old_by_hash.get(self.new.cone_hash(bit))
         if found is None:
             return None
@@ -425,6 +428,8 @@ def main(argv=None):
     parser.add_argument("--vectors", type=int, default=262144, help="random vectors of the comparison")
     parser.add_argument("--block-netlist", required=True, help="netlist of the routed hardened block")
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--no-reuse", action="store_true",
+                        help="copy every gate of the new cones; needed where the layout's gates were not named by the old netlist")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args(argv)
@@ -456,7 +461,7 @@ def main(argv=None):
         changed.append(key)
     added = sorted(name for kind, name in new_sinks if kind == "register" and (kind, name) not in old_sinks)
 
-    edits = Edits(args.prefix, old, new, layout)
+    edits = Edits(args.prefix, old, new, layout, reuse_gates=not args.no_reuse)
     candidates = set()
     for kind, name in changed:
         bit = new_sinks[(kind, name)]

@@ -139,12 +139,12 @@ committed = "signoff/ibc_top_eco2.except.toml"
 built = "$layout/frozen_except.toml"
 
 # ECO 2's own targets
-# The edits add 13 cells: 10 gates of the new cones and the port buffer and two delay cells of
-# scan_en. Repair may buffer each of the 70 nets that the edits route again once, and the timing
-# ECO may pad each of the 7 changed register ends once: at most 13 + 70 + 7 cells.
+# The edits add 17 cells: 14 gates of the new cones and the port buffer and two delay cells of
+# scan_en. Repair may buffer each of the 53 nets that the edits route again once, and the timing
+# ECO may pad each of the 7 changed register ends once: at most 17 + 53 + 7 cells.
 [[goal]]
 figure = "cells_added"
-max = 90
+max = 77
 
 # no start cell moves: every one is locked while the new cells are legalized
 [[goal]]
