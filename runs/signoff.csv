@@ -46,3 +46,19 @@ ibc_top_eco1,setup_slack_ns,0.000346
 ibc_top_eco1,synth_cells,13418
 ibc_top_eco1,timed_endpoints,30415
 ibc_top_eco1,wire_length_um,440468
+ibc_top_eco2,bench_block_cycles,1853
+ibc_top_eco2,bench_latency_cycles,2112
+ibc_top_eco2,bench_mbist_cycles,2584
+ibc_top_eco2,cell_area_um2,3717.94
+ibc_top_eco2,core_area_um2,234082
+ibc_top_eco2,die_area_um2,236714
+ibc_top_eco2,excepted_endpoints,18
+ibc_top_eco2,exceptions,10
+ibc_top_eco2,hold_slack_ns,0.003412
+ibc_top_eco2,max_delays_ns,0.941
+ibc_top_eco2,period_ns,0.941
+ibc_top_eco2,power_mw,583.705
+ibc_top_eco2,setup_slack_ns,0.000184
+ibc_top_eco2,synth_cells,13828
+ibc_top_eco2,timed_endpoints,34561
+ibc_top_eco2,wire_length_um,442560

@@ -98,16 +98,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after the floorplan; in the RTL scan_out carries the engines' tied-off outputs, and the stitch feeds each engine scan input from a top segment through a lockup latch instead of its port, so those inputs are held in the functional comparison"
 
+# In shift, scan_en is timed and low in capture cycles, which take the synchronizers' inputs too.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 reason = "asynchronous at the pins; each reset enters a two-flop synchronizer on its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["mbist_start"]
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 reason = "asynchronous at the pin; a rising edge is taken after a two-flop synchronizer on clk"
 
 [[allow]]
