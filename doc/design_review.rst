@@ -169,3 +169,57 @@ Second review
      - Tie orders for the coarse and the fine search are part of the
        interface.
      - engine bench ``ranking`` (the ``ties`` case, then ``coarse_rank``)
+
+Review of ECO 2
+---------------
+
+The reset change of functional ECO 2 (Niteroi-IBC specification, sections
+Resets and Functional ECO 2) was reviewed by one reviewer who had only the
+requirements, those sections, the interface sections on resets, the AXI
+slave and MBIST, and the patched RTL. Each case was worked edge by edge and
+with a cycle model of the reset logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - With only the registers of streams 0 and 1 reset later, an error
+       beat accepted at west port 0 at F + 1 reaches the first stage of its
+       event pipe at F + 3, which the stage of ``u_eng0`` clears. A read of
+       ``ERROR`` accepted at F + 6 then misses an error that the interface
+       counts at F + 5.
+     - The whole event pipes of streams 0 and 1, not only their last reset
+       stage, wait for the stage of ``u_eng3``.
+     - the reviewer's cycle model; no bench run places an error beat this
+       close to the reset
+   * - E2
+     - minor
+     - A second core reset that starts six edges after R stops the release
+       of ``column_rst_n`` but lets ``north_rst_n`` rise for one cycle, so a
+       transfer is accepted at R + 12 while the MBIST controller is in
+       reset.
+     - ``column_rst_n`` rises from the same stage as ``north_rst_n``.
+     - reasoning and the reviewer's cycle model; no bench run
+   * - E3
+     - minor
+     - A core reset of one to three cycles, below the interface's minimum
+       of four, can leave the error and count registers of streams 0 and 1
+       unreset.
+     - None in the design. The interface states it beside the minimum.
+     - not tested
+   * - E4
+     - minor
+     - The interface said that a clearing write of ``ERROR`` accepted at
+       F + 6 is lost, which holds for streams 0 to 2 only and cannot be seen
+       at the ports, gave no edges for ``STATUS.core_reset``, and wrote
+       "``ek_valid`` high at edge n" where the count follows its rise.
+     - The interface drops the ``ERROR`` case, gives the edges of
+       ``STATUS.core_reset`` (F + 5 to R + 9) and reads "rises".
+     - documents

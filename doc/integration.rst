@@ -187,7 +187,9 @@ are given in the Niteroi-IBC interface, section Clocks and resets.
 
 After a core reset the AXI master need not wait. A transfer to a core-domain
 register is simply not accepted until the core reset has ended at the last
-engine, and ``STATUS.core_reset`` shows when that has happened. The encoder
+engine, and ``STATUS.core_reset`` shows when that has happened. A write to
+``MBIST_CTRL`` accepted in the few cycles after ``rst_n`` falls can be lost,
+so software that resets the core repeats a start that it issued then. The encoder
 may present beats at any time, because a west port accepts none before its
 engine has left reset.
 
@@ -222,11 +224,21 @@ Port budgets
      - ``func``, ``mbist``
      - 940 ps
      - 940 ps
-   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_in``
      - test clock
      - ``shift``
      - 4 ns (40%)
+     - 
+   * - ``scan_out``
+     - test clock
+     - ``shift``
+     - 
      - 4 ns (40%)
+   * - ``scan_mode``
+     - none
+     - all
+     - held at 0, and at 1 in ``shift``
+     - 
    * - ``rst_n``, ``s_axi_aresetn``, ``mbist_start``
      - none
      - all
@@ -329,8 +341,16 @@ the budgets hold in all three modes.
      - 280, min 0; 4,000 in ``shift``
      - 631; 5,970 in ``shift``
      - 40% of the 10 ns test clock in ``shift``, as at the top's scan ports
-   * - ``scan_en``, ``scan_mode``
-     - scan ports of the top
+   * - ``scan_en``
+     - ``scan_en`` port of the top, through its trunk
+     -
+     -
+     -
+     - held at 0 in ``func`` and ``mbist``. In ``shift`` the engine's own
+       sign-off holds it at 1, and flat timing takes it from the top's port,
+       with the top's budget of 0 to 4,000 ps, to the engine's scan registers
+   * - ``scan_mode``
+     - ``scan_mode`` port of the top
      -
      -
      -

@@ -31,7 +31,8 @@ Clocks and resets
 
 Both resets are synchronized inside the block. All registers reset
 synchronously, so a reset must be held for at least four cycles of its clock.
-In scan shift both clock ports carry the 10 ns test clock.
+A shorter core reset can leave the error and count registers of streams 0 and
+1 as they were. In scan shift both clock ports carry the 10 ns test clock.
 
 Core reset alone (``rst_n`` low, ``s_axi_aresetn`` high):
 
@@ -40,13 +41,21 @@ Core reset alone (``rst_n`` low, ``s_axi_aresetn`` high):
   result until the reset has ended at the engine's own reset stage.
 * The MBIST controller, its results, the protocol error bits, the block
   counters and the error counts return to zero.
-* The AXI slave keeps working. It accepts no transfer to a core-domain
-  register (``AWREADY`` or ``ARREADY`` stays low for such an address) until
-  the core reset has ended at the last engine stage. ``STATUS.core_reset``
-  reads 1 meanwhile. Accesses to AXI-domain registers complete normally, and
-  ``ENABLE`` keeps its value. The hold-off begins once the falling ``rst_n``
-  has passed its synchronizer, within five cycles. A core-domain write accepted
-  before then may be lost.
+* The AXI slave keeps working. With ``rst_n`` first sampled low at rising
+  edge F of ``clk`` and first sampled high again at edge R, it holds off
+  every transfer to a core-domain register (``AWREADY`` or ``ARREADY`` stays
+  low for such an address) at the edges from F + 7 to R + 11, at either
+  ``axi_clk`` phase. A transfer that waits is accepted after the reset, at
+  R + 12 at the earliest. ``STATUS.core_reset`` reads 1 in reads accepted at
+  F + 5 to R + 9.
+  Accesses to AXI-domain registers complete normally, and ``ENABLE`` keeps
+  its value.
+* The registers behind core-domain addresses are in reset only at edges at
+  which the slave holds them off. A read accepted before the hold-off returns
+  the value held before the reset, and one accepted after the reset returns
+  the reset value. A write accepted before the hold-off can act after the
+  registers behind it have entered reset, and is then lost. A write to
+  ``MBIST_CTRL`` accepted at F + 4 to F + 6 starts no run.
 
 AXI reset alone (``s_axi_aresetn`` low, ``rst_n`` high):
 
@@ -60,6 +69,31 @@ Reset synchronizers add two cycles at the start and end of each reset. The
 core reset then passes through one pipeline stage for each engine, from
 ``u_eng0`` to ``u_eng7``, so ``u_eng7`` leaves reset seven cycles after
 ``u_eng0``. Each west and east station is reset from its own engine's stage.
+With F and R as above, the core reset shows at the ports as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port or register
+     - last edge before the reset
+     - first edge after it
+   * - reset stage of ``u_engk``
+     - falls at F + 2 + k
+     - rises at R + 2 + k, the last (``u_eng7``) at R + 9
+   * - west port k
+     - last beat accepted at F + 2 + k
+     - next beat accepted at R + 4 + k at the earliest
+   * - east port k
+     - ``ek_valid`` rises at no edge after F + 2 + k
+     - until the engine has new results
+   * - core-domain transfers at the AXI slave
+     - accepted at F + 6 at the latest
+     - accepted at R + 12 at the earliest
+
+These edges are those of the top with functional ECO 2. The tops of release
+1.1 and ECO 1 accept core-domain transfers at the same edges, but reset the
+MBIST controller from F + 3 and the error and count registers of stream k
+from F + 5 + k.
 
 Top ports
 ---------
@@ -101,7 +135,7 @@ Top ports
      - ``ek_result``
      - out
      - 64
-     - result beat, held until the next result
+     - result beat, held until the next result, and 0 after a core reset
    * - north
      - ``s_axi_*``
      - 
@@ -145,7 +179,9 @@ Stream protocol
 A block is 33 beats on one west port: one header (HDR), 16 source rows (SRC)
 of the block to be searched, then 16 reconstructed rows (REC) of a block that
 the encoder has finished. Beats may be separated by idle cycles, and the block
-may stall them with ``wk_ready`` low at any point.
+may stall them with ``wk_ready`` low at any point. A beat is taken only at
+the edge at which it is accepted, so ``wk_valid`` may fall, and the beat
+change, before it is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +294,7 @@ way into an 8x8 block S'.
 
 Coarse search. For every averaged position (px, py), px = 0 to 120 and
 py = 0 to 24, whose full-resolution position (2 px, 2 py) is valid, the
-coarse SAD is the sum over i, r = 0 to 7 of |A(px + i, py + r) - S'(i, r)|.
+coarse SAD is the sum over i, r = 0 to 7 of \|A(px + i, py + r) - S'(i, r)\|.
 The three positions with the lowest coarse SAD are kept. Ties are broken by
 the search order: strip s = px / W first (W = ``COARSE_W``), then py, then
 px, and the earlier position wins. Fewer than three are kept when fewer are
@@ -328,11 +364,13 @@ AXI4-Lite slave
 ---------------
 
 One write and one read can be in progress at once, and they proceed
-independently. A write is accepted (``AWREADY`` and ``WREADY`` high together
-for one cycle) when ``AWVALID`` and ``WVALID`` are both high and no write
-response is waiting; ``BVALID`` rises in the next cycle and stays high until
-``BREADY``. A read is accepted when ``ARVALID`` is high and no read data is
-waiting; ``RVALID`` rises in the next cycle with the data. ``WSTRB`` bit 0
+independently. ``AWREADY`` and ``WREADY`` rise together, for one cycle, in
+the ``axi_clk`` cycle after ``AWVALID`` and ``WVALID`` are seen high together
+with no write response waiting, and ``ARREADY`` likewise after ``ARVALID``
+with no read data waiting. A transfer is therefore accepted at the second
+``axi_clk`` edge at which its valids are high. ``BVALID`` rises in the cycle
+after a write is accepted and stays high until ``BREADY``, and ``RVALID``
+rises in the cycle after a read is accepted, with the data. ``WSTRB`` bit 0
 enables the write of bits 7:0, the only writable bits. An address that no
 register occupies answers ``SLVERR`` (``2'b10``) with read data 0; the others
 answer ``OKAY``. When a read and a write of the same register are accepted in
@@ -448,12 +486,13 @@ like every other unmapped address.
    * - ``STATUS``
      - 0
      - ``core_reset``
-     - the core reset has not yet ended at the last engine stage, and
-       core-domain registers accept no transfer
+     - the core reset has not yet ended at the last engine stage (see
+       Clocks and resets for its edges)
    * - ``MBIST_CTRL``
      - 0
      - ``start``
-     - writing 1 starts an MBIST run unless one is in progress; writing 0
+     - writing 1 starts an MBIST run three edges of ``clk`` after the write
+       is accepted, unless one is in progress then (see MBIST); writing 0
        does nothing
    * - ``MBIST_STATUS``
      - 0
@@ -536,12 +575,15 @@ follows.
    :header-rows: 1
 
    * - event, at edge n
-     - effect on ``ERROR`` bit k and ``ERROR_COUNTk``
+     - effect on ``ERROR`` bit k, ``ERROR_COUNTk`` and ``BLOCK_COUNTk``
    * - error beat accepted at west port k
      - counted at edge n + 4
+   * - ``ek_valid`` rises at east port k
+     - ``BLOCK_COUNTk`` counts the result at edge n + 3, so reads accepted at
+       n + 4 and later return it
    * - write of 1 to ``ERROR`` bit k accepted
      - cleared at edge n + 1
-   * - read of ``ERROR`` or ``ERROR_COUNTk`` accepted
+   * - read of ``ERROR``, ``ERROR_COUNTk`` or ``BLOCK_COUNTk`` accepted
      - returns the value held before edge n
 
 An error and a clear are in the same cycle when both take effect at the same
@@ -568,13 +610,21 @@ of operations. Data backgrounds are all zeros (0) and all ones (1). A macro
 with fewer words ignores the higher addresses. The run ends, with
 ``mbist_done`` high, within 3,000 cycles of its start.
 
-A run starts on a rising edge of ``mbist_start`` (after two cycles of
-synchronization) or on a write of 1 to ``MBIST_CTRL.start``. At the start
-every engine drops the blocks it holds and its pending results, the west
-stations drop any beat they hold, and all west ports hold ``wk_ready`` low
-until the run ends. No result leaves during the run. Afterwards every valid
-map is clear, so the encoder must restart each stream with a ``first_row``
-header. The block counts and the error counts keep their values.
+A run starts on a rising edge of ``mbist_start`` or on a write of 1 to
+``MBIST_CTRL.start``. A rising edge of the pin that the synchronizer first
+samples high at edge p of ``clk`` starts the run at edge p + 2, and a write
+of 1 to ``MBIST_CTRL`` accepted at edge n acts at edge n + 3. The run starts
+there, and ``mbist_done`` falls, unless a run is in progress whose
+``mbist_done`` rises at that edge or later.
+
+At the start every engine drops the blocks it holds and its pending results,
+and the west stations drop any beat they hold. Beats accepted up to the fifth
+edge after the one at which ``mbist_done`` falls are dropped with the blocks,
+and ``ek_valid`` can still rise at those edges. From the sixth edge on,
+``wk_ready`` is low and no result leaves until the run ends. Afterwards every
+valid map is clear, so the encoder must restart each stream with a
+``first_row`` header. The block counts and the error counts keep their
+values.
 
 ``mbist_done`` and ``MBIST_STATUS.done`` fall at a start and rise when the
 run ends. ``mbist_fail`` and ``MBIST_STATUS.fail`` give the run's verdict and
@@ -587,9 +637,10 @@ A start while a run is busy is ignored, at the pin and at ``MBIST_CTRL``
 alike. The run ends in the same cycle as without it, its log is not cleared,
 and the write answers ``OKAY``. During the core reset a write to
 ``MBIST_CTRL`` waits like every core-domain transfer, and the run starts when
-the write is accepted after the reset. A rising edge of ``mbist_start``
-before the core reset has ended at the last engine stage starts no run, also
-when the pin stays high after the reset. The pin must then fall and rise
+the write is accepted after the reset. With ``rst_n`` first sampled high at
+edge R, a rising edge of ``mbist_start`` first sampled high at R + 9 or later
+starts a run, and one first sampled high at R + 8 or earlier starts none,
+also when the pin stays high after the reset. The pin must then fall and rise
 again. A core reset ends a run in progress without ``done``, and every MBIST
 register reads 0 after it.
 

@@ -666,12 +666,29 @@ Both resets are asynchronous at the pins and synchronous everywhere inside,
 because the ASAP7 scan registers have no asynchronous reset. The core reset is
 pipelined so that each engine has a whole cycle for its reset tree, and the
 long wire along the column is split into register-to-register segments. The
-stages run from south to north, and the last stage lies next to the north
-channel, where the AXI block reads it for ``STATUS.core_reset`` and to hold
-off transfers to core-domain registers. Each station is reset from the stage
-of its engine, so no west port accepts a beat while its engine is in reset.
-The behaviour of each reset alone, and the cycle counts, are in the
-Niteroi-IBC interface, section Clocks and resets.
+stages run from south to north. Each station is reset from the stage of its
+engine, so no west port accepts a beat while its engine is in reset.
+
+The AXI block holds off transfers to core-domain registers while
+``north_rst_n`` is low. That copy of the reset crosses the column in two
+stages and falls three edges after the synchronizer output, so with ``rst_n``
+first sampled low at edge F it is low from edge F + 5. The slave raises
+``AWREADY`` and ``ARREADY`` one ``axi_clk`` cycle before it accepts, so the
+hold-off is in force at acceptance from F + 7, at either ``axi_clk`` phase.
+The registers behind core-domain addresses must not be in reset at an edge at
+which a transfer to them can still be accepted, so they enter reset no
+earlier than F + 7. The MBIST controller and its two status stages take
+``column_rst_n``, which falls one edge after the stage of ``u_eng3`` and
+rises with the last engine stage. The error and count registers of stream k
+take the reset that travels with the stream's events, two stages behind the
+stage of ``u_engk``, and those of ``u_eng0`` and ``u_eng1`` also wait for the
+stage of ``u_eng3``, so every stream's registers leave reset when the first
+event of its engine can reach them and enter it at F + 7 or later. The RTL
+under ``rtl/`` is that of release 1.1, which resets these registers earlier.
+ECO 2 (section `Functional ECO 2: core-reset hold-off and scan enable`_)
+brings the top to the timing above. The behaviour of each reset alone, and
+the cycle counts, are in the Niteroi-IBC interface, section Clocks and
+resets.
 
 MBIST
 -----
@@ -753,8 +770,14 @@ between the insertion delays of the engine's tree and the top's tree. Chains
 are stitched by location after the first global placement.
 
 In shift both clock ports carry the 10 ns test clock, and ``scan_en`` selects
-the scan input of all registers. ``scan_mode`` is held high for the whole
-test. It forces the chip enables of all macros low, so that neither shift nor
+the scan input of all registers. ``scan_en`` switches between shift and
+capture, so the shift constraints of the top time it from its port, 4 ns (40%
+of the period) after the clock at the latest and at the clock at the
+earliest, to every scan register of the top and to the ``scan_en`` pin of
+each engine. Flat timing in shift continues those paths to the scan
+registers inside the engines. The engine's own sign-off holds ``scan_en`` at 1
+in shift, because its scan registers can be reached only through the top.
+``scan_mode`` is held high for the whole test. It forces the chip enables of all macros low, so that neither shift nor
 capture touches the macros, which MBIST tests instead, and it forces all
 clock gates on, so that all registers shift. Resets are ordinary data inputs
 of the registers during capture.
@@ -1070,6 +1093,58 @@ base layers and wiring change where cells are added and nets are routed
 again. The start cells that the ECO removes are listed under ``except``, in a
 file that the ECO stage writes and sign-off compares with the committed copy.
 
+Functional ECO 2: core-reset hold-off and scan enable
+-----------------------------------------------------
+
+ECO 2 makes two repairs on the routed top of ECO 1, by the method of ECO 1,
+and is laid out once. The RTL, constraints and flow of release 1.1 and of
+ECO 1 stay as they are, so ``make signoff`` rebuilds both of their databases
+byte for byte before the ECO stage runs. The engines and their views are
+those of release 1.1.
+
+Core-reset hold-off. The registers behind core-domain addresses enter reset
+no earlier than the AXI slave's hold-off (section `Resets`_). The change is
+the patch ``eco/core_reset_hold.patch``, applied to the copy after the patch
+of ECO 1. It gives ``column_rst_n`` its new rise and fall, and the event
+pipes of ``u_eng0`` and ``u_eng1`` the reset of the stage of ``u_eng3`` as
+well as their own. The netlist comparison of ECO 1 finds seven changed
+registers: ``column_rst_n``, and the first reset stage and the two event bits
+of the first stage of each of the two pipes. It adds no register, so the
+clock tree and the scan chains keep their registers.
+
+Scan enable. The shift constraints of ECO 2,
+``constraints/ibc_top_eco2_shift.sdc``, differ from those of release 1.1 in
+``scan_en``, which is no longer held at 1 and takes the scan ports' budget of
+40% of the shift period. Timed so on the layout of ECO 1, the enable reached
+87 ends too early, by up to 36 ps at FF: 85 scan registers in the south
+channel and the channel above ``u_eng0``, and the ``scan_en`` pins of
+``u_eng0`` and ``u_eng1``. A port buffer of its own and two delay cells at the
+root of the trunk give every path about 70 ps more at FF, against a setup
+slack of almost 6 ns in shift, so that one edit mends every end. The timing
+ECO of the top then reads the shift constraints of ECO 2 with those of the
+other modes.
+
+Netlist. The layout of ECO 1 keeps the gate names of release 1.1's netlist,
+so no gate of ECO 1's netlist can be found in it by name, and ECO 2 copies
+every gate of its new cones instead of reusing old ones.
+
+Placement. The new gates serve registers in the south channel and in the
+channels beside ``u_eng0`` and ``u_eng1``, so they join no region. Each
+starts at the mean position of its placed neighbours and is legalized with
+every cell of ECO 1 locked, so no start cell moves. Repair, routing and the
+timing ECO follow as in ECO 1.
+
+Sign-off. The configuration ``signoff/ibc_top_eco2.toml`` includes the locked
+limits of the top, judges the copy with both patches, and times ``shift``
+with the constraints of ECO 2, in which the capture cycles take the
+asynchronous inputs into their synchronizers as in the other modes. Its
+``[frozen]`` table starts from the final
+layout of ECO 1 and keeps the ports, pin shapes, pin order, outline and
+placement. Its faults plant the two count faults of ECO 1 and two of the
+reset: the MBIST controller, or the error and count registers of streams 0
+and 1, entering reset ahead of the hold-off. Flat timing of the ECO top reads
+the same shift constraints. The figures of the run are in the record ECO 2.
+
 Budgets
 -------
 
@@ -1207,7 +1282,13 @@ of every port is 0.
      - ``func``, ``mbist``, ``shift``
      - 280 ps, 4,000 ps in ``shift``
      - 280 ps, 4,000 ps in ``shift``
-   * - ``scan_en``, ``scan_mode``
+   * - ``scan_en``
+     - scan port
+     - ``func``, ``mbist``, ``shift``
+     - held at 0, and at 1 in ``shift`` in the engine's own sign-off; in
+       ``shift`` timed across both levels against the top's 4,000 ps
+     - 
+   * - ``scan_mode``
      - scan port
      - ``func``, ``mbist``, ``shift``
      - held at 0, at 1 in ``shift``

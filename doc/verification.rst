@@ -420,6 +420,67 @@ Not checked with the counts:
 * A clearing write of ``ERROR`` offered but not accepted when the AXI reset
   comes.
 
+Core-reset hold-off of ECO 2
+----------------------------
+
+ECO 2 is the ECO 1 top with the registers behind core-domain addresses reset
+no earlier than the AXI slave's hold-off. Its RTL and bench are the patches of
+ECO 1 and ECO 2, which ``make eco-src ECO=eco2`` applies to a copy in
+``build/ibc_top_eco2/src``, and ``signoff/ibc_top_eco2.toml`` judges that
+copy. The bench is the ECO 1 bench with the test ``core_holdoff``, which runs
+after ``core_reset`` in the same run (``+test=core_reset+core_holdoff
++axi_phase=1 +seed=7``), so the design description keeps twelve runs.
+
+``core_holdoff`` takes F as the edge at which it drives ``rst_n`` low and R
+as the edge at which it drives it high again, 30 cycles later, as
+``core_reset`` does. It has three passes of 13 cases. In each case one
+transfer is asked at an ``axi_clk`` edge from F - 4 to F + 8, and the reset
+falls on an ``axi_clk`` edge in seven cases and between two in six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - pass
+     - checks
+   * - read of ``ERROR``
+     - one illegal beat on each of ports 0 to 2 sets bits 2:0 before the
+       reset. No transfer may be accepted at F + 7 to R + 11 or after
+       R + 24, every response is ``OKAY``, a read accepted before F + 7 must
+       return 0x07 and one accepted after the reset 0.
+   * - read of ``MBIST_STATUS``
+     - a run is started and seen busy before each reset. The same edge checks,
+       and a read accepted before F + 7 must return ``busy``, one after the
+       reset 0.
+   * - write of 1 to ``MBIST_CTRL``
+     - the same edge and response checks. After the reset ``MBIST_STATUS``
+       must read ``busy`` if the write was accepted after the reset and 0 if
+       before, with ``mbist_done`` low. The run of the last case must end with
+       a pass and an empty log.
+
+Run with the ECO 1 RTL and this bench, the run failed: ``read of 030 with
+valids after F+2, F on an axi_clk edge: accepted at F+6 (cycle 16447),
+response 00, reads 00000006, expected 00000007``, and three reads of
+``MBIST_STATUS`` accepted at F + 4 to F + 6 read 0 instead of ``busy``. On
+the ECO 2 RTL the whole bench passed (``signoff run signoff/ibc_top.toml
+--only design,bench`` in a copy with both patches, 16 of 16 items). Each early
+transfer was accepted exactly four cycles after it was asked, at F + 6 at the
+latest, and each held one at R + 12 or R + 13.
+
+The faults of ``signoff/ibc_top_eco2.toml`` plant the two count faults of
+ECO 1 and two of the reset: ``column_rst_n`` falling right after the
+synchronizer, and the event pipes of streams 0 and 1 taking their own stage
+alone. The results are in the record ECO 2.
+
+Not checked with the hold-off:
+
+* An error beat or a result of stream 0 in the last cycles before the reset
+  (design review E1). The bench sets its errors well before the reset.
+* A second core reset that starts while the first is released (design review
+  E2), and core resets shorter than four cycles.
+* Whether a write to ``MBIST_CTRL`` accepted at F + 3 or earlier started a
+  run before the reset ended it.
+
 Engine runs
 -----------
 

@@ -129,3 +129,8 @@ release 1.2,ibc_engine,sign-off with the release bars (clean make signoff at 93c
 release 1.2,ibc_top,sign-off with the release bars (clean make signoff at 93c3695; SIGNOFF PASS; flat timing and project checks pass),+0.1 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows; 5 draws cover 1361),3603.1,runs/release_1_2.rst
 release 1.2,ibc_top_eco1,ECO 1 sign-off with the release bars (clean make signoff at 93c3695; SIGNOFF PASS; flat timing and project checks pass),+0.3 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows),3715.8,runs/release_1_2.rst
 eco1 drc seed 2,ibc_top_eco1,sign-off DRC alone with --seed 2 on the ECO top of the release 1.2 run (pass; two draws cover 779 windows),,,,,0 outside the stock classes (490 windows),,runs/release_1_2.rst
+release 1.1 top shift,ibc_top,final-stage timing ECO of the release 1.1 top with scan_en freed in its own shift constraints (stopped: u_eng0/scan_en -37.6 ps hold FF; constraints moved to ECO 2's own file),+0.1 (router),,-37.6 FF (router),,,,runs/eco2.rst
+eco2 run 1,ibc_top,ECO 2 GDS with the first reset patch and per-end hold cells on scan_en (87 ends; timing met after four rounds),+1.9 (router),,+0.6 FF (router),,,,runs/eco2.rst
+eco2 run 4,ibc_top,ECO 2 GDS with root padding of scan_en and reused gates (sign-off equiv rtl gatesim fail: BLOCK_COUNT0 counts every cycle),+1.0 (router),,+3.4 FF (router),,,,runs/eco2.rst
+eco2 run 5,ibc_top_eco2,ECO 2 GDS and sign-off (no gate reuse),+0.18 (sign-off),0 (sign-off),+3.4 FF (sign-off),,0 outside the stock classes (490 windows),3717.9,runs/eco2.rst
+eco2 sign-off,ibc_top_eco2,ECO 2 sign-off of run 5 (SIGNOFF PASS 33 checks; flat timing and eco-checks pass),+0.18 (sign-off),0 (sign-off),+3.4 FF (sign-off),0 edges short,0 outside the stock classes (490 windows),3717.9,runs/eco2.rst
