@@ -176,6 +176,20 @@ reset or its run is being ended by the reset, so no bench run can see it.
 The other survivors are release 1.1 survivors (Niteroi-IBC verification,
 section Mutants).
 
+Rebuild from a clean clone
+--------------------------
+
+A clean clone of commit ``74e9006``, with an empty HOME, ran ``make abstract
+LEVEL=ibc_engine`` and ``make eco-layout ECO=eco2`` in 19 minutes. Every final
+DEF equals that of the build above: engine ``20e3d01db962``, release 1.1 top
+``6c4def8332f1``, ECO 1 ``7d2170253d26``, ECO 2 ``bc89c43041b5``. ``signoff
+run signoff/ibc_top_eco2.toml --release -j 8`` in that clone passed 31 checks
+with the same figures and failed two, both for want of the engine's own
+sign-off run, which that clone did not have: ``levels`` (no run of the engine
+has judged its GDS) and ``record`` (``power_mw`` 11.73 against 583.71, since
+the engines' power comes from their own run). The figures of this record are
+those of the working build.
+
 Project checks
 --------------
 

@@ -26,8 +26,14 @@ gave SIGNOFF PASS (33 checks) on the layout that `make eco` builds at commit
 again on the same build and passed with the figures of release 1.2. The
 release 1.1 top and the ECO 1 top rebuilt byte for byte and were not signed
 off again in this build, since nothing that they are judged by has changed;
-their figures are those of the release 1.2 run (`runs/release_1_2.rst`). No
-clean `make signoff` of this commit has been run yet.
+their figures are those of the release 1.2 run (`runs/release_1_2.rst`). A
+clean clone of commit `74e9006` rebuilt the engine, the release 1.1 top, ECO 1
+and ECO 2 with `make abstract LEVEL=ibc_engine` and `make eco-layout
+ECO=eco2` in 19 minutes, each final DEF byte for byte that of the build above
+(ECO 2 `bc89c43041b5`). Its ECO 2 sign-off with the release bars passed every
+check but two that need the engine's own sign-off in the same build, which
+was not run there: `levels`, and `record` through the power of the engines.
+No clean `make signoff` of this commit has been run.
 
 ECO 2 is the current top: the release 1.1 top with functional ECO 1 (the
 per-stream error counts `ERROR_COUNT0` to `ERROR_COUNT7`) and functional ECO
@@ -150,9 +156,9 @@ equivalence of the placed engine netlist and of the top netlist with the RTL,
 `signoff run --early` on both levels and the floorplan check, and the same
 function checks of the ECO 2 configuration on the copy with both ECO patches
 (`make eco-function`), mutants included. It passed on a clean clone with an empty
-HOME at commit `394084d` (12 steps, 39 minutes with two steps at a time of two
-threads each, beside a sign-off run); the commits after it change only the
-fault patches of the ECO 2 sign-off, which CI does not run, and documents.
+HOME at commit `74e9006` (12 steps, 32 minutes with two steps at a time of two
+threads each, beside layout and sign-off runs); the commits after it change
+only documents and run records.
 
 `make signoff` rebuilds every level from the checkout to GDS, then ECO 1 on
 the rebuilt top and ECO 2 on the rebuilt ECO 1 top (`make eco`), runs the
