@@ -234,9 +234,11 @@ gave 2.32% VDD and 2.34% VSS functional, 2.34% and 2.34% under MBIST, against
 Open
 ----
 
-* Sign-off DRC drew 490 of the 2,450 windows of the ECO 2 top, with the
-  default seed, the same windows as the first draws on the release 1.1 and
-  ECO 1 tops.
+* Sign-off DRC drew 490 of the 2,450 windows of the ECO 2 top a run. A second
+  draw, ``signoff run signoff/ibc_top_eco2.toml --only drc --seed 2 -j 3``
+  after the sign-off, passed too (5,105 s, 585,082 stock-class markers), and
+  ``make drc-windows`` counts 778 distinct windows in the two draws. The
+  other 1,672 have not been checked.
 * The engine's own sign-off holds ``scan_en`` at 1 in shift. Timed from the
   engine pin with a minimum of 0 (``signoff run signoff/ibc_engine.toml
   --only timing`` with the constraints changed, not kept), the engine missed

@@ -134,3 +134,4 @@ eco2 run 1,ibc_top,ECO 2 GDS with the first reset patch and per-end hold cells o
 eco2 run 4,ibc_top,ECO 2 GDS with root padding of scan_en and reused gates (sign-off equiv rtl gatesim fail: BLOCK_COUNT0 counts every cycle),+1.0 (router),,+3.4 FF (router),,,,runs/eco2.rst
 eco2 run 5,ibc_top_eco2,ECO 2 GDS and sign-off (no gate reuse),+0.18 (sign-off),0 (sign-off),+3.4 FF (sign-off),,0 outside the stock classes (490 windows),3717.9,runs/eco2.rst
 eco2 sign-off,ibc_top_eco2,ECO 2 sign-off of run 5 (SIGNOFF PASS 33 checks; flat timing and eco-checks pass),+0.18 (sign-off),0 (sign-off),+3.4 FF (sign-off),0 edges short,0 outside the stock classes (490 windows),3717.9,runs/eco2.rst
+eco2 drc seed 2,ibc_top_eco2,sign-off DRC alone with --seed 2 on the ECO 2 top (pass; two draws cover 778 windows),,,,,0 outside the stock classes (490 windows),,runs/eco2.rst

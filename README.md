@@ -62,8 +62,9 @@ Open, with no limit missed:
   `scan_en` paths are timed and closed from the top's port by flat timing
   alone.
 - Sign-off DRC of a top draws 490 of its 2,450 windows a run. The ECO 2 top
-  has one draw (the default seed). Five draws on the release 1.1 top cover
-  1,361 windows and two on the ECO 1 top 779.
+  has two draws (the default seed in its sign-off, seed 2 alone after it,
+  both clean), which cover 778 windows. Five draws on the release 1.1 top
+  cover 1,361 windows and two on the ECO 1 top 779.
 - The scan chains of the ECO tops spread 8.2% (limit 10%), against 5.8% at
   release 1.1, because only chains 28 to 30 take the registers of ECO 1.
 - Mutants that no run sees: two of the engine's 30 and two of its 20 control
@@ -98,7 +99,7 @@ from the clean `make signoff` run of commit `93c3695`
 | `scan_en` in shift, both levels | at least 0 | not timed (held at 1) | setup +409.1 ps SS; hold within flat shift +2.6 ps FF; +64.4 ps at the pin of `u_eng0` | flat timing and the ECO's timing tables |
 | port registers from the mean clock arrival | within 47 ps | 28.8 ps SS, 31.8 ps TT, 34.3 ps FF | 39.5 ps SS, 41.3 ps TT, 43.2 ps FF | top sign-off `clocks` |
 | slew | at most 320 ps; clock pins 60 ps at TT | no pin over, worst 238.3 ps at SS; clock pins 55.9 ps | no pin over, worst 270.6 ps at SS; clock pins 56.8 ps | top sign-off `electrical`, `clocks` |
-| DRC | no class beyond a stock block's | none, engine on 56 of 276 windows, top on 490 of 2,450 a draw (five draws, 1,361 windows) | none, on 490 of 2,450 windows (one draw) | sign-off `drc` |
+| DRC | no class beyond a stock block's | none, engine on 56 of 276 windows, top on 490 of 2,450 a draw (five draws, 1,361 windows) | none, on 490 of 2,450 windows a draw (two draws, 778 windows) | sign-off `drc` |
 | engine static IR drop (estimate) | at most 1% | 0.69% VDD, 0.67% VSS, functional and MBIST | engines of release 1.1 | engine sign-off |
 | top static IR drop (estimate) | at most 2% | 1.63% VDD, 1.67% VSS (MBIST 1.64%, 1.67%) | 1.63% VDD, 1.67% VSS (MBIST 1.64%, 1.67%) | top sign-off, functional and MBIST |
 | IR drop of both levels (estimate) | at most 3% | 2.32% VDD, 2.34% VSS (MBIST 2.34%, 2.34%) | 2.32% VDD, 2.34% VSS (MBIST 2.34%, 2.34%) | `scripts/check_ir_sum.py` |
