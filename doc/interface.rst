@@ -52,8 +52,9 @@ Core reset alone (``rst_n`` low, ``s_axi_aresetn`` high):
   its value.
 * The registers behind core-domain addresses are in reset only at edges at
   which the slave holds them off. A read accepted before the hold-off returns
-  the value held before the reset, and one accepted after the reset returns
-  the reset value. A write accepted before the hold-off can act after the
+  the value that the register holds then, as if no reset had begun, so that
+  a run or an error of those edges is seen, and one accepted after the reset
+  returns the reset value. A write accepted before the hold-off can act after the
   registers behind it have entered reset, and is then lost. A write to
   ``MBIST_CTRL`` accepted at F + 4 to F + 6 starts no run.
 
@@ -577,7 +578,8 @@ follows.
    * - event, at edge n
      - effect on ``ERROR`` bit k, ``ERROR_COUNTk`` and ``BLOCK_COUNTk``
    * - error beat accepted at west port k
-     - counted at edge n + 4
+     - counted at edge n + 4, and at n + 5 for a beat accepted at R + 4 + k
+       after a core reset and for one accepted right behind it at R + 5 + k
    * - ``ek_valid`` rises at east port k
      - ``BLOCK_COUNTk`` counts the result at edge n + 3, so reads accepted at
        n + 4 and later return it
@@ -597,8 +599,9 @@ accepted at edge n + 5 and later.
 
 The four cycles hold while the engine takes each beat in the cycle after the
 west port, as it does at the header and source positions of a block while it
-is enabled. A beat that waits in the west station, behind REC beats held off
-or at a disabled engine, is counted correspondingly later.
+is enabled. A beat that waits in the west station, behind REC beats held off,
+at a disabled engine or among the first after a core reset, is counted
+correspondingly later.
 
 MBIST
 -----
@@ -637,11 +640,12 @@ A start while a run is busy is ignored, at the pin and at ``MBIST_CTRL``
 alike. The run ends in the same cycle as without it, its log is not cleared,
 and the write answers ``OKAY``. During the core reset a write to
 ``MBIST_CTRL`` waits like every core-domain transfer, and the run starts when
-the write is accepted after the reset. With ``rst_n`` first sampled high at
-edge R, a rising edge of ``mbist_start`` first sampled high at R + 9 or later
-starts a run, and one first sampled high at R + 8 or earlier starts none,
-also when the pin stays high after the reset. The pin must then fall and rise
-again. A core reset ends a run in progress without ``done``, and every MBIST
+the write is accepted after the reset. With F and R as in Clocks and
+resets, a rising edge of ``mbist_start`` first sampled high at F + 4 or
+earlier starts its run at p + 2, and the core reset ends it at F + 7. One
+first sampled high from F + 5 to R + 8 starts none, also when the pin stays
+high after the reset, and the pin must then fall and rise again. One first
+sampled high at R + 9 or later starts a run. A core reset ends a run in progress without ``done``, and every MBIST
 register reads 0 after it.
 
 Software runs the test as follows:

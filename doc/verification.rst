@@ -414,7 +414,8 @@ and faults) are those of the third version.
 Not checked with the counts:
 
 * The exact cycle in which a beat that waited in the west station is
-  counted. In traffic only the bounds are checked.
+  counted, the first beats after a core reset among them (counted at n + 5).
+  In traffic only the bounds are checked.
 * An error beat held in a west station when an MBIST run or a core reset
   starts, which the station drops. The tests offer no beat then.
 * A clearing write of ``ERROR`` offered but not accepted when the AXI reset
@@ -478,8 +479,9 @@ Not checked with the hold-off:
   (design review E1). The bench sets its errors well before the reset.
 * A second core reset that starts while the first is released (design review
   E2), and core resets shorter than four cycles.
-* Whether a write to ``MBIST_CTRL`` accepted at F + 3 or earlier started a
-  run before the reset ended it.
+* Whether a write to ``MBIST_CTRL`` accepted at F + 3 or earlier, or a
+  rising edge of ``mbist_start`` first sampled high from F to F + 4, starts a
+  run that the reset ends at F + 7.
 
 Engine runs
 -----------

@@ -19,21 +19,23 @@ in `doc/images/`.
 
 ## Status
 
-The ECO 2 top is **signed off**: `signoff run signoff/ibc_top_eco2.toml`
-gave SIGNOFF PASS (33 checks) on the layout that `make eco` builds at commit
-`daf8401`, and flat timing and every project check passed on it
-(`make eco-checks ECO=eco2`, `runs/eco2.rst`). The engine's sign-off ran
-again on the same build and passed with the figures of release 1.2. The
-release 1.1 top and the ECO 1 top rebuilt byte for byte and were not signed
-off again in this build, since nothing that they are judged by has changed;
+The design is **not signed off**: no `make signoff` of a released commit
+from a clean checkout has yet given SIGNOFF PASS at every level with the
+project's own checks passing.
+
+What has passed: `signoff run signoff/ibc_top_eco2.toml` gave SIGNOFF PASS
+(33 checks) on the ECO 2 layout that `make eco` builds at commit `daf8401`,
+and flat timing and every project check passed on it (`make eco-checks
+ECO=eco2`, `runs/eco2.rst`). The engine's sign-off ran again on the same
+build and passed with the figures of release 1.2. The release 1.1 top and the
+ECO 1 top rebuilt byte for byte and were not signed off again in this build;
 their figures are those of the release 1.2 run (`runs/release_1_2.rst`). A
 clean clone of commit `74e9006` rebuilt the engine, the release 1.1 top, ECO 1
 and ECO 2 with `make abstract LEVEL=ibc_engine` and `make eco-layout
 ECO=eco2` in 19 minutes, each final DEF byte for byte that of the build above
-(ECO 2 `bc89c43041b5`). Its ECO 2 sign-off with the release bars passed every
-check but two that need the engine's own sign-off in the same build, which
-was not run there: `levels`, and `record` through the power of the engines.
-No clean `make signoff` of this commit has been run.
+(ECO 2 `bc89c43041b5`). Its ECO 2 sign-off with the release bars failed
+`levels`, and `record` through the power of the engines, for want of the
+engine's own sign-off in that clone, and passed every other check.
 
 ECO 2 is the current top: the release 1.1 top with functional ECO 1 (the
 per-stream error counts `ERROR_COUNT0` to `ERROR_COUNT7`) and functional ECO
