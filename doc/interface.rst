@@ -54,8 +54,8 @@ Core reset alone (``rst_n`` low, ``s_axi_aresetn`` high):
   which the slave holds them off. A read accepted before the hold-off returns
   the value that the register holds then, as if no reset had begun, so that
   a run or an error of those edges is seen, and one accepted after the reset
-  returns the reset value. A write accepted before the hold-off can act after the
-  registers behind it have entered reset, and is then lost. A write to
+  returns the reset value. A write accepted before the hold-off can act after
+  the registers behind it have entered reset, and is then lost. A write to
   ``MBIST_CTRL`` accepted at F + 4 to F + 6 starts no run.
 
 AXI reset alone (``s_axi_aresetn`` low, ``rst_n`` high):
@@ -645,8 +645,8 @@ resets, a rising edge of ``mbist_start`` first sampled high at F + 4 or
 earlier starts its run at p + 2, and the core reset ends it at F + 7. One
 first sampled high from F + 5 to R + 8 starts none, also when the pin stays
 high after the reset, and the pin must then fall and rise again. One first
-sampled high at R + 9 or later starts a run. A core reset ends a run in progress without ``done``, and every MBIST
-register reads 0 after it.
+sampled high at R + 9 or later starts a run. A core reset ends a run in
+progress without ``done``, and every MBIST register reads 0 after it.
 
 Software runs the test as follows:
 

@@ -135,3 +135,7 @@ eco2 run 4,ibc_top,ECO 2 GDS with root padding of scan_en and reused gates (sign
 eco2 run 5,ibc_top_eco2,ECO 2 GDS and sign-off (no gate reuse),+0.18 (sign-off),0 (sign-off),+3.4 FF (sign-off),,0 outside the stock classes (490 windows),3717.9,runs/eco2.rst
 eco2 sign-off,ibc_top_eco2,ECO 2 sign-off of run 5 (SIGNOFF PASS 33 checks; flat timing and eco-checks pass),+0.18 (sign-off),0 (sign-off),+3.4 FF (sign-off),0 edges short,0 outside the stock classes (490 windows),3717.9,runs/eco2.rst
 eco2 drc seed 2,ibc_top_eco2,sign-off DRC alone with --seed 2 on the ECO 2 top (pass; two draws cover 778 windows),,,,,0 outside the stock classes (490 windows),,runs/eco2.rst
+release 1.3,ibc_engine,sign-off with the release bars (clean make signoff at 4d66fa4; SIGNOFF PASS with the lock compared),+42.4 (sign-off),0 (sign-off),+9.7 FF (sign-off),0 edges short,0 outside the stock classes (56 windows),4862.5,runs/release_1_3.rst
+release 1.3,ibc_top,sign-off with the release bars (clean make signoff at 4d66fa4; SIGNOFF PASS with the lock compared; flat timing and project checks pass),+0.1 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows),3603.1,runs/release_1_3.rst
+release 1.3,ibc_top_eco1,ECO 1 sign-off with the release bars (clean make signoff at 4d66fa4; SIGNOFF PASS; flat timing and project checks pass),+0.3 (sign-off),0 (sign-off),+0.3 FF (sign-off),0 edges short,0 outside the stock classes (490 windows),3715.8,runs/release_1_3.rst
+release 1.3,ibc_top_eco2,ECO 2 sign-off with the release bars (clean make signoff at 4d66fa4; SIGNOFF PASS; flat timing and project checks pass),+0.2 (sign-off),0 (sign-off),+3.4 FF (sign-off),0 edges short,0 outside the stock classes (490 windows; two draws cover 778),3717.9,runs/release_1_3.rst

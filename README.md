@@ -19,23 +19,14 @@ in `doc/images/`.
 
 ## Status
 
-The design is **not signed off**: no `make signoff` of a released commit
-from a clean checkout has yet given SIGNOFF PASS at every level with the
-project's own checks passing.
-
-What has passed: `signoff run signoff/ibc_top_eco2.toml` gave SIGNOFF PASS
-(33 checks) on the ECO 2 layout that `make eco` builds at commit `daf8401`,
-and flat timing and every project check passed on it (`make eco-checks
-ECO=eco2`, `runs/eco2.rst`). The engine's sign-off ran again on the same
-build and passed with the figures of release 1.2. The release 1.1 top and the
-ECO 1 top rebuilt byte for byte and were not signed off again in this build;
-their figures are those of the release 1.2 run (`runs/release_1_2.rst`). A
-clean clone of commit `74e9006` rebuilt the engine, the release 1.1 top, ECO 1
-and ECO 2 with `make abstract LEVEL=ibc_engine` and `make eco-layout
-ECO=eco2` in 19 minutes, each final DEF byte for byte that of the build above
-(ECO 2 `bc89c43041b5`). Its ECO 2 sign-off with the release bars failed
-`levels`, and `record` through the power of the engines, for want of the
-engine's own sign-off in that clone, and passed every other check.
+The design is **signed off** as release 1.3, commit `4d66fa4`: `make
+signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean clone of that commit
+with an empty HOME rebuilt every layout byte for byte (ECO 2 final DEF
+`bc89c43041b5`) and gave SIGNOFF PASS with the release bars and the lock
+compared at every level: the engine, the release 1.1 top, the ECO 1 top and
+the ECO 2 top. Power and IR under a whole March passed for each, and the
+project's own checks passed on all three tops (`make project-checks`, `make
+eco-checks`). The record is `runs/release_1_3.rst`.
 
 ECO 2 is the current top: the release 1.1 top with functional ECO 1 (the
 per-stream error counts `ERROR_COUNT0` to `ERROR_COUNT7`) and functional ECO
@@ -79,14 +70,17 @@ Open, with no limit missed:
   cycles and proves the rest.
 
 Releases: 1.0 is commit `c25ed00`, 1.1 commit `7f0b04e`, 1.2 (ECO 1)
-commit `f9310a4`. Earlier closed items are in `runs/release_1_1.rst` and
-`runs/release_1_2.rst`. The RTL under `rtl/` is locked as it stands at
-release 1.1, and the ECOs change only a patched copy.
+commit `f9310a4`, 1.3 (ECO 2) commit `4d66fa4`; later commits that change
+only documents and records keep its design. Earlier closed items are in
+`runs/release_1_1.rst` and `runs/release_1_2.rst`. The RTL under `rtl/` is
+locked as it stands at release 1.1, and the ECOs change only a patched copy.
 
-Figures in the ECO 2 column come from the build of commit `daf8401`
-described in `runs/eco2.rst`, and those of the release 1.1 top and the engine
-from the clean `make signoff` run of commit `93c3695`
-(`runs/release_1_2.rst`). `runs/signoff.csv` has the recorded figures.
+Figures of the sign-off and project-check rows come from the clean `make
+signoff` run of commit `4d66fa4` (`runs/release_1_3.rst`), which gave the
+figures of the earlier builds of the same layouts: those of commit `daf8401`
+for ECO 2 (`runs/eco2.rst`) and of commit `93c3695` for the release 1.1 top
+and the engine (`runs/release_1_2.rst`). Rows that name another run come from
+that run. `runs/signoff.csv` has the recorded figures.
 
 | target | limit | release 1.1 top and engine | ECO 2 top | run |
 |---|---|---|---|---|
